@@ -1,0 +1,316 @@
+Architecture
+============
+
+Elpasolite-XSA computes windowed softmax attention for the queries of the
+finest feature-pyramid level. Each query attends to a 64-token window at each
+of three levels, 192 keys in all, with head dimension 16. Q, K and V arrive as
+FP8 E4M3 on one 128-bit AXI4-Stream input, and each result row leaves as 16
+BF16 values on a 64-bit AXI4-Stream output. The block is one flat hardened
+macro in ASAP7 at 900 MHz (1.111 ns) with seven ``fakeram7_64x256`` SRAMs.
+What is seen at the pins is specified in the interface note; this note
+describes how the block is built.
+
+Names
+-----
+
+=========================================  =============================================
+item                                       name
+=========================================  =============================================
+top module and sign-off level              ``xsa``
+clock                                      ``clk``
+reset                                      ``rst_n``, active low, asynchronous at the pin
+modes                                      ``func`` (900 MHz), ``shift`` (scan shift, 100 MHz)
+SRAM macro and wrapper                     ``fakeram7_64x256`` behind ``xsa_sram``
+sizing parameter                           ``LANES`` on ``xsa``, 2 or 3
+throughput figure                          ``FIGURE window_cycles N`` from the sustained run
+=========================================  =============================================
+
+Units
+-----
+
+====================  ==================  =======================================================
+unit                  module              job
+====================  ==================  =======================================================
+ingress decoder       ``xsa_ingress``     skid buffer, packet framing and tags, beat pairing into
+                                          256-bit words, SRAM writes, window queue, error flags
+window sequencer      ``xsa_sequencer``   buffer ownership, window start, pass and key counters,
+                                          read addresses, lane query loads
+key-value broadcast   ``xsa_kv_bcast``    the six key-value SRAMs, read select of the current
+                                          level, select register, broadcast registers at the
+                                          lanes, value delay line
+lane                  ``xsa_lane``        one query lane: score, softmax and accumulator, with
+                                          the lane's query and shadow registers
+score                 ``xsa_score``       16-term E4M3 dot product, exact, then scale and
+                                          saturation
+online softmax        ``xsa_softmax``     running integer maximum, 64-entry base-2 table,
+                                          running sum
+value accumulator     ``xsa_accum``       16 accumulators, rescaled by shift when the maximum
+                                          rises
+normalizer            ``xsa_normalizer``  result buffer, division by the sum, BF16 rounding,
+                                          beat packing
+egress                ``xsa_egress``      output register slice with a two-entry skid buffer
+wrappers              ``xsa_sram``,       SRAM, ICG cell, two-flop synchronizer
+                      ``xsa_clock_gate``,
+                      ``xsa_sync``
+====================  ==================  =======================================================
+
+Data flow
+---------
+
+A window is processed in passes. In pass p, lane i holds query p*LANES+i and
+every lane sees the same 192 keys, level 0 tokens 0 to 63, then level 1, then
+level 2, read from each level's current buffer at one token a cycle. A pass is
+therefore 192 cycles, and passes and windows follow each other with no bubble.
+At two lanes a window of 16 queries takes 8 passes, 1,536 cycles, and we budget
+64 cycles for pipeline fill and the window boundary, which is 1,600.
+
+Each lane loads its next query from a shadow register, which the sequencer fills
+from the query ring at the start of the current pass. A ring word is freed when
+it is read. The last key of a pass carries a flag. When it leaves the
+accumulate stage, the lane's row (16 accumulators and the sum) is finished and
+is copied into the normalizer's result buffer, which holds one pass.
+
+Rows move only into an empty result buffer, and the sequencer starts a pass
+only in a cycle in which the result buffer is empty. A finished row that finds
+the buffer full therefore waits in the lane's accumulators, whose clock gates
+are closed, and no later pass can overwrite it. With the egress running, the
+buffer drains in under 100 cycles, so the rule costs nothing in a sustained
+run.
+
+Pipeline
+--------
+
+The key read at cycle t reaches the lanes three cycles later. Stage names are
+those of the plan.
+
+=====  =====================  ==========================================================
+stage  unit                   work
+=====  =====================  ==========================================================
+R0     sequencer              address and chip enable registers drive the SRAM
+R1     kv_bcast               SRAM read (218 ps) and the 6:1 level select into the select
+                              register beside the SRAMs; missing tokens are zeroed here
+R2     kv_bcast               broadcast register at the lanes: key to the lanes, value
+                              into the delay line
+D1     score                  16 products, aligned
+D2     score                  carry-save tree
+D3     score                  final add
+S1     score                  scale and saturation
+M1     softmax                running maximum (the loop), rise and distance
+E1     softmax                table lookup and shift
+A1     accum                  products p x v
+A2     accum, softmax         accumulators and sum: shift by the rise, then add (the loops)
+=====  =====================  ==========================================================
+
+The value of a token reaches the lane six cycles after its key, in the cycle in
+which the key's exponent is in the E1 register. The loops are the maximum
+(compare and select on the integer part, one cycle) and each accumulator and
+the sum (shift right by the registered rise, then add, one cycle). Their enables
+are clock gates, never a recirculating multiplexer in front of the loop.
+
+Lane interface
+--------------
+
+All inputs come from registers in the sequencer and kv_bcast.
+
+================  ===  =====  ==========================================================
+signal            dir  width  meaning
+================  ===  =====  ==========================================================
+``key_valid``     in   1      a key is at the lane input
+``key_first``     in   1      first key of a pass
+``key_last``      in   1      last key of a pass
+``key``           in   128    16 E4M3 elements
+``value``         in   128    value of the key that was at the input six cycles earlier
+``query_data``    in   128    query for the shadow register
+``query_scale``   in   12     ``score_scale`` of the query's window
+``shadow_load``   in   1      shadow register takes ``query_data`` and ``query_scale``
+``query_swap``    in   1      query register takes the shadow register; asserted in the
+                              cycle before a pass's first key is at the input
+``row_done``      out  1      one-cycle pulse: ``row_acc`` and ``row_sum`` hold the
+                              finished row of the pass
+``row_acc``       out  688    accumulator i in bits ``43i+42:43i``
+``row_sum``       out  24     the sum
+================  ===  =====  ==========================================================
+
+The lane applies to every key the scale that was loaded with its query, so a
+pass of a new window that follows the last pass of the previous one needs no
+bubble. A key at the input in cycle c updates the accumulators at the end of cycle
+c+7, so ``row_done`` comes in cycle c+8 after the last key. When passes run
+back to back the next pass's first key overwrites the row at the end of that
+same cycle, so the normalizer copies the row in the cycle of ``row_done`` or,
+when no new pass has started, later.
+
+Normalizer interface
+--------------------
+
+================================  ===  ============  ============================================
+signal                            dir  width         meaning
+================================  ===  ============  ============================================
+``row_done``                      in   1             from lane 0; every lane finishes together
+``row_acc``, ``row_sum``          in   LANES x 712   rows of all lanes, lane 0 in the low bits
+``pass_valid``                    in   1             the sequencer issues the last read of a pass
+``pass_rows``                     in   2             rows that the pass produces, 1 to LANES
+``pass_window_end``               in   1             the pass is the last of its window
+``pass_error``                    in   1             the pass's window is flagged
+``result_free``                   out  1             the result buffer is empty; a pass may start
+``beat_valid``, ``beat_ready``    out,                handshake towards the egress
+                                  in
+``beat_data``                     out  64            four BF16 values
+``beat_last``, ``beat_error``     out  1 each        last beat of the window, window flag
+================================  ===  ============  ============================================
+
+The pass information is queued two deep in the normalizer and taken with the
+rows. A row divides its 16 accumulators by its sum, one element a cycle
+through a pipelined restoring divider that shares the row's divisor. Each
+quotient carries the guard bit and a sticky bit for rounding to nearest even.
+
+Ingress and sequencer interface
+-------------------------------
+
+The ingress owns the next buffers, the query ring's write pointer and the window
+queue. The sequencer owns the current buffers, the ring's read pointer and the
+ring's single port.
+
+========================  ===  =====  =========================================================
+signal                    dir  width  meaning
+========================  ===  =====  =========================================================
+``kv_write_valid``        out  1      write one token word into the next buffer of a level
+``kv_write_level``        out  2      level 0 to 2
+``kv_write_addr``         out  6      token
+``kv_write_data``         out  256    key in bits 127:0, value in bits 255:128
+``kv_window_ready``       out  1      the next buffers hold a closed window; held until the swap
+``kv_window_tokens``      out  21     valid tokens of level L in bits ``7L+6:7L``, 0 to 64
+``kv_window_error``       out  1      the closed window is flagged
+``kv_swap``               in   1      the sequencer takes the closed window; the buffers of
+                                      every level swap, and the next buffers are empty
+``ring_write_valid``      out  1      a ring word is waiting in the write register
+``ring_write_addr``       out  6      ring word
+``ring_write_data``       out  256    query 2j in bits 127:0, query 2j+1 in bits 255:128
+``ring_write_ready``      in   1      the ring took the write in this cycle
+``ring_read``             in   1      the sequencer read one ring word, which is now free
+``window_valid``          out  1      the window queue's head entry is valid
+``window_query_count``    out  5      ``query_count`` of the head window
+``window_received``       out  5      queries received, 0 to ``query_count``
+``window_scale``          out  12     ``score_scale`` of the head window
+``window_words``          out  4      ring words that the window owns, 0 or
+                                      ``ceil(query_count/2)``, from the ring read pointer on
+``window_error``          out  1      the head window is flagged by its query side
+``window_pop``            in   1      the sequencer takes the head entry
+========================  ===  =====  =========================================================
+
+A window starts when the queue's head is valid, the next buffers hold a closed
+window and the previous window has issued its last read. The sequencer then
+pops the head and swaps the buffers in the same cycle, and flags the window if
+either side flagged it. The window's words are read in order and each read
+frees one. Queries with an index at or above ``window_received`` are fed to the
+lanes as zero.
+
+Wrappers
+--------
+
+==================  =========================================================================
+module              ports
+==================  =========================================================================
+``xsa_sram``        ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``;
+                    holds one ``fakeram7_64x256`` named ``u_macro``
+``xsa_clock_gate``  ``clk``, ``enable``, ``test_enable``, ``gated_clock``; one ICG cell
+``xsa_sync``        ``clk``, ``d``, ``q``; two flip-flops
+==================  =========================================================================
+
+Every unit has the inputs ``clk``, ``reset_sync_n`` (the synchronizer's output)
+and ``scan_en``, and registers ``reset_sync_n`` on the free clock as its own
+reset.
+
+Memories
+--------
+
+Six SRAMs hold key-value tiles (key in bits 127:0, value in bits 255:128), one
+token a word: level 0, 1 and 2, each with a current and a next buffer. The two
+buffers of a level swap at a window boundary. The seventh SRAM is the query
+ring, two queries a word (query 2j in bits 127:0), 64 words for up to eight
+windows of 16 queries. The window queue beside it holds the configuration, the
+received query count and the flags of up to eight windows in flip-flops.
+
+Only the current level's buffer is read in a cycle, and the ingress writes only
+next buffers and the query ring. Reads and writes therefore meet on one SRAM only
+on the query ring, where the lane load wins and the pending write waits one
+cycle in its register.
+
+The SRAM model reads and writes at the rising edge when ``ce_in`` is high:
+``we_in`` high writes ``wd_in``, low loads ``rd_out``. ``rd_out`` holds
+otherwise. The Liberty view is a single one for every corner, so its timing
+carries a 10% derate.
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``clk``. Every unit and every lane has its own clock gate,
+``xsa_clock_gate`` on an ICG cell, and synthesis infers gates for register
+groups with an enable. An idle unit holds its outputs, so the lanes see no
+toggles when no window runs. Every gate's enable is its functional enable or
+its unit's reset, so that reset reaches a gated unit, and its test enable is
+``scan_en``.
+
+``rst_n`` passes through ``xsa_sync`` (two flip-flops on the free clock). Each
+unit registers the synchronized reset once more and resets its logic
+synchronously, since ASAP7 has no scan flip-flop with an asynchronous reset.
+The synchronizer's output clears the ``s_axis_tready`` and ``m_axis_tvalid``
+flip-flops directly, so no beat is taken or offered once reset is in effect.
+This gives the latencies of the interface note: entry after the third edge,
+exit at the fourth, and a minimum length of 8 cycles, which covers the
+synchronizer, the unit reset registers and one clock of every gated unit with
+margin.
+
+============  =========  ================  ============================================
+mode          period     ``scan_en``       use
+============  =========  ================  ============================================
+``func``      1.111 ns   0                 functional operation
+``shift``     10 ns      1                 scan shift through eight chains
+============  =========  ================  ============================================
+
+The eight chains are balanced, stitched by location after global placement,
+and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+=================  ==========================================================================
+item               place
+=================  ==========================================================================
+outline            1.6:1 at 53% starting utilization, frozen at RTL freeze
+SRAM orientation   R0 or MY only, so the M4 pins stay on a vertical edge and the M4 supply
+                   stripes cross the M5 straps; never rotated by 90 degrees
+north row          flush with the north edge from the west: level 0 pair, then level 1
+                   pair, each pair mirrored so that both pin edges face one vertical escape
+                   channel of about 20 um
+south row          flush with the south edge from the west: level 2 pair around its channel,
+                   then the query SRAM with its pins facing east into its own channel
+keep-out           20 x 20 um centred at 35% of the width and 60% of the height; no cells
+                   and no M1 to M4 shapes, rails included
+ingress            west edge, pins on M4 and M6
+read select        central channel, south of the keep-out, between the escape channels
+lanes              east of the keep-out and the north row, lane 0 north, lane 1 south
+normalizer,        east edge, pins on M4 and M6
+egress
+south pins         east of the south SRAM row, clock in the middle of the group
+=================  ==========================================================================
+
+The power grid is M1 and M2 rails, M5 and M6 straps, and M7 straps that are
+the macro's supply pins. The chip grid owns M8 and M9, and signals stop at M7.
+The SRAMs join the grid from M4 to M5. IR drop is judged from feed points at
+the crossings with the chip's M8 straps, at the pitch given in the integration
+notes.
+
+Budgets
+-------
+
+- Timing: 1,111 ps less 30 ps of setup uncertainty, 5% OCV, and the clock to
+  output and setup of a scan flip-flop leave about 900 ps of logic at SS. The
+  SRAM's 218 ps read ends at the select register beside it. The ingress inputs
+  leave 600 ps to their first register, and the egress ready 500 ps.
+- Area: the plan estimated 18,800 synthesized cells a lane and 11,000 of
+  shared logic, about 48,600 at two lanes. The measured counts and the choice
+  of ``LANES`` are in the run records.
+- Power: idle at most 15% of full load, so every unit is gated and at most 5%
+  of the flip-flops run on the free clock. A quarter-rate load at most 40%.
+  SRAMs are budgeted at 1.5 mW each for IR.
+- Threshold voltage: LVT as the base, SLVT at most 28% of cells.

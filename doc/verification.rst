@@ -1,0 +1,79 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model written from the
+interface note. The model writes each test's input stream and the expected
+output into ``tests/cases/``, and the self-checking top-level testbench replays
+the stream and compares every output beat. What a window produces depends only
+on packet order, so the testbench is free to choose the timing of both streams.
+
+Case files
+----------
+
+Each case is a pair of text files, one beat a line, fields in hexadecimal and
+separated by one space.
+
+=================  ==========================================================
+file               line
+=================  ==========================================================
+``NAME.in``        ``TUSER TLAST TDATA``: 2, 1 and 32 digits (``s_axis``)
+``NAME.out``       ``TUSER TLAST TDATA``: 1, 1 and 16 digits (``m_axis``)
+=================  ==========================================================
+
+A reset case is two pairs, ``NAME_a`` before the reset and ``NAME_b`` after it.
+The output taken before the reset must be a prefix of ``NAME_a.out``, and the
+output after it must equal ``NAME_b.out``.
+
+Cases
+-----
+
+===============  ==================================================================
+case             contents
+===============  ==================================================================
+``sustained``    12 windows of 16 queries, no configuration packet, queries sent
+                 at the largest legal lead of six windows
+``single``       one window of 16 queries
+``quarter``      4 windows of 16 queries, offered at a quarter of the sustained rate
+``mixed``        8 windows with configuration changes between them
+``partial``      windows of 1, 2, 3, 5, 15 and 16 queries and several scales
+``malformed``    every row of the error table of the interface note, each in a
+                 window of its own between clean windows
+``lost``         a lost query or key-value packet, a reserved packet in place of
+                 each packet of a window, and two reserved query packets in a row
+``extreme``      largest operands, NaN, subnormals, score saturation at both ends,
+                 zero queries, one dominant key, and small terms below the sum's step
+``interleave``   every order of the three levels within a window, and query leads
+                 from zero to six windows
+``reset``        ``reset_a`` and ``reset_b``: traffic that a reset cuts, then clean
+                 traffic
+===============  ==================================================================
+
+Runs
+----
+
+The testbench has one run a line in ``design.json``. Every run has a watchdog,
+checks every output beat against its case, checks the AXI4-Stream rules on both
+ports, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+================  ==========================================================================
+run               what it shows
+================  ==========================================================================
+``sustained``     back-to-back windows with no stall; prints ``FIGURE window_cycles N``, the
+                  mean cycles a window in steady state; the power workload
+``idle``          the clock running with no traffic, then one window that ends with all its
+                  rows and tlast
+``quarter``       input offered at a quarter of the sustained rate
+``stalls``        random gaps in valid and random ready on both sides (two seeds)
+``backpressure``  egress ready low for hundreds of cycles at random points in mid-window
+``partial``       partial windows and configuration changes
+``malformed``     malformed, duplicate, stale and lost packets; every window is checked
+                  with its flag, and the block never hangs
+``extreme``       extreme values
+``interleave``    legal level orders and query leads
+``reset``         reset in mid-traffic at its minimum length, with ready and valid checked
+                  against the latencies of the interface note, and a beat offered in the
+                  first cycle after reset ends
+================  ==========================================================================
+
+The runs ``sustained``, ``idle`` and ``quarter`` print ``FIGURE measure_start_ns``
+and ``FIGURE measure_end_ns`` around their steady part, for the power ratios.
