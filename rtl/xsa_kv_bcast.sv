@@ -1,0 +1,243 @@
+// Key-value buffers, read select and broadcast to the lanes.
+module xsa_kv_bcast #(
+  parameter int LANES = 2
+) (
+  input  logic                 clk,
+  input  logic                 reset_sync_n,
+  input  logic                 scan_en,
+
+  input  logic                 kv_write_valid,
+  input  logic [1:0]           kv_write_level,
+  input  logic [5:0]           kv_write_addr,
+  input  logic [255:0]         kv_write_data,
+  input  logic                 kv_swap,
+
+  input  logic                 read_valid,
+  input  logic [1:0]           read_level,
+  input  logic [5:0]           read_addr,
+  input  logic                 read_missing,
+  input  logic                 read_first,
+  input  logic                 read_last,
+
+  output logic [LANES-1:0]     key_valid,
+  output logic [LANES-1:0]     key_first,
+  output logic [LANES-1:0]     key_last,
+  output logic [LANES*128-1:0] key,
+  output logic [127:0]         value,
+  output logic [LANES-1:0]     query_swap
+);
+
+  logic               reset_q;
+  logic               enable;
+  logic               gated_clock;
+  logic               bank_q;         // current buffer of every level, 0 is the a buffer
+  logic [5:0]         sram_ce;        // index 2 * level + bank
+  logic [5:0]         sram_we;
+  logic [5:0][5:0]    sram_addr;
+  logic [5:0][255:0]  sram_rdata;
+  logic               fetch_valid;
+  logic [1:0]         fetch_level;
+  logic               fetch_bank;
+  logic               fetch_missing;
+  logic               fetch_first;
+  logic               fetch_last;
+  logic [255:0]       fetch_word;
+  logic               select_valid;
+  logic               select_last;
+  logic [255:0]       select_q;
+  logic [LANES-1:0]   swap_q;
+  logic [LANES-1:0]   key_valid_q;
+  logic [LANES-1:0]   key_first_q;
+  logic [LANES-1:0]   key_last_q;
+  logic [LANES-1:0][127:0] key_q;
+  logic [5:0]         line_valid;
+  logic [6:0][127:0]  line_q;
+
+  // RESET AND CLOCK GATE
+  always_ff @(posedge clk) reset_q <= ~reset_sync_n;
+
+  assign enable = reset_q | kv_swap | read_valid | fetch_valid | select_valid | (|line_valid);
+
+  xsa_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // BANK SELECT
+  always_ff @(posedge gated_clock) begin
+    if (reset_q)
+      bank_q <= 1'b0;
+    else if (kv_swap)
+      bank_q <= ~bank_q;
+  end
+
+  // SRAM PORTS
+  // The sequencer reads the current buffer of a level and the ingress writes
+  // the next one, so each SRAM takes its port from one side only.
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      if (bank_q == 1'(s % 2)) begin
+        sram_ce[s]   = read_valid & (read_level == 2'(s / 2));
+        sram_we[s]   = 1'b0;
+        sram_addr[s] = read_addr;
+      end else begin
+        sram_ce[s]   = kv_write_valid & (kv_write_level == 2'(s / 2));
+        sram_we[s]   = 1'b1;
+        sram_addr[s] = kv_write_addr;
+      end
+    end
+  end
+
+  xsa_sram u_sram_l0a (
+    .clk   (clk),
+    .ce    (sram_ce[0]),
+    .we    (sram_we[0]),
+    .addr  (sram_addr[0]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[0])
+  );
+
+  xsa_sram u_sram_l0b (
+    .clk   (clk),
+    .ce    (sram_ce[1]),
+    .we    (sram_we[1]),
+    .addr  (sram_addr[1]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[1])
+  );
+
+  xsa_sram u_sram_l1a (
+    .clk   (clk),
+    .ce    (sram_ce[2]),
+    .we    (sram_we[2]),
+    .addr  (sram_addr[2]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[2])
+  );
+
+  xsa_sram u_sram_l1b (
+    .clk   (clk),
+    .ce    (sram_ce[3]),
+    .we    (sram_we[3]),
+    .addr  (sram_addr[3]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[3])
+  );
+
+  xsa_sram u_sram_l2a (
+    .clk   (clk),
+    .ce    (sram_ce[4]),
+    .we    (sram_we[4]),
+    .addr  (sram_addr[4]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[4])
+  );
+
+  xsa_sram u_sram_l2b (
+    .clk   (clk),
+    .ce    (sram_ce[5]),
+    .we    (sram_we[5]),
+    .addr  (sram_addr[5]),
+    .wdata (kv_write_data),
+    .rdata (sram_rdata[5])
+  );
+
+  // READ STAGE
+  // The bank is kept with the read, because the swap after a window's last
+  // read toggles it at the edge that samples that read.
+  always_ff @(posedge gated_clock) begin
+    if (reset_q)
+      fetch_valid <= 1'b0;
+    else
+      fetch_valid <= read_valid;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (read_valid) begin
+      fetch_level   <= read_level;
+      fetch_bank    <= bank_q;
+      fetch_missing <= read_missing;
+      fetch_first   <= read_first;
+      fetch_last    <= read_last;
+    end
+  end
+
+  // SELECT REGISTER
+  always_comb begin
+    case (fetch_level)
+      2'd0:    fetch_word = fetch_bank ? sram_rdata[1] : sram_rdata[0];
+      2'd1:    fetch_word = fetch_bank ? sram_rdata[3] : sram_rdata[2];
+      default: fetch_word = fetch_bank ? sram_rdata[5] : sram_rdata[4];
+    endcase
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (fetch_valid)
+      select_q <= fetch_missing ? '0 : fetch_word;
+  end
+
+  // The swap copies stand in for the first flag of the select stage, and each
+  // lane gets its own so that it can be placed at that lane.
+  always_ff @(posedge gated_clock) begin
+    if (reset_q) begin
+      select_valid <= 1'b0;
+      select_last  <= 1'b0;
+      swap_q       <= '0;
+    end else begin
+      select_valid <= fetch_valid;
+      select_last  <= fetch_valid & fetch_last;
+      swap_q       <= {LANES{fetch_valid & fetch_first}};
+    end
+  end
+
+  // BROADCAST REGISTERS
+  for (genvar i = 0; i < LANES; i++) begin : gen_copy
+    always_ff @(posedge gated_clock) begin
+      if (reset_q) begin
+        key_valid_q[i] <= 1'b0;
+        key_first_q[i] <= 1'b0;
+        key_last_q[i]  <= 1'b0;
+      end else begin
+        key_valid_q[i] <= select_valid;
+        key_first_q[i] <= swap_q[i];
+        key_last_q[i]  <= select_last;
+      end
+    end
+
+    always_ff @(posedge gated_clock) begin
+      if (select_valid)
+        key_q[i] <= select_q[127:0];
+    end
+
+    assign key[128*i +: 128] = key_q[i];
+  end
+
+  // VALUE DELAY LINE
+  always_ff @(posedge gated_clock) begin
+    if (reset_q)
+      line_valid <= '0;
+    else
+      line_valid <= {line_valid[4:0], select_valid};
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (select_valid)
+      line_q[0] <= select_q[255:128];
+  end
+
+  for (genvar k = 1; k < 7; k++) begin : gen_line
+    always_ff @(posedge gated_clock) begin
+      if (line_valid[k-1])
+        line_q[k] <= line_q[k-1];
+    end
+  end
+
+  assign key_valid  = key_valid_q;
+  assign key_first  = key_first_q;
+  assign key_last   = key_last_q;
+  assign value      = line_q[6];
+  assign query_swap = swap_q;
+
+endmodule
