@@ -194,7 +194,8 @@ Error handling
 
 The block keeps two window numbers: q, the tag it expects on the next query
 packet, and e, the tag of the window whose key-value packets it is receiving.
-Both are 0 after reset. A tag difference is taken modulo 16, so d = t - q (or
+Both are 0 after reset. Window e is closed, and e advances, as soon as its
+third level has arrived, so a later packet with the old tag is stale. A tag difference is taken modulo 16, so d = t - q (or
 t - e) lies between 0 and 15, and 1 to 7 means a later window.
 
 A window is flagged when any of the cases below names it. Every flagged window
