@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the architecture (or the reason for none) and the test
+or run that covers it. Rows D14 to D16 come from a second reading of the plan
+and were settled in the interface note before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One window and then no traffic: the rows of the last pass would leave
+       only when the next pass's first key arrives, so the block stalls at the
+       first window boundary.
+     - serious
+     - A last-key flag moves each lane's row when it leaves the accumulate
+       stage. The next window starts once the previous one has issued its
+       last read.
+     - bench runs ``idle`` (one window after idle, all rows and tlast) and
+       ``sustained``
+   * - D2
+     - 191 keys at p = 2^-9 with values 2^-5: each term is 2^-14, below a
+       2^-13 accumulator step, so the accumulators drop what the sum keeps
+       and the result is 27% low.
+     - serious
+     - Accumulators of 43 bits with 24 fraction bits, so every p x v adds
+       exactly.
+     - directed case in ``extreme``, bit-exact against the model, which is
+       held within 1% of the real-number softmax there
+   * - D3
+     - Q0, K0L0, K0L1, K0L2, Q1, K1L0, K1L1, Q2, K2L0, K1L2 kept the first
+       sender rules, yet K2L0 waits for a swap that needs K1L2 behind it.
+     - serious
+     - All key-value packets of window w come before any of window w+1.
+       Packets now carry a window tag, so a packet of a later window closes
+       the earlier one instead of waiting for it.
+     - bench runs ``interleave`` (every level order and lead) and
+       ``malformed`` (duplicates end flagged, no hang)
+   * - D4
+     - ``m_axis_tready`` low for 600 cycles: rows arrive every 192 cycles and
+       overwrite held rows.
+     - serious
+     - Lanes stop at a pass boundary when the result buffer is not free (see
+       D14 for the exact rule).
+     - bench run ``backpressure``
+   * - D5
+     - With the query ring full, Q8 waits for window 0's words and KV1 waits
+       behind it, about 1,730 to 1,936 cycles a window.
+     - serious
+     - Ring words are freed when read, shadow queries are loaded at the start
+       of a pass, and the sender runs at most six windows ahead.
+     - bench run ``sustained`` at the largest lead, ``window_cycles`` at most
+       1,600
+   * - D6
+     - A unit idle at reset keeps its clock gated, so its flip-flops keep X or
+       stale state and ``m_axis_tvalid`` stays high through reset.
+     - serious
+     - Each gate's enable includes its unit's reset. The synchronizer and the
+       reset registers run on the free clock, and the synchronizer clears
+       the ready and valid flip-flops directly.
+     - four-state reset run of the simulator with no unknown control output
+       (not built yet); bench run ``reset`` with a reset during an egress stall
+   * - D7
+     - SRAMs rotated by 90 degrees put their 521 M4 pins across the M4
+       direction, and their M4 supply stripes run parallel to the M5 straps,
+       which then never join them.
+     - serious
+     - R0 or MY only, mirrored pairs sharing a 20 um escape channel.
+     - floorplan check in CI (orientations), placement and routing with no
+       pin access error, the sign-off macros and grid checks
+   * - D8
+     - Lanes of 24,000 cells give 37,100 placed cells at one lane and 63,300
+       at two, so "nearest 48,000" picks one lane, which needs 3,072 cycles a
+       window.
+     - serious
+     - ``LANES`` is 2 or 3 only.
+     - cell counts per lane of the first synthesis, in the run records
+   * - D9
+     - With ``m_axis_tready`` into one register, the output group either
+       repeats a beat or drops tvalid before the handshake.
+     - moderate
+     - Ready drives the output group's load enable and the skid state, and
+       the ready passed back into the pipeline is registered.
+     - bench runs ``stalls`` and ``backpressure`` with the AXI4-Stream hold
+       check on every beat
+   * - D10
+     - A stream with no configuration packet has no defined ``query_count``
+       or ``score_scale``.
+     - moderate
+     - Reset values 16 and 0x05C, kept until the next configuration.
+     - bench run ``sustained``, which sends no configuration packet
+   * - D11
+     - Beats are taken between ``rst_n`` falling and the unit reset, and an
+       egress window cut by reset merges with the next at the receiver.
+     - moderate
+     - The synchronizer's output clears the ready and valid flip-flops. Entry
+       and exit latencies are stated, and the neighbours share ``rst_n``.
+     - bench run ``reset``: ready and valid checked cycle by cycle, and a
+       beat offered in the first cycle after reset ends
+   * - D12
+     - q = k = 448 gives a product of 200,704, which wraps in a signed 36-bit
+       field in units of 2^-18.
+     - moderate
+     - Sign and 36-bit magnitude, and a 41-bit signed sum.
+     - directed case in ``extreme`` with the largest operands
+   * - D13
+     - ``cells = 96000`` in the limits allows synthesis to reach 144,000
+       cells, twice the estimate.
+     - moderate
+     - No change. The figure is a ceiling on synthesized size. The size
+       itself is held by the ``LANES`` rule, the 53% starting utilization and
+       the outline frozen at RTL freeze.
+     - cells counted at every synthesis in the run records
+   * - D14
+     - Two lanes, passes back to back. Pass p's rows enter the result buffer
+       at about cycle 202 and egress ready then stays low for 300 cycles.
+       Pass p+1 started at cycle 192, when nobody could know that the buffer
+       would be free at 394, when its rows arrive. Short random stalls never
+       show it.
+     - serious
+     - Rows move only into an empty buffer and otherwise wait in the lanes'
+       gated accumulators. A pass starts only in a cycle in which the buffer
+       is empty. Passes stay back to back, because the buffer drains in
+       under 100 cycles.
+     - bench run ``backpressure`` (ready low for hundreds of cycles in
+       mid-window)
+   * - D15
+     - A reserved-type packet in place of window 0's level 1 packet makes
+       window 1's level 0 packet a duplicate and shifts every later window by
+       one level, without a flag. Two reserved query packets in a row leave a
+       key-value window with no query, and the next key-value packet then
+       waits forever for a swap ahead of the query that could start it.
+     - serious
+     - Query and key-value packets carry a window tag. A packet of a later
+       window closes the earlier one with its missing parts zero and flags
+       it. A key-value packet whose query is missing queues a flagged window
+       with zero queries first.
+     - case ``lost`` in bench run ``malformed``
+   * - D16
+     - A query packet of 10 beats with ``query_count`` 16: the ingress writes
+       five ring words, while a sequencer using ``query_count`` frees eight
+       and reads the next window's queries from then on. A sequencer using
+       the received count instead sends 40 beats where the receiver expects
+       64.
+     - moderate
+     - Every window produces ``query_count`` rows and owns
+       ``ceil(query_count/2)`` ring words. The missing queries are zero and
+       the window is flagged. Extra beats are dropped.
+     - case ``malformed`` (short and long query packets) in bench run
+       ``malformed``

@@ -1,0 +1,36 @@
+include = "signoff/xsa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xsa/synth/xsa.v"
+def = "build/xsa/pnr/xsa_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xsa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xsa_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the eight chains stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flip-flops on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizer is part of a chain and shifts like any other flip-flop"
