@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CHECK = Path(__file__).with_name("check_floorplan.py")
+
+
+def run_check(def_file, chains, settings):
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--chains", str(chains),
+                             "--settings", str(settings)], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def units_of(text):
+    return int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+
+
+def keepout_centre(text, settings_text):
+    numbers = [int(n) for n in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ")
+               .replace(")", " ").split()]
+    share_x = float(re.search(r"^set keepout_x_share (\S+)", settings_text, re.M).group(1))
+    share_y = float(re.search(r"^set keepout_y_share (\S+)", settings_text, re.M).group(1))
+    return round(max(numbers[0::2]) * share_x), round(max(numbers[1::2]) * share_y)
+
+
+# BAD INPUTS
+def cell_in_keepout(text, settings_text, chains_text):
+    x, y = keepout_centre(text, settings_text)
+    pattern = re.compile(r"^(\s*- \S+ (?!TAP|fakeram)\S+ \+ PLACED \( )-?\d+ -?\d+( \) \S+)", re.M)
+    return pattern.sub(rf"\g<1>{x} {y}\g<2>", text, count=1), settings_text, chains_text
+
+
+def pin_on_wrong_side(text, settings_text, chains_text):
+    numbers = [int(n) for n in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ")
+               .replace(")", " ").split()]
+    start = text.index("- s_axis_tdata[0] ")
+    end = text.index(";", start)
+    pin = re.sub(r"PLACED \( -?\d+ (-?\d+) \) \S+", rf"PLACED ( {max(numbers[0::2])} \g<1> ) FW",
+                 text[start:end])
+    return text[:start] + pin + text[end:], settings_text, chains_text
+
+
+def macro_turned(text, settings_text, chains_text):
+    pattern = re.compile(r"^(\s*- \S+ fakeram7_64x256 \+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) )\S+", re.M)
+    return pattern.sub(r"\g<1>S", text, count=1), settings_text, chains_text
+
+
+def rail_in_keepout(text, settings_text, chains_text):
+    x, y = keepout_centre(text, settings_text)
+    wire = f"- VDD ( * VDD ) + USE POWER + ROUTED M2 18 ( {x - 1000} {y} ) ( {x + 1000} * ) ;\n"
+    start = text.index("\n", text.index("\nSPECIALNETS") + 1) + 1
+    return text[:start] + wire + text[start:], settings_text, chains_text
+
+
+def chains_unbalanced(text, settings_text, chains_text):
+    lines = chains_text.splitlines()
+    first = [i for i, line in enumerate(lines) if line.startswith("chain ")]
+    moved = lines[first[1] + 1:first[1] + 4]
+    del lines[first[1] + 1:first[1] + 4]
+    lines[first[0] + 1:first[0] + 1] = moved
+    return text, settings_text, "\n".join(lines) + "\n"
+
+
+def chain_ends_on_sync(text, settings_text, chains_text):
+    lines = chains_text.splitlines()
+    sync = next(i for i, line in enumerate(lines) if "u_reset_sync" in line)
+    heads = [i for i, line in enumerate(lines) if line.startswith("chain ")] + [len(lines)]
+    end = next(head for head in heads if head > sync) - 1
+    lines[sync], lines[end] = lines[end], lines[sync]
+    return text, settings_text, "\n".join(lines) + "\n"
+
+
+def layers_too_high(text, settings_text, chains_text):
+    return text, re.sub(r"^set signal_layers \S+", "set signal_layers M2-M8", settings_text, flags=re.M), chains_text
+
+
+CASES = [
+    (cell_in_keepout, "cells overlap the keep-out"),
+    (pin_on_wrong_side, "pin s_axis_tdata[0] is on the east edge"),
+    (macro_turned, "has orientation S"),
+    (rail_in_keepout, "lie in the keep-out"),
+    (chains_unbalanced, "scan chains are unbalanced"),
+    (chain_ends_on_sync, "ends on the synchronizer flop"),
+    (layers_too_high, "signal_layers M2-M8 go above M7"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    code, output = run_check(args.def_file, args.chains, args.settings)
+    if code != 0:
+        print(output)
+        print("selftest: FAIL, the check does not pass the placed layout, so bad inputs prove nothing")
+        return 1
+    print("selftest: the placed layout passes")
+
+    text = Path(args.def_file).read_text()
+    settings_text = Path(args.settings).read_text()
+    chains_text = Path(args.chains).read_text()
+    failures = 0
+    for make_bad, expected in CASES:
+        bad_def, bad_settings, bad_chains = make_bad(text, settings_text, chains_text)
+        if (bad_def, bad_settings, bad_chains) == (text, settings_text, chains_text):
+            print(f"selftest: FAIL {make_bad.__name__} changed nothing")
+            failures += 1
+            continue
+        paths = work / f"{make_bad.__name__}.def", work / f"{make_bad.__name__}.chains", \
+            work / f"{make_bad.__name__}.settings.tcl"
+        for path, content in zip(paths, (bad_def, bad_chains, bad_settings)):
+            path.write_text(content)
+        code, output = run_check(*paths)
+        if code != 0 and expected in output:
+            print(f"selftest: {make_bad.__name__} is refused ({expected})")
+        else:
+            print(output)
+            print(f"selftest: FAIL {make_bad.__name__} exit {code}, wanted a fault with '{expected}'")
+            failures += 1
+    print(f"selftest: {'FAIL' if failures else 'PASS'} ({len(CASES) - failures} of {len(CASES)} bad inputs refused)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

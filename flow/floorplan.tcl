@@ -1,0 +1,279 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_verilog $netlist_file
+link_design $design
+read_constraints
+require_constrained
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set grid [$tech getManufacturingGrid]
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# MACROS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+puts "found [llength $srams] instances of $sram_master:"
+foreach inst $srams { puts "  [$inst getName]" }
+if {[llength $srams] != [llength $sram_names]} {
+  error "expected [llength $sram_names] instances of $sram_master, found [llength $srams]"
+}
+foreach name $sram_names {
+  set hits {}
+  foreach inst $srams {
+    if {[regexp "(^|\[./\])${name}\[./\]u_macro$" [$inst getName]]} { lappend hits $inst }
+  }
+  if {[llength $hits] != 1} { error "$name/u_macro matches [llength $hits] instances" }
+  set sram($name) [lindex $hits 0]
+}
+
+# OUTLINE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+# The height steps by 2.16 um, a whole number of rows (0.27) and of M4 tracks (0.048),
+# so that the north row is flush with the edge and its pins stay on track.
+set height_step 2.16
+set target_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set raw_height [expr {sqrt($target_area / $aspect_ratio)}]
+set core_height [expr {ceil($raw_height / $height_step) * $height_step}]
+set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "outline: cells %.1f um2 + macros %.1f um2 = %.1f um2" \
+  $cell_area $macro_area [expr {$cell_area + $macro_area}]]
+puts [format "outline: core %.1f um2 at %.0f%%, height sqrt(%.1f / %.2f) = %.3f, rounded up to %.2f um" \
+  $target_area [expr {100 * $start_utilization}] $target_area $aspect_ratio $raw_height $core_height]
+puts [format "outline: width %.2f x %.2f = %.3f um on the site grid" $aspect_ratio $core_height $core_width]
+puts [format "outline: die and core %.3f x %.3f um, %.1f um2, ratio %.3f, starting utilization %.1f%%" \
+  $core_width $core_height $core_area [expr {$core_width / $core_height}] \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAM ROWS
+set sram_width [microns [[$sram(u_sram_l0a) getMaster] getWidth]]
+set sram_height [microns [[$sram(u_sram_l0a) getMaster] getHeight]]
+set north_y [expr {$core_height - $sram_height}]
+# The pins are on the west edge at R0, so MY turns them east; each pair faces its channel.
+set north_row {u_sram_l0a MY u_sram_l0b R0 u_sram_l1a MY u_sram_l1b R0}
+set south_row {u_sram_l2a MY u_sram_l2b R0 u_sram_query MY}
+set channels {}
+foreach {row y} [list $north_row $north_y $south_row 0.0] {
+  set x 0.0
+  foreach {name orient} $row {
+    place_macro -macro_name [$sram($name) getName] -location [list $x $y] -orientation $orient -exact
+    $sram($name) setPlacementStatus FIRM
+    set x [expr {$x + $sram_width}]
+    if {$orient eq "MY"} {
+      lappend channels [list $x $y [expr {$x + $channel_width}] [expr {$y + $sram_height}]]
+      set x [expr {$x + $channel_width}]
+    }
+  }
+}
+foreach name $sram_names {
+  set sram_box($name) [box_microns [$sram($name) getBBox]]
+  puts [format "macro %-12s %-3s %s" $name [$sram($name) getOrient] $sram_box($name)]
+}
+foreach channel $channels { puts "escape channel [format {%.3f %.3f %.3f %.3f} {*}$channel]" }
+set south_row_end [lindex $channels end 2]
+
+# KEEP-OUT
+proc on_grid {value} {
+  global grid dbu
+  set step [expr {double($grid) / $dbu}]
+  return [expr {round($value / $step) * $step}]
+}
+set keepout_x [expr {$keepout_x_share * $core_width}]
+set keepout_y [expr {$keepout_y_share * $core_height}]
+set half [expr {$keepout_size / 2.0}]
+set keepout [list [on_grid [expr {$keepout_x - $half}]] [on_grid [expr {$keepout_y - $half}]] \
+                  [on_grid [expr {$keepout_x + $half}]] [on_grid [expr {$keepout_y + $half}]]]
+puts "keep-out $keepout"
+create_blockage -region $keepout
+lassign $keepout x1 y1 x2 y2
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# MACRO CHECKS
+set faults 0
+foreach name $sram_names {
+  set inst $sram($name)
+  lassign $sram_box($name) bx1 by1 bx2 by2
+  lassign [$inst getLocation] lx ly
+  if {[$inst getOrient] ni {R0 MY}} { puts "ERROR: $name is [$inst getOrient]"; incr faults }
+  if {$bx1 < 0 || $by1 < 0 || $bx2 > $core_width || $by2 > $core_height} {
+    puts "ERROR: $name lies outside the core"; incr faults
+  }
+  if {$lx % $grid != 0 || $ly % $grid != 0} { puts "ERROR: $name is off the manufacturing grid"; incr faults }
+  if {[boxes_overlap $sram_box($name) $keepout]} { puts "ERROR: $name overlaps the keep-out"; incr faults }
+  foreach other $sram_names {
+    if {$other ne $name && [boxes_overlap $sram_box($name) $sram_box($other)]} {
+      puts "ERROR: $name overlaps $other"; incr faults
+    }
+  }
+}
+if {$faults > 0} { error "$faults faults in the macro placement" }
+
+# CHANNELS
+# The escape channels carry about a thousand SRAM pins each, so global placement keeps
+# cells out of them. The blockages are soft because the taps in them are fixed cells.
+foreach channel $channels {
+  create_blockage -region $channel -soft
+}
+
+# ROWS AND TAPS
+# tapcell cuts rows at macros only, so the rows through the keep-out are cut here first.
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ky1 || [$box yMin] >= $ky2 || [$box xMax] <= $kx1 || [$box xMin] >= $kx2} { continue }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set step [$row getSpacing]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] ox oy
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set left_sites [expr {($kx1 - $ox) / $step}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $ox $oy $orient HORIZONTAL $left_sites $step
+  }
+  set east_x [expr {$ox + (($kx2 - $ox + $step - 1) / $step) * $step}]
+  set right_sites [expr {($row_end - $east_x) / $step}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $oy $orient HORIZONTAL $right_sites $step
+  }
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set rows_in_keepout 0
+foreach row [$block getRows] {
+  if {[boxes_overlap [box_microns [$row getBBox]] $keepout]} { incr rows_in_keepout }
+}
+set taps_in_keepout 0
+foreach inst [$block getInsts] {
+  if {[boxes_overlap [box_microns [$inst getBBox]] $keepout]} { incr taps_in_keepout }
+}
+puts "rows through the keep-out $rows_in_keepout, cells in it $taps_in_keepout"
+
+# TAP RULE
+# Each stretch of row must see a tap within the rule along both wells, that is in the
+# row itself or in the neighbour row that shares the well.
+set pieces {}
+foreach row [$block getRows] {
+  lassign [box_microns [$row getBBox]] rx1 ry1 rx2 ry2
+  lappend pieces [list [format %.3f $ry1] $rx1 $rx2]
+}
+set taps_at [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} { continue }
+  lassign [box_microns [$inst getBBox]] tx1 ty1 tx2 ty2
+  dict lappend taps_at [format %.3f $ty1] [expr {($tx1 + $tx2) / 2.0}]
+}
+proc stretch_covered {x1 x2 taps reach} {
+  set spans {}
+  foreach tap $taps {
+    if {$tap < $x1 - $reach || $tap > $x2 + $reach} { continue }
+    lappend spans [list [expr {$tap - $reach}] [expr {$tap + $reach}]]
+  }
+  set reached $x1
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span s1 s2
+    if {$s1 > $reached} { return 0 }
+    if {$s2 > $reached} { set reached $s2 }
+  }
+  return [expr {$reached >= $x2}]
+}
+set untapped 0
+foreach piece $pieces {
+  lassign $piece y x1 x2
+  set own {}
+  foreach tap [expr {[dict exists $taps_at $y] ? [dict get $taps_at $y] : {}}] {
+    if {$tap >= $x1 && $tap <= $x2} { lappend own $tap }
+  }
+  foreach side {-1 1} {
+    set near_y [format %.3f [expr {$y + $side * $row_height}]]
+    set taps $own
+    if {[dict exists $taps_at $near_y]} {
+      foreach tap [dict get $taps_at $near_y] {
+        if {$tap >= $x1 && $tap <= $x2} { lappend taps $tap }
+      }
+    }
+    if {![stretch_covered $x1 $x2 $taps $tap_rule]} {
+      incr untapped
+      if {$untapped <= 10} { puts "row at y $y from $x1 to $x2 lacks a tap within $tap_rule um" }
+    }
+  }
+}
+puts "tap rule: [llength $pieces] row pieces, [dict size $taps_at] rows with taps, $untapped wells out of reach"
+if {$untapped > 0} { error "$untapped row wells lack a tap within $tap_rule um" }
+
+# PINS
+# Vertical edges take the horizontal layers (M4, M6) and the south edge a vertical one (M5).
+set ingress [get_ports {s_axis_*}]
+set egress [get_ports {m_axis_*}]
+set pin_floor [expr {$sram_height + $macro_halo}]
+set pin_ceiling [expr {$core_height - $sram_height - $macro_halo}]
+set_io_pin_constraint -pin_names $ingress -region left:$pin_floor-$pin_ceiling
+set_io_pin_constraint -pin_names $egress -region right:*
+
+set south_pins {}
+for {set bit 7} {$bit >= 0} {incr bit -1} { lappend south_pins "scan_in\[$bit\]" }
+lappend south_pins scan_en clk rst_n
+for {set bit 0} {$bit < 8} {incr bit} { lappend south_pins "scan_out\[$bit\]" }
+set group_width [expr {([llength $south_pins] - 1) * $south_pin_pitch}]
+set group_centre [expr {($south_row_end + $core_width) / 2.0}]
+set clk_index [lsearch $south_pins clk]
+set first_x [expr {$group_centre - $clk_index * $south_pin_pitch}]
+set index 0
+foreach pin $south_pins {
+  place_pin -pin_name $pin -layer [lindex $pin_layers_south 0] \
+    -location [list [expr {$first_x + $index * $south_pin_pitch}] 0] -force_to_die_boundary
+  incr index
+}
+place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -corner_avoidance 2
+
+foreach pin {scan_in[7] clk scan_out[7]} {
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  puts "pin $pin at [microns [$box xMin]] [microns [$box yMin]]"
+}
+
+save_stage floorplan
+report_utilization floorplan

@@ -1,0 +1,68 @@
+# PATHS
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
+set design xsa
+set netlist_file build/xsa/synth/xsa.v
+if {[info exists ::env(XSA_NETLIST)]} { set netlist_file $::env(XSA_NETLIST) }
+set sdc_file constraints/xsa_flow.sdc
+if {[info exists ::env(XSA_SDC)]} { set sdc_file $::env(XSA_SDC) }
+set pnr_dir build/xsa/pnr
+if {[info exists ::env(XSA_PNR_DIR)]} { set pnr_dir $::env(XSA_PNR_DIR) }
+set thread_count 4
+
+# LIBRARIES
+set lib_dir $platform_dir/lib/NLDM
+set corner SS
+set vt_flavors {LVT SLVT}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master fakeram7_64x256
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set aspect_ratio 1.6
+set start_utilization 0.53
+set sram_names {u_sram_l0a u_sram_l0b u_sram_l1a u_sram_l1b u_sram_l2a u_sram_l2b u_sram_query}
+set channel_width 20.0
+set macro_halo 2.0
+set keepout_size 20.0
+set keepout_x_share 0.35
+set keepout_y_share 0.60
+set keepout_layers {M1 M2 M3 M4}
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5}
+set south_pin_pitch 1.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_rule 30.0
+
+# POWER
+set macro_pin_layer M4
+set block_pin_layer M7
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0}
+set m6_m7_cut_pitch {0.078 0.078}
+
+# SCAN
+set flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(.*)$}
+set scan_master_format SDFHx%s_ASAP7_75t_%s
+set scan_chain_count 8
+set scan_enable_port scan_en
+set sync_pattern {*u_reset_sync*}
+set scan_band_height 10.8
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0
+set max_utilization 80
