@@ -6,7 +6,8 @@ finest feature-pyramid level. Each query attends to a 64-token window at each
 of three levels, 192 keys in all, with head dimension 16. Q, K and V arrive as
 FP8 E4M3 on one 128-bit AXI4-Stream input, and each result row leaves as 16
 BF16 values on a 64-bit AXI4-Stream output. The block is one flat hardened
-macro in ASAP7 at 900 MHz (1.111 ns) with seven ``fakeram7_64x256`` SRAMs.
+macro in ASAP7 at 900 MHz (1.111 ns) with seven ``fakeram7_64x256`` SRAMs
+and about 60,000 placed cells at two lanes.
 What is seen at the pins is specified in the interface note; this note
 describes how the block is built.
 
@@ -307,9 +308,12 @@ Budgets
   output and setup of a scan flip-flop leave about 900 ps of logic at SS. The
   SRAM's 218 ps read ends at the select register beside it. The ingress inputs
   leave 600 ps to their first register, and the egress ready 500 ps.
-- Area: the plan estimated 18,800 synthesized cells a lane and 11,000 of
-  shared logic, about 48,600 at two lanes. The measured counts and the choice
-  of ``LANES`` are in the run records.
+- Area: the first synthesis gave 19,500 cells a lane and 15,100 of shared
+  logic, 54,100 standard cells at two lanes, and placement brought the block
+  to 60,200 cells with taps and repair buffers. The plan had estimated 48,600
+  at synthesis. Two lanes remain nearest the planned size (three would give
+  about 81,700 placed cells), so ``LANES`` is 2. The run records keep the
+  counts by unit.
 - Power: idle at most 15% of full load, so every unit is gated and at most 5%
   of the flip-flops run on the free clock. A quarter-rate load at most 40%.
   SRAMs are budgeted at 1.5 mW each for IR.
