@@ -94,12 +94,12 @@ module xsa_divider (
   // subtracts only 25 bits. The quotient bits shift into the low end of the
   // word that feeds the dividend bits in from its high end.
   logic        valid_d     [STAGES+1];
-  logic        last_d      [STAGES+1];
-  logic        error_d     [STAGES+1];
-  logic        sign_d      [STAGES+1];
+  logic [STAGES:0] last_d;
+  logic [STAGES:0] error_d;
+  logic [STAGES:0] sign_d;
   logic [23:0] remainder_d [STAGES+1];
   logic [9:0]  quotient_d  [STAGES+1];
-  logic        sticky_d    [STAGES+1];
+  logic [STAGES:0] sticky_d;
   logic [23:0] divisor_d   [STAGES+1];
   logic [7:0]  exponent_d  [STAGES+1];
 
