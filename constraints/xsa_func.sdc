@@ -1,0 +1,51 @@
+# CLOCK
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has one Liberty view for every corner, so its delays carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# MODE
+# Functional operation holds scan_en low, which also leaves every clock gate to its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS
+# The drivers name the slow library, so the block's Liberty views are written with SDC_NO_DRIVERS set.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  source constraints/xsa_drivers.sdc
+}
+
+# PORTS
+source constraints/xsa_ports.sdc
+
+# INGRESS
+set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -max 445 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 445 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# EGRESS
+set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$outside -max 555 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+set_input_delay {*}$outside -max 555 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+
+# SCAN
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside 0 $scan_inputs
+set_output_delay {*}$outside 0 $scan_outputs
+# The chains carry tester data only while scan_en is high, at the 10 ns shift clock.
+# Setup through the scan pins is judged in shift mode, and their hold stays here.
+set_false_path -setup -from $scan_inputs
+# As above, for the chain ends.
+set_false_path -setup -to $scan_outputs
