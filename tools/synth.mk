@@ -1,0 +1,41 @@
+# SYNTHESIS AND EQUIVALENCE
+SYNTH_DIR := build/xsa/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/xsa.v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC := constraints/xsa_func.sdc constraints/xsa_ports.sdc constraints/xsa_drivers.sdc
+PLACED_NETLIST := build/xsa/pnr/xsa_placed.v
+EQCHECK_DIR := build/xsa/eqcheck
+EQCHECK_WALL_S ?= 1800
+SLVT_MAX_PCT := 28
+
+.PHONY: synth equiv equiv-synth tools-check
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
+	@test -n "$(SYNTH_RTL)" || { echo "synth: no rtl/*.sv"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_STAGES)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_STAGES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -E 'FLOW-04[02]|SEQ-011|PROOF-001' $(SYNTH_DIR)/synth.log
+	@! grep -q FLOW-042 $(SYNTH_DIR)/synth.log \
+	  || echo "synth: FLOW-042, the clock was out of reach and was relaxed; see $(SYNTH_DIR)/worst_ends.txt"
+	@cat $(SYNTH_DIR)/units.txt
+	@awk '/SLVT/ { share = $$NF; sub("%", "", share); if (share + 0 > $(SLVT_MAX_PCT)) \
+	  print "synth: SLVT share " share "% is above $(SLVT_MAX_PCT)%" }' $(SYNTH_DIR)/units.txt
+
+# Scan is not stitched in the synthesized netlist, so scan_out stays on both sides.
+equiv-synth: $(SYNTH_NETLIST)
+	EQCHECK_WALL_S=$(EQCHECK_WALL_S) tools/eqcheck/run.sh $(SYNTH_NETLIST) $(SYNTH_STAGES) \
+	  $(SYNTH_DIR)/libs.txt $(EQCHECK_DIR)/synth -- $(SYNTH_RTL)
+
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	EQCHECK_WALL_S=$(EQCHECK_WALL_S) tools/eqcheck/run.sh $(PLACED_NETLIST) $(SYNTH_STAGES) \
+	  $(SYNTH_DIR)/libs.txt $(EQCHECK_DIR)/placed --drop-scan-out -- $(SYNTH_RTL)
+
+# TOOLS ON PATH
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy verilator openroad klayout signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
