@@ -1,0 +1,38 @@
+# Elpasolite-XSA build
+
+PYTHON ?= python3
+BUILD  := build/xsa
+CONFIG := signoff/xsa.toml
+
+.PHONY: all cases model-test bench function early check ci signoff clean
+
+all: signoff
+
+include tools/synth.mk tools/pnr.mk
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# SIGN-OFF
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early
+
+check: check-floorplan check-floorplan-selftest
+
+ci: tools-check model-test function place equiv early check
+
+signoff: place
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/xsa build/signoff
