@@ -37,4 +37,5 @@ stage does not give the figure.
      - -
      - 19,830
 
-Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
+``r03_function.rst`` (bench, coverage and mutants, no layout figures).
