@@ -29,6 +29,10 @@ early: place
 
 check: check-floorplan check-floorplan-selftest
 
+# IR FEED POINTS
+signoff/xsa_power.toml: $(BUILD)/pnr/xsa_placed.def checks/ir_sources.py
+	$(PYTHON) checks/ir_sources.py --def $< --out $@
+
 ci: tools-check model-test function place equiv early check
 
 signoff: place

@@ -22,7 +22,13 @@ keep-out             20 x 20 um centred at 35% of the width and 60% of the
 ===================  ==========================================================
 
 The chip grid owns M8 and M9 and must cross the macro's M7 straps with M8
-straps of both supplies, joined by V7 vias at every crossing.
+straps of both supplies, joined by V7 vias at every crossing. We assume M8
+straps running east to west, one of each supply every 21.6 um (two M7
+pitches), VDD at 10.8 um plus multiples of 21.6 um from the macro's south
+edge and VSS halfway between. The macro's IR analysis feeds its grid at those
+crossings (154 VDD and 132 VSS points), so a chip grid with sparser M8 straps
+must redo it. In a hierarchy the drops add, so the 3% limit of the
+specification is shared between the chip grid and the macro.
 
 Pins
 ----

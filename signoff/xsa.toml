@@ -1,4 +1,4 @@
-include = "signoff/xsa.limits.toml"
+include = ["signoff/xsa.limits.toml", "signoff/xsa_power.toml"]
 design = "design.json"
 
 [files]
