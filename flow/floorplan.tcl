@@ -268,7 +268,19 @@ foreach pin $south_pins {
     -location [list [expr {$first_x + $index * $south_pin_pitch}] 0] -force_to_die_boundary
   incr index
 }
-place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -corner_avoidance 2
+# The M6 straps of the grid run out to the west and east edges, and a pin under one
+# would short to it, so the side pins keep clear of each strap pair. The grid's offset
+# is that of the first strap's centre line.
+set strap [dict create {*}$m6_strap]
+set strap_width [dict get $strap -width]
+set pair [expr {2 * $strap_width + [dict get $strap -spacing]}]
+set strap_bands {}
+for {set y [dict get $strap -offset]} {$y < $core_height} {set y [expr {$y + [dict get $strap -pitch]}]} {
+  set low [format %.3f [expr {max(0.0, $y - $strap_width / 2 - $strap_pin_clearance)}]]
+  set high [format %.3f [expr {min($core_height, $y - $strap_width / 2 + $pair + $strap_pin_clearance)}]]
+  lappend strap_bands -exclude left:$low-$high -exclude right:$low-$high
+}
+place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -corner_avoidance 2 {*}$strap_bands
 
 foreach pin {scan_in[7] clk scan_out[7]} {
   set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]

@@ -2,17 +2,30 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $pnr_dir
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
   global tech_lef cell_lefs sram_lef lib_dir corner vt_flavors sram_lib
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   read_lef $sram_lef
-  foreach vt $vt_flavors {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-      read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach vt $vt_flavors {
+      foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+        read_liberty $lib
+      }
     }
+    read_liberty $sram_lib
+    return
   }
-  read_liberty $sram_lib
+  # The SRAM has one view, so every corner reads the same file.
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach vt $vt_flavors {
+      foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${name}_nldm_2*.lib*]] {
+        read_liberty -corner $name $lib
+      }
+    }
+    read_liberty -corner $name $sram_lib
+  }
 }
 
 # Every object query in the SDC must match something. OpenSTA only warns on
@@ -37,6 +50,10 @@ proc read_constraints {} {
     rename ::strict_$query ::$query
   }
   if {$failed} { error $message }
+  # Re-creating the clock makes it ideal again, so a built tree is propagated here.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   set_dont_use $dont_use_cells
@@ -48,9 +65,9 @@ proc require_constrained {} {
   }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
   global pnr_dir design
-  read_libraries
+  read_libraries $corners
   read_db $pnr_dir/${design}_$name.odb
   read_constraints
 }
@@ -93,4 +110,68 @@ proc report_utilization {stage} {
     set used [expr {$used + [$master getWidth] * 1e-3 * [$master getHeight] * 1e-3}]
   }
   puts [format "%s: utilization %.1f%% (%.0f of %.0f um2)" $stage [expr {100.0 * $used / $core_area}] $used $core_area]
+}
+
+proc report_corner_slacks {stage} {
+  global timing_corners
+  foreach name $timing_corners {
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $name \
+      [worst_slack -max -corner $name] [total_negative_slack -max -corner $name] \
+      [worst_slack -min -corner $name] [total_negative_slack -min -corner $name]]
+  }
+}
+
+proc report_stage {stage} {
+  global pnr_dir timing_corners
+  set reports $pnr_dir/reports
+  file mkdir $reports
+  report_corner_slacks $stage
+  foreach name $timing_corners {
+    set tag [string tolower $name]
+    report_checks -scenes $name -path_delay max -group_path_count 20 -format end > $reports/${stage}_${tag}_setup_ends.rpt
+    report_checks -scenes $name -path_delay min -group_path_count 20 -format end > $reports/${stage}_${tag}_hold_ends.rpt
+    report_checks -scenes $name -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 \
+      > $reports/${stage}_${tag}_setup_paths.rpt
+    report_checks -scenes $name -path_delay min -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 \
+      > $reports/${stage}_${tag}_hold_paths.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  set file [open $reports/${stage}_electrical.rpt]
+  set violations [regexp -all {VIOLATED} [read $file]]
+  close $file
+  puts "$stage: $violations slew, cap or fanout violations"
+  report_design_area
+  report_utilization $stage
+  puts "$stage: [llength [[ord::get_db_block] getInsts]] instances"
+}
+
+# The timer gives one late and one early arrival a pin, the slow corner's with the late
+# derate and the fast corner's with the early one.
+proc report_register_clocks {stage} {
+  global sram_master
+  set late {}
+  set early {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_master} {
+      set pin [get_pins [$inst getName]/clk]
+      puts [format "%s: SRAM %s clock at %.1f ps late, %.1f ps early" $stage [$inst getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      continue
+    }
+    if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  foreach side {late early} {
+    set values [lsort -real [set $side]]
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    puts [format "%s: %d registers, %s clock arrival %.1f to %.1f ps, mean %.1f, spread %.1f" $stage \
+      [llength $values] $side [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}] \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
 }

@@ -9,10 +9,12 @@ if {[info exists ::env(XSA_SDC)]} { set sdc_file $::env(XSA_SDC) }
 set pnr_dir build/xsa/pnr
 if {[info exists ::env(XSA_PNR_DIR)]} { set pnr_dir $::env(XSA_PNR_DIR) }
 set thread_count 4
+if {[info exists ::env(XSA_THREADS)]} { set thread_count $::env(XSA_THREADS) }
 
 # LIBRARIES
 set lib_dir $platform_dir/lib/NLDM
 set corner SS
+set timing_corners {SS FF}
 set vt_flavors {LVT SLVT}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -36,6 +38,7 @@ set keepout_layers {M1 M2 M3 M4}
 set pin_layers_side {M4 M6}
 set pin_layers_south {M5}
 set south_pin_pitch 1.0
+set strap_pin_clearance 0.1
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_rule 30.0
@@ -66,3 +69,31 @@ set top_routing_layer M7
 set place_density 0.62
 set setup_margin 0
 set max_utilization 80
+
+# CLOCK TREE
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 30
+set cts_setup_margin 10
+set hold_margin 10
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M7 0.25}
+set route_timing_gate -20
+
+# DETAILED ROUTE
+set route_seed 0
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 2
+
+# FINISH
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# VIEWS
+set views_dir build/xsa/views
+if {[info exists ::env(XSA_VIEWS_DIR)]} { set views_dir $::env(XSA_VIEWS_DIR) }
+set views_sdc constraints/xsa_func.sdc

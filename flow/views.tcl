@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# The drivers name the slow library and would enter every arc of the model, so the
+# views are written from the constraints without them.
+set ::env(SDC_NO_DRIVERS) 1
+set sdc_file $views_sdc
+set corner $::env(XSA_VIEW_CORNER)
+set tag [string tolower $corner]
+file mkdir $views_dir
+
+set ::clock_tree_built 1
+open_stage final
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/${design}_$tag.spef
+read_spef $views_dir/${design}_$tag.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING MODEL
+write_timing_model -library_name ${design}_$tag -cell_name $design $views_dir/${design}_$tag.lib
+
+# The corner-free views come from the session of the first corner.
+if {$corner eq [lindex $timing_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_verilog -remove_cells [concat $filler_cells $tap_master] $views_dir/$design.v
+  write_sdc $views_dir/$design.sdc
+}
