@@ -30,13 +30,13 @@ early: place
 check: check-floorplan check-floorplan-selftest
 
 # IR FEED POINTS
-signoff/xsa_power.toml: $(BUILD)/pnr/xsa_placed.def checks/ir_sources.py
+signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.def checks/ir_sources.py
 	$(PYTHON) checks/ir_sources.py --def $< --out $@
 
 ci: tools-check model-test function place equiv early check
 
-signoff: place
-	signoff run $(CONFIG)
+signoff: gds views signoff/xsa_power.toml
+	signoff run $(CONFIG) -j 4
 
 clean:
 	rm -rf build/xsa build/signoff

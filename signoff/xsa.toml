@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/xsa/synth/xsa.v"
-def = "build/xsa/pnr/xsa_placed.def"
+def = "build/xsa/pnr/xsa_final.def"
+gds = "build/xsa/pnr/xsa_final.gds"
 
 [[mode]]
 name = "func"
