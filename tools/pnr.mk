@@ -10,7 +10,7 @@ LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
 PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-selftest cts route final gds views
+.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -82,11 +82,13 @@ $(VIEWS_DIR)/xsa_%.lib: $(PNR_DIR)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMO
 	  -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
 
-$(PNR_PICTURE): $(PNR_DIR)/xsa_placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) openroad -threads $(PNR_THREADS) -no_splash -exit \
-	  -log $(PNR_DIR)/picture.log flow/picture.tcl > /dev/null \
-	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+$(PNR_DIR)/xsa_%.png: $(PNR_DIR)/xsa_%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
+	  -no_splash -exit -log $(PNR_DIR)/picture_$*.log flow/picture.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/picture_$*.log; exit 1; }
 	@test -s $@
+
+picture-final: $(PNR_DIR)/xsa_final.png
 
 check-floorplan: $(PNR_DIR)/xsa_placed.def
 	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
