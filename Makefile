@@ -29,6 +29,11 @@ early: place
 
 check: check-floorplan check-floorplan-selftest
 
+# README PICTURE
+# Generated from the final layout by make picture-final, reduced for the README.
+doc/images/xsa_layout.png: $(BUILD)/pnr/xsa_final.png
+	convert $< -resize 800x -colors 64 $@
+
 # IR FEED POINTS
 signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.def checks/ir_sources.py
 	$(PYTHON) checks/ir_sources.py --def $< --out $@
