@@ -16,6 +16,9 @@ module xsa_egress (
 );
 
   // RESET AND CLOCK GATE
+  // The synchronized reset opens the gate one cycle before reset_q does, so
+  // that tvalid and its flags clear at the same edge as the ingress's tready,
+  // whatever state the gate's latch powers up in.
   logic       reset_q;
   logic       gated_clk;
   logic [1:0] count_q;  // beats in the skid buffer
@@ -25,7 +28,7 @@ module xsa_egress (
 
   xsa_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (beat_valid | m_axis_tvalid | (|count_q) | reset_q),
+    .enable      (beat_valid | m_axis_tvalid | (|count_q) | reset_q | ~reset_sync_n),
     .test_enable (scan_en),
     .gated_clock (gated_clk)
   );
@@ -64,7 +67,13 @@ module xsa_egress (
 
   always_ff @(posedge gated_clk)
     if (take)
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= head;
+      m_axis_tdata <= head[63:0];
+
+  always_ff @(posedge gated_clk)
+    if (~reset_sync_n)
+      {m_axis_tuser, m_axis_tlast} <= 2'b00;
+    else if (take)
+      {m_axis_tuser, m_axis_tlast} <= head[65:64];
 
   always_ff @(posedge gated_clk)
     m_axis_tvalid <= reset_sync_n & (offer | (m_axis_tvalid & ~m_axis_tready));
