@@ -1,0 +1,170 @@
+# OWN CHECKS
+PYTHON ?= python3
+CHECKS_DIR := build/xsa/checks
+CHECKS_PNR_DIR := build/xsa/pnr
+CHECKS_STAGE ?= placed
+CHECKS_DEF ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).def
+CHECKS_STAGE_NETLIST := $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).v
+CHECKS_NETLIST ?= $(if $(filter placed,$(CHECKS_STAGE))$(wildcard $(CHECKS_STAGE_NETLIST)),$(CHECKS_STAGE_NETLIST),$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v)
+CHECKS_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).spef)
+CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/xsa_scan_chains.txt
+CHECKS_CLOCK_STAGE ?= cts
+CHECKS_CLOCK_DEF ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).def
+CHECKS_CLOCK_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).spef)
+CHECKS_CLOCK_CORNER ?= SS
+CHECKS_POWER_CORNER := TT
+CHECKS_THREADS := 4
+CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
+CHECKS_RTL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram7_64x256.sv
+CHECKS_KIT_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+CHECKS_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_RUN_DIR := $(CHECKS_DIR)/$(CHECKS_STAGE)
+CHECKS_CLOCK_DIR := $(CHECKS_DIR)/$(CHECKS_CLOCK_STAGE)
+CHECKS_SELFTEST_DIR := $(CHECKS_DIR)/selftest
+CHECKS_SIM := poppy sim --threads $(CHECKS_THREADS)
+CHECKS_NETLIST_SIM := poppy sim -nospecify -v $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv
+CHECKS_OPENROAD := openroad -no_splash -exit -threads $(CHECKS_THREADS)
+
+.PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios \
+  scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest
+
+own-checks: scan-shift reset-x slvt clock-skew power-ratios
+
+own-checks-selftest: scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest \
+  power-ratios-selftest
+
+# CELL MODELS
+# The kit has models of its RVT cells only. The block uses the LVT and SLVT
+# cells, whose function is the same, so the models are renamed into the build
+# folder. The platform's dff.v is left out, because it redefines DFFHQN.
+CHECKS_KIT_FILES := $(addprefix $(CHECKS_KIT_CELLS)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+$(CHECKS_CELL_MODELS): $(CHECKS_KIT_FILES)
+	@mkdir -p $(dir $@)
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.tmp
+	mv $@.tmp $@
+
+# NETLIST FROM DEF
+# Stages after placement leave no netlist, so one is written from their DEF.
+$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(CHECKS_DEF) checks/write_netlist.tcl checks/load_design.tcl
+	@mkdir -p $(dir $@)
+	XSA_DEF=$(CHECKS_DEF) XSA_CORNER=$(CHECKS_POWER_CORNER) XSA_NETLIST_OUT=$@ \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/netlist/write_netlist.log checks/write_netlist.tcl > /dev/null \
+	  || { tail -n 20 $(CHECKS_DIR)/netlist/write_netlist.log; exit 1; }
+
+# SCAN SHIFT
+scan-shift: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_RUN_DIR)
+	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top scan_shift_tb $(CHECKS_NETLIST) \
+	  tb/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_RUN_DIR)/scan_shift.log 2>&1 \
+	  || { grep -v warning $(CHECKS_RUN_DIR)/scan_shift.log | tail -n 20; exit 1; }
+	@grep -v warning $(CHECKS_RUN_DIR)/scan_shift.log
+	@grep -q '^SCAN PASS' $(CHECKS_RUN_DIR)/scan_shift.log
+
+scan-shift-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	$(PYTHON) checks/break_scan_chain.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --chain 3 \
+	  --out $(CHECKS_SELFTEST_DIR)/broken_chain.v
+	! $(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top scan_shift_tb $(CHECKS_SELFTEST_DIR)/broken_chain.v \
+	  tb/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_SELFTEST_DIR)/broken_chain.log 2>&1
+	@grep '^chain 3\|SCAN FAIL' $(CHECKS_SELFTEST_DIR)/broken_chain.log
+	@grep -q '^SCAN FAIL 1 of 8' $(CHECKS_SELFTEST_DIR)/broken_chain.log
+	@echo "scan-shift-selftest: the broken chain is refused"
+	rm -f $(CHECKS_SELFTEST_DIR)/broken_chain.v
+
+# FOUR-STATE RESET
+# Both runs start from X, the netlist with the kit's cell models.
+CHECKS_RESET_CASE := tests/cases/single.in
+
+reset-x: $(CHECKS_RTL) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/reset_x_tb.sv $(CHECKS_RESET_CASE)
+	@mkdir -p $(CHECKS_RUN_DIR)
+	$(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/reset_x_tb.sv \
+	  +case=$(CHECKS_RESET_CASE) > $(CHECKS_RUN_DIR)/reset_x_rtl.log 2>&1; \
+	  rtl=$$?; grep -v warning $(CHECKS_RUN_DIR)/reset_x_rtl.log | sed 's/^/rtl: /'; \
+	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top reset_x_tb $(CHECKS_NETLIST) tb/reset_x_tb.sv \
+	  +case=$(CHECKS_RESET_CASE) > $(CHECKS_RUN_DIR)/reset_x_netlist.log 2>&1; \
+	  netlist=$$?; grep -v warning $(CHECKS_RUN_DIR)/reset_x_netlist.log | sed 's/^/netlist: /'; \
+	  test $$rtl -eq 0 -a $$netlist -eq 0
+	@grep -q '^RESET PASS' $(CHECKS_RUN_DIR)/reset_x_rtl.log
+	@grep -q '^RESET PASS' $(CHECKS_RUN_DIR)/reset_x_netlist.log
+
+# The copy loses the reset of the m_axis_tvalid flop, which must then be reported.
+reset-x-selftest: $(CHECKS_RTL) tb/reset_x_tb.sv $(CHECKS_RESET_CASE)
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	$(PYTHON) checks/break_reset.py --rtl rtl --out $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
+	! $(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset/*.sv \
+	  tb/reset_x_tb.sv +case=$(CHECKS_RESET_CASE) > $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log 2>&1
+	@grep 'unknown' $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log
+	@grep -q '^m_axis_tvalid unknown' $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log
+	@echo "reset-x-selftest: the flop without reset is reported"
+	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
+
+# SLVT SHARE
+slvt: $(CHECKS_NETLIST)
+	$(PYTHON) checks/slvt_share.py --netlist $(CHECKS_NETLIST)
+
+slvt-selftest: $(CHECKS_NETLIST)
+	$(PYTHON) checks/test_slvt_share.py --netlist $(CHECKS_NETLIST) --work $(CHECKS_SELFTEST_DIR)/slvt
+
+# CLOCK LATENCY AND SKEW
+clock-skew: $(CHECKS_CLOCK_DEF)
+	@mkdir -p $(CHECKS_CLOCK_DIR)
+	XSA_DEF=$(CHECKS_CLOCK_DEF) XSA_SPEF=$(CHECKS_CLOCK_SPEF) XSA_CORNER=$(CHECKS_CLOCK_CORNER) \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_CLOCK_DIR)/clock_skew.log checks/clock_skew.tcl > /dev/null \
+	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log | tail -n 30; exit 1; }
+	@grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log
+
+clock-skew-selftest: $(CHECKS_CLOCK_DEF)
+	$(PYTHON) checks/test_clock_skew.py --def $(CHECKS_CLOCK_DEF) --corner $(CHECKS_CLOCK_CORNER) \
+	  --work $(CHECKS_SELFTEST_DIR)/clock_skew --threads $(CHECKS_THREADS)
+
+# POWER RATIOS
+# The reference run of each test on the RTL gives its measurement window. The
+# netlist run then dumps that window alone and must report the same one.
+# The netlist starts with every flop and latch at 1: from X the closed egress
+# gate holds m_axis_tvalid unknown past the bench's third-edge check, and a
+# random start can offer a beat before the first edge.
+CHECKS_POWER_DIR := $(CHECKS_RUN_DIR)/power
+CHECKS_POWER_RUNS := sustained idle quarter
+CHECKS_POWER_WINDOWS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.window)
+CHECKS_POWER_VCDS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.vcd)
+CHECKS_POWER_SCOPE := xsa_power_tb/bench/dut
+CHECKS_POWER_ENV = XSA_DEF=$(CHECKS_DEF) XSA_SPEF=$(CHECKS_SPEF) XSA_CORNER=$(CHECKS_POWER_CORNER) \
+  XSA_VCD_SCOPE=$(CHECKS_POWER_SCOPE)
+
+# The dumps take several GB, so they go once the report is written.
+ifneq ($(CHECKS_KEEP_VCD),1)
+.INTERMEDIATE: $(CHECKS_POWER_VCDS)
+endif
+
+$(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/xsa_tb.sv
+	@mkdir -p $(CHECKS_POWER_DIR)
+	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/xsa_tb.sv +test=$* \
+	  > $(CHECKS_POWER_DIR)/$*_rtl.log 2>&1 || { tail -n 5 $(CHECKS_POWER_DIR)/$*_rtl.log; exit 1; }
+	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_rtl.log > $@.tmp
+	mv $@.tmp $@
+
+$(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(CHECKS_POWER_DIR)/%.window $(CHECKS_NETLIST) \
+  $(CHECKS_CELL_MODELS) tb/xsa_tb.sv tb/xsa_power_tb.sv
+	read start end < $<; \
+	$(CHECKS_NETLIST_SIM) --threads 1 -initreg 1 --top xsa_power_tb $(CHECKS_NETLIST) tb/xsa_tb.sv \
+	  tb/xsa_power_tb.sv +test=$* +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
+	  > $(CHECKS_POWER_DIR)/$*_netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_POWER_DIR)/$*_netlist.log; rm -f $@; exit 1; }
+	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_netlist.log --expect $< > /dev/null \
+	  || { rm -f $@; exit 1; }
+	$(PYTHON) checks/power_window.py cut --vcd $@ --window $< || { rm -f $@; exit 1; }
+
+power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DEF)
+	$(CHECKS_POWER_ENV) XSA_VCD_SUSTAINED=$(CHECKS_POWER_DIR)/sustained.vcd \
+	  XSA_VCD_IDLE=$(CHECKS_POWER_DIR)/idle.vcd XSA_VCD_QUARTER=$(CHECKS_POWER_DIR)/quarter.vcd \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_POWER_DIR)/power_ratios.log checks/power_ratios.tcl > /dev/null \
+	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log | tail -n 40; exit 1; }
+	@grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log
+
+# The bad inputs are made from the idle dump alone, the smallest of the three.
+power-ratios-selftest: $(CHECKS_DEF) $(CHECKS_POWER_DIR)/idle.vcd
+	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
+	  --work $(CHECKS_SELFTEST_DIR)/power --threads $(CHECKS_THREADS)
