@@ -8,7 +8,7 @@ CONFIG := signoff/xsa.toml
 
 all: signoff
 
-include tools/synth.mk tools/pnr.mk
+include tools/synth.mk tools/pnr.mk tools/checks.mk
 
 # MODEL AND CASES
 cases:

@@ -29,9 +29,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flip-flops on clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizer is part of a chain and shifts like any other flip-flop"
