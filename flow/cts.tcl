@@ -34,6 +34,11 @@ foreach bterm [$block getBTerms] {
   }
   incr port_buffers
 }
+# Repair would take a port buffer out again where it sees no timing gain, as
+# it did on rst_n, so the buffers are kept as placed.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 puts "port buffers: $port_buffers added"
 
 # SRAM CLOCK PINS
