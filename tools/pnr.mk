@@ -63,7 +63,9 @@ route: $(PNR_DIR)/xsa_routed.odb
 final: $(PNR_DIR)/xsa_final.odb
 gds: $(PNR_DIR)/xsa_final.gds
 
-$(PNR_DIR)/xsa_final.gds: $(PNR_DIR)/xsa_final.def flow/stream.py
+# The DEF is written by the final stage, so the stream waits on its database;
+# make does not look at a target again whose rule has no recipe.
+$(PNR_DIR)/xsa_final.gds: $(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.def flow/stream.py
 	taskset -c $(PNR_WIDE_CORES) klayout -zz -r flow/stream.py \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/xsa_final.def -rd gds_file=$@ \
 	  > $(PNR_DIR)/stream.log 2>&1 || { tail -n 20 $(PNR_DIR)/stream.log; rm -f $@; exit 1; }
