@@ -35,8 +35,8 @@ doc/images/xsa_layout.png: $(BUILD)/pnr/xsa_final.png
 	convert $< -resize 800x -colors 64 $@
 
 # IR FEED POINTS
-signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.def checks/ir_sources.py
-	$(PYTHON) checks/ir_sources.py --def $< --out $@
+signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.odb checks/ir_sources.py
+	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
 ci: tools-check model-test function place equiv early check
 
