@@ -40,8 +40,11 @@ signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.odb checks/ir_sources.py
 
 ci: tools-check model-test function place equiv early check
 
+# The whole sign-off, then the own checks on the final layout; both always run.
 signoff: gds views signoff/xsa_power.toml
-	signoff run $(CONFIG) -j 4
+	signoff run $(CONFIG) -j 8; verdict=$$?; \
+	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf build/xsa build/signoff
