@@ -69,6 +69,13 @@ set target_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set raw_height [expr {sqrt($target_area / $aspect_ratio)}]
 set core_height [expr {ceil($raw_height / $height_step) * $height_step}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+# From RTL freeze on, the outline stays as frozen and a change of the netlist's
+# size shows only in its starting utilization.
+if {[llength $frozen_outline] == 2} {
+  puts [format "outline: sized %.3f x %.3f um from this netlist, frozen at %.3f x %.3f um" \
+    $core_width $core_height {*}$frozen_outline]
+  lassign $frozen_outline core_width core_height
+}
 set core_area [expr {$core_width * $core_height}]
 puts [format "outline: cells %.1f um2 + macros %.1f um2 = %.1f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}]]

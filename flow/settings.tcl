@@ -28,6 +28,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set site asap7sc7p5t
 set aspect_ratio 1.6
 set start_utilization 0.53
+set frozen_outline {238.464 149.040}  ;# die width and height in um, fixed at RTL freeze
 set sram_names {u_sram_l0a u_sram_l0b u_sram_l1a u_sram_l1b u_sram_l2a u_sram_l2b u_sram_query}
 set channel_width 20.0
 set macro_halo 2.0
