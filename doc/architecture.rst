@@ -278,6 +278,7 @@ Floorplan
 item               place
 =================  ==========================================================================
 outline            1.6:1 at 53% starting utilization, frozen at RTL freeze
+                   (238.464 x 149.040 um)
 SRAM orientation   R0 or MY only, so the M4 pins stay on a vertical edge and the M4 supply
                    stripes cross the M5 straps; never rotated by 90 degrees
 north row          flush with the north edge from the west: level 0 pair, then level 1
@@ -318,3 +319,25 @@ Budgets
   of the flip-flops run on the free clock. A quarter-rate load at most 40%.
   SRAMs are budgeted at 1.5 mW each for IR.
 - Threshold voltage: LVT as the base, SLVT at most 28% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 083fa6a, the last change being the egress reset
+fix that the four-state reset run called for. The frozen netlist has 53,928
+synthesized standard cells (7,916.0 um2) and the seven SRAMs (10,892.7 um2).
+At 53% starting utilization and 1.6:1 this gives the frozen outline:
+
+==============  ===============
+item            value
+==============  ===============
+die width       238.464 um
+die height      149.040 um
+die area        35,540.7 um2
+aspect ratio    1.600
+==============  ===============
+
+The die equals the core. The height is rounded up to a whole number of rows
+and M4 tracks, so the starting utilization is 52.9%. From now on an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+the run records, and the outline stays as frozen.

@@ -57,3 +57,28 @@ clock edges. ``scan_en`` must be held low in functional operation. In scan
 shift (100 MHz) the eight chains run from ``scan_in[c]`` to ``scan_out[c]``,
 with 1,224 or 1,225 flip-flops each, in the order given by the hand-off
 netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/xsa/views/`` from the final layout,
+and ``make gds`` the GDS into ``build/xsa/pnr/``.
+
+=================  ============================================================
+view               contents
+=================  ============================================================
+``xsa_final.gds``  the macro's layout, with the SRAMs as empty cells, since the
+                   kit has no layout for them
+``xsa.lef``        outline, pins and obstructions
+``xsa_ss.lib``     timing at SS, 0.63 V, 100 C
+``xsa_ff.lib``     timing at FF
+``xsa.v``          the scan-inserted netlist
+``xsa_ss.spef``,   parasitics at each corner
+``xsa_ff.spef``
+``xsa.sdc``        the functional constraints
+=================  ============================================================
+
+Each Liberty view is written in a session of its own with one corner loaded,
+from constraints without the driving-cell lines, so that the fast view keeps
+the fast clock-to-output delays.
+

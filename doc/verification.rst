@@ -77,3 +77,33 @@ run               what it shows
 
 The runs ``sustained``, ``idle`` and ``quarter`` print ``FIGURE measure_start_ns``
 and ``FIGURE measure_end_ns`` around their steady part, for the power ratios.
+
+Own checks
+----------
+
+The sign-off command judges the bench, the netlists, timing, layout and the
+decks. These checks cover the targets that it does not measure, each from its
+own run, and each has a self-test that feeds it a bad input and requires it to
+fail (``make own-checks-selftest``).
+
+================  ===========================================================================
+check             what it shows
+================  ===========================================================================
+``scan-shift``    a pattern longer than the longest chain, shifted at 10 ns with ``scan_en``
+                  high, leaves every ``scan_out`` after exactly its chain's length, with the
+                  polarity that the chain's inverting stages give
+``reset-x``       in a four-state run of the RTL and of the netlist, from an unknown start,
+                  ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
+                  are known from the fourth edge of reset, through a window and a reset
+                  during an egress stall
+``slvt``          SLVT cells are at most 28% of the netlist's cells (taps, fill and the SRAMs
+                  left out)
+``clock-skew``    clock latency at SS at every register, and the port registers within 5% of
+                  the period or 30 ps of their mean
+``power-ratios``  standard-cell power at TT of the runs ``idle`` and ``quarter`` as shares of
+                  the run ``sustained``, each over the window that the bench prints, from the
+                  netlist's own activity; limits 15% and 40%
+================  ===========================================================================
+
+The power figures leave out the SRAMs, whose model has no power, and rest on
+the SRAM model's activity, so they are estimates.

@@ -37,5 +37,36 @@ stage does not give the figure.
      - -
      - 19,830
 
+   * - r04 first whole sign-off
+     - 6b24fe0
+     - GDS, whole sign-off (FAIL)
+     - +40.1
+     - 0
+     - +8.5 (FF)
+     - 70 edges over derated capacity, none over real tracks
+     - 0
+     - 20,480
+   * - r05 second whole sign-off
+     - 1f5e8ca
+     - GDS, whole sign-off (FAIL, stopped)
+     - slack passed, figure not kept
+     - 0
+     - slack passed
+     - as r04
+     - stale GDS
+     - -
+   * - r06 sign-off passes
+     - b6e1434
+     - GDS, SIGNOFF PASS
+     - +37.5
+     - 0
+     - +8.1 (FF)
+     - as r04
+     - 0
+     - 20,630
+
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
-``r03_function.rst`` (bench, coverage and mutants, no layout figures).
+``r03_function.rst`` (bench, coverage and mutants, no layout figures),
+``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
+``r06_signoff_pass.rst``. The sign-off's own figures of r06 are in
+``signoff.csv``.
