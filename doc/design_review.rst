@@ -66,8 +66,9 @@ and were settled in the interface note before the RTL was written.
      - Each gate's enable includes its unit's reset. The synchronizer and the
        reset registers run on the free clock, and the synchronizer clears
        the ready and valid flip-flops directly.
-     - four-state reset run of the simulator with no unknown control output
-       (not built yet); bench run ``reset`` with a reset during an egress stall
+     - own check ``reset-x``, a four-state run of the RTL and the netlist
+       with no unknown control output after reset; bench run ``reset`` with a
+       reset during an egress stall
    * - D7
      - SRAMs rotated by 90 degrees put their 521 M4 pins across the M4
        direction, and their M4 supply stripes run parallel to the M5 straps,
