@@ -29,31 +29,42 @@ throughput figure                          ``FIGURE window_cycles N`` from the s
 Units
 -----
 
-====================  ==================  =======================================================
-unit                  module              job
-====================  ==================  =======================================================
-ingress decoder       ``xsa_ingress``     skid buffer, packet framing and tags, beat pairing into
-                                          256-bit words, SRAM writes, window queue, error flags
-window sequencer      ``xsa_sequencer``   buffer ownership, window start, pass and key counters,
-                                          read addresses, lane query loads
-key-value broadcast   ``xsa_kv_bcast``    the six key-value SRAMs, read select of the current
-                                          level, select register, broadcast registers at the
-                                          lanes, value delay line
-lane                  ``xsa_lane``        one query lane: score, softmax and accumulator, with
-                                          the lane's query and shadow registers
-score                 ``xsa_score``       16-term E4M3 dot product, exact, then scale and
-                                          saturation
-online softmax        ``xsa_softmax``     running integer maximum, 64-entry base-2 table,
-                                          running sum
-value accumulator     ``xsa_accum``       16 accumulators, rescaled by shift when the maximum
-                                          rises
-normalizer            ``xsa_normalizer``  result buffer, division by the sum, BF16 rounding,
-                                          beat packing
-egress                ``xsa_egress``      output register slice with a two-entry skid buffer
-wrappers              ``xsa_sram``,       SRAM, ICG cell, two-flop synchronizer
-                      ``xsa_clock_gate``,
-                      ``xsa_sync``
-====================  ==================  =======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress decoder
+     - ``xsa_ingress``
+     - skid buffer, packet framing and tags, beat pairing into 256-bit words, SRAM writes, window queue, error flags
+   * - window sequencer
+     - ``xsa_sequencer``
+     - buffer ownership, window start, pass and key counters, read addresses, lane query loads
+   * - key-value broadcast
+     - ``xsa_kv_bcast``
+     - the six key-value SRAMs, read select of the current level, select register, broadcast registers at the lanes, value delay line
+   * - lane
+     - ``xsa_lane``
+     - one query lane: score, softmax and accumulator, with the lane's query and shadow registers
+   * - score
+     - ``xsa_score``
+     - 16-term E4M3 dot product, exact, then scale and saturation
+   * - online softmax
+     - ``xsa_softmax``
+     - running integer maximum, 64-entry base-2 table, running sum
+   * - value accumulator
+     - ``xsa_accum``
+     - 16 accumulators, rescaled by shift when the maximum rises
+   * - normalizer
+     - ``xsa_normalizer``, ``xsa_divider``
+     - result buffer, division by the sum, BF16 rounding, beat packing
+   * - egress
+     - ``xsa_egress``
+     - output register slice with a two-entry skid buffer
+   * - wrappers
+     - ``xsa_sram``, ``xsa_clock_gate``, ``xsa_sync``
+     - SRAM, ICG cell, two-flop synchronizer
 
 Data flow
 ---------
@@ -81,8 +92,7 @@ run.
 Pipeline
 --------
 
-The key read at cycle t reaches the lanes three cycles later. Stage names are
-those of the plan.
+The key read at cycle t reaches the lanes three cycles later.
 
 =====  =====================  ==========================================================
 stage  unit                   work
@@ -143,21 +153,23 @@ when no new pass has started, later.
 Normalizer interface
 --------------------
 
-================================  ===  ============  ============================================
-signal                            dir  width         meaning
-================================  ===  ============  ============================================
-``row_done``                      in   1             from lane 0; every lane finishes together
-``row_acc``, ``row_sum``          in   LANES x 712   rows of all lanes, lane 0 in the low bits
-``pass_valid``                    in   1             the sequencer issues the last read of a pass
-``pass_rows``                     in   2             rows that the pass produces, 1 to LANES
-``pass_window_end``               in   1             the pass is the last of its window
-``pass_error``                    in   1             the pass's window is flagged
-``result_free``                   out  1             the result buffer is empty; a pass may start
-``beat_valid``, ``beat_ready``    out,                handshake towards the egress
-                                  in
-``beat_data``                     out  64            four BF16 values
-``beat_last``, ``beat_error``     out  1 each        last beat of the window, window flag
-================================  ===  ============  ============================================
+=====================  ===  ===========  ============================================
+signal                 dir  width        meaning
+=====================  ===  ===========  ============================================
+``row_done``           in   1            from lane 0; every lane finishes together
+``row_acc``            in   LANES x 688  accumulators of all lanes, lane l from bit 688l
+``row_sum``            in   LANES x 24   sums of all lanes, lane l from bit 24l
+``pass_valid``         in   1            the sequencer issues the last read of a pass
+``pass_rows``          in   2            rows that the pass produces, 1 to LANES
+``pass_window_end``    in   1            the pass is the last of its window
+``pass_error``         in   1            the pass's window is flagged
+``result_free``        out  1            the result buffer is empty; a pass may start
+``beat_valid``         out  1            a beat for the egress
+``beat_ready``         in   1            the egress takes it
+``beat_data``          out  64           four BF16 values
+``beat_last``          out  1            last beat of the window
+``beat_error``         out  1            window flag
+=====================  ===  ===========  ============================================
 
 The pass information is queued two deep in the normalizer and taken with the
 rows. A row divides its 16 accumulators by its sum, one element a cycle
