@@ -45,6 +45,12 @@ The outline was then frozen in the floorplan settings and the layout rebuilt:
 the final DEF came out byte-identical, and the GDS differs only in its time
 stamps (the same size, 372 bytes apart, as between two streams of one DEF).
 
-Not judged by the sign-off here: the DRC deck ran on a fifth of the die's
+``make signoff`` was then run from a clean clone of the repository (after the
+outline freeze): it rebuilt synthesis to GDS and the views, gave SIGNOFF PASS
+with 28 checks passed and the record within its bounds, and all five own
+checks passed on its final layout, in 50 minutes. A second draw of DRC windows
+(``--only drc --seed 2``) also passed.
+
+Not judged by the sign-off here: each DRC run covers 72 of the die's 360
 windows, and the SRAMs are black boxes with one typical timing view, so every
 figure that rests on them is an estimate.
