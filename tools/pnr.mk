@@ -3,7 +3,7 @@ PNR_DIR := build/xsa/pnr
 PNR_NETLIST ?= build/xsa/synth/xsa.v
 PNR_SDC ?= constraints/xsa_flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) constraints/xsa_ports.sdc constraints/xsa_drivers.sdc
-PNR_THREADS := 4
+PNR_THREADS ?= 4
 PNR_COMMON := flow/settings.tcl flow/load.tcl
 LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
   laypnr -threads $(PNR_THREADS) -no_splash -exit
@@ -35,8 +35,8 @@ $(PNR_DIR)/xsa_placed.def $(PNR_DIR)/xsa_placed.v $(PNR_DIR)/xsa_scan_chains.txt
 
 # CLOCK TREE TO GDS
 # From the clock tree on, every run takes eight threads pinned to eight cores.
-PNR_WIDE_THREADS := 8
-PNR_WIDE_CORES := 0-7
+PNR_WIDE_THREADS ?= 8
+PNR_WIDE_CORES ?= 0-7
 LAYPNR_WIDE = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) XSA_THREADS=$(PNR_WIDE_THREADS) \
   taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 PNR_LATE_COMMON := $(PNR_COMMON) $(PNR_SDC_FILES)
