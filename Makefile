@@ -34,6 +34,16 @@ check: check-floorplan check-floorplan-selftest
 doc/images/xsa_layout.png: $(BUILD)/pnr/xsa_final.png
 	convert $< -resize 800x -colors 64 $@
 
+# UNIT PICTURE
+# Generated from the placed DEF by flow/unit_picture.py, for the architecture note.
+UNIT_PICTURE_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+
+doc/images/xsa_units.png: $(BUILD)/pnr/xsa_placed.def flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py --def $< $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
+	  --out $(BUILD)/pnr/xsa_units.svg
+	convert +antialias $(BUILD)/pnr/xsa_units.svg -filter point -resize 900x $@
+
 # IR FEED POINTS
 signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.odb checks/ir_sources.py
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
