@@ -8,6 +8,21 @@ CONFIG := signoff/xsa.toml
 
 all: signoff
 
+# CONTENT STAMPS
+# A rule whose inputs are given as $(call content,FILES) is redone when the
+# content of one of them changes, not its date, so that a fresh checkout over a
+# kept build folder redoes nothing. A stamp holds the file's checksum and is
+# rewritten only when that changes.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sum
+
 include tools/synth.mk tools/pnr.mk tools/checks.mk
 
 # MODEL AND CASES
@@ -31,21 +46,21 @@ check: check-floorplan check-floorplan-selftest
 
 # README PICTURE
 # Generated from the final layout by make picture-final, reduced for the README.
-doc/images/xsa_layout.png: $(BUILD)/pnr/xsa_final.png
-	convert $< -resize 800x -colors 64 $@
+doc/images/xsa_layout.png: $(call content,$(BUILD)/pnr/xsa_final.png)
+	convert $(BUILD)/pnr/xsa_final.png -resize 800x -colors 64 $@
 
 # UNIT PICTURE
 # Generated from the placed DEF by flow/unit_picture.py, for the architecture note.
 UNIT_PICTURE_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
 
-doc/images/xsa_units.png: $(BUILD)/pnr/xsa_placed.def flow/unit_picture.py
-	$(PYTHON) flow/unit_picture.py --def $< $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
+doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_picture.py)
+	$(PYTHON) flow/unit_picture.py --def $(BUILD)/pnr/xsa_placed.def $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
 	  --out $(BUILD)/pnr/xsa_units.svg
 	convert +antialias $(BUILD)/pnr/xsa_units.svg -filter point -resize 900x $@
 
 # IR FEED POINTS
-signoff/xsa_power.toml: $(BUILD)/pnr/xsa_final.odb checks/ir_sources.py
+signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
 ci: tools-check model-test function place equiv early check
@@ -57,4 +72,4 @@ signoff: gds views signoff/xsa_power.toml
 	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
-	rm -rf build/xsa build/signoff
+	rm -rf build/xsa build/signoff $(STAMPS)
