@@ -18,7 +18,7 @@ picture: $(PNR_PICTURE)
 
 # Each stage reads the database of the one before it and writes its own with a DEF.
 define pnr_stage
-$(PNR_DIR)/xsa_$(1).odb: $(2) flow/$(3).tcl $(PNR_COMMON)
+$(PNR_DIR)/xsa_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(LAYPNR) -log $(PNR_DIR)/$(3).log flow/$(3).tcl > /dev/null \
 	  || { tail -n 40 $(PNR_DIR)/$(3).log; rm -f $$@; exit 1; }
@@ -44,7 +44,7 @@ VIEWS_DIR := build/xsa/views
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 define pnr_wide_stage
-$(PNR_DIR)/xsa_$(1).odb: $(2) flow/$(3).tcl $(PNR_LATE_COMMON)
+$(PNR_DIR)/xsa_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_LATE_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(LAYPNR_WIDE) -log $(PNR_DIR)/$(3).log flow/$(3).tcl > /dev/null \
 	  || { tail -n 40 $(PNR_DIR)/$(3).log; rm -f $$@; exit 1; }
@@ -65,7 +65,7 @@ gds: $(PNR_DIR)/xsa_final.gds
 
 # The DEF is written by the final stage, so the stream waits on its database;
 # make does not look at a target again whose rule has no recipe.
-$(PNR_DIR)/xsa_final.gds: $(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.def flow/stream.py
+$(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.def flow/stream.py)
 	taskset -c $(PNR_WIDE_CORES) klayout -zz -r flow/stream.py \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/xsa_final.def -rd gds_file=$@ \
 	  > $(PNR_DIR)/stream.log 2>&1 || { tail -n 20 $(PNR_DIR)/stream.log; rm -f $@; exit 1; }
@@ -78,13 +78,13 @@ views: $(VIEW_FILES)
 $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
 $(VIEWS_DIR)/xsa_ff.spef: $(VIEWS_DIR)/xsa_ff.lib
 
-$(VIEWS_DIR)/xsa_%.lib: $(PNR_DIR)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc
+$(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
 	  -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
 
-$(PNR_DIR)/xsa_%.png: $(PNR_DIR)/xsa_%.def flow/picture.tcl
+$(PNR_DIR)/xsa_%.png: $(call content,$(PNR_DIR)/xsa_%.def flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
 	  -no_splash -exit -log $(PNR_DIR)/picture_$*.log flow/picture.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/picture_$*.log; exit 1; }

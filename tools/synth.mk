@@ -13,7 +13,7 @@ SLVT_MAX_PCT := 28
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(call content,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl)
 	@test -n "$(SYNTH_RTL)" || { echo "synth: no rtl/*.sv"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_STAGES)
