@@ -96,6 +96,7 @@ module xsa_sequencer #(
   logic             ring_we;
   logic [5:0]       ring_addr;
   logic [255:0]     ring_word;
+  logic [127:0]     ring_upper_q;     // odd query of the last word read
   logic [127:0]     query_data_q;
   logic [11:0]      query_scale_q;
   logic [LANES-1:0] shadow_load_q;
@@ -243,8 +244,8 @@ module xsa_sequencer #(
     end
   end
 
-  // An even query opens a new ring word, and an odd one takes the upper half
-  // of the word that the SRAM output still holds, even across a pass boundary.
+  // An even query opens a new ring word, and an odd one takes its upper half
+  // from a register, even across a pass boundary.
   assign need_read = ~load_query[0] & (load_query[4:1] < load_words);
   assign fetch     = load_work & (load_phase == 2'd0) & need_read;
   assign produce   = load_work & ((load_phase == 2'd2) | ((load_phase == 2'd0) & ~need_read));
@@ -314,12 +315,19 @@ module xsa_sequencer #(
   );
 
   // SHADOW LOADS
+  // The SRAM output is valid only in the cycle after its read, which is phase
+  // 2, so the upper half is kept there for the odd query.
+  always_ff @(posedge gated_clock) begin
+    if (load_phase == 2'd2)
+      ring_upper_q <= ring_word[255:128];
+  end
+
   always_ff @(posedge gated_clock) begin
     if (produce) begin
       if (load_query >= load_received)
         query_data_q <= '0;
       else
-        query_data_q <= load_query[0] ? ring_word[255:128] : ring_word[127:0];
+        query_data_q <= load_query[0] ? ring_upper_q : ring_word[127:0];
       query_scale_q <= load_scale;
     end
   end
