@@ -36,7 +36,8 @@
       "+test=malformed",
       "+test=extreme",
       "+test=interleave",
-      "+test=reset"
+      "+test=reset",
+      "+test=lead"
     ],
     "timescale": "1ns/1ps"
   },

@@ -444,9 +444,9 @@ class Faulty:
         for level in range(xm.LEVELS):
             self.level(w, level)
 
-    def reserved(self, kind, beats):
-        self.add(frame(kind, self.src.below(16),
-                       [self.src.word() for _ in range(beats)]))
+    def reserved(self, kind, beats, tag=None):
+        tag = self.src.below(16) if tag is None else tag
+        self.add(frame(kind, tag, [self.src.word() for _ in range(beats)]))
 
     def clean(self, w):
         self.query(w)
@@ -455,6 +455,30 @@ class Faulty:
 
     def expect(self, flag, rows=None):
         self.expected.append((flag, rows or self.count))
+
+    def lead_six(self, first, windows, lost=(), reserved_query=None):
+        """Windows from first on at the largest legal query lead.
+
+        lost names windows whose key-value packets are all lost, and
+        (window, level) pairs. The query of window reserved_query is replaced
+        by a reserved packet of the same length and tag.
+        """
+        last = first + windows
+        queried = first
+        for v in range(first, last):
+            while queried < min(v + 6, last):
+                if queried == reserved_query:
+                    self.reserved(5, self.count, tag=queried)
+                else:
+                    self.query(queried)
+                queried += 1
+            for level in range(xm.LEVELS):
+                if v not in lost and (v, level) not in lost:
+                    self.level(v, level)
+        for w in range(first, last):
+            flagged = w in lost or w == reserved_query or \
+                any((w, level) in lost for level in range(xm.LEVELS))
+            self.expect(int(flagged))
 
 
 def case_malformed():
@@ -561,22 +585,21 @@ def case_malformed():
     s.expected[-1] = (1, 8)
     s.clean(32)
 
-    # reserved types between levels, before a query and after one
+    # reserved types between levels, before a query and after one flag nothing
     s.query(33)
     s.level(33, 0)
     s.reserved(5, 1)
     s.level(33, 1)
     s.level(33, 2)
-    s.expect(1)
+    s.expect(0)
     s.clean(34)
     s.reserved(6, 20)
     s.clean(35)
-    s.expected[-1] = (1, 8)
     s.clean(36)
     s.query(37)
     s.reserved(7, 128)
     s.levels(37)
-    s.expect(1)
+    s.expect(0)
     s.clean(38)
 
     # a query that comes after its key-value packets is stale
@@ -586,6 +609,9 @@ def case_malformed():
     s.clean(40)
     s.expected[-1] = (1, 8)
     s.clean(41)
+
+    # reserved packet in place of Q50 while e = 45: only window 50 is flagged
+    s.lead_six(42, 12, reserved_query=50)
     return s.packets, s.expected
 
 
@@ -656,6 +682,38 @@ def case_lost():
     s.expect(1)
     s.expect(0)
     s.clean(21)
+
+    # seven key-value packets in a row lost at the largest lead: window 24's
+    # level 2 and windows 25 and 26, closed by Q30, Q31 and Q32
+    s.lead_six(22, 12, lost=((24, 2), 25, 26))
+
+    # reserved packet in place of Q42 while e = 37
+    s.lead_six(34, 12, reserved_query=42)
+    return s.packets, s.expected
+
+
+def case_lead(lead):
+    # The query packets of windows 0 to lead-1 come before any key-value
+    # packet, beyond the sender's lead of six.
+    s = Faulty(120 + lead, 16)
+    for w in range(lead):
+        s.query(w)
+    for w in range(lead):
+        s.levels(w)
+        s.expect(int(w <= lead - 6))
+    return s.packets, s.expected
+
+
+def case_queue_full():
+    # Window 1 waits for its swap behind window 0 when a key-value packet of
+    # window 8 arrives with no query of windows 2 to 8. With window 1, the
+    # seven windows queued for it fill all eight entries.
+    s = Faulty(122, 16)
+    s.clean(0)
+    s.clean(1)
+    s.levels(8)
+    s.expected += [(1, 16)] * 7
+    s.clean(9)
     return s.packets, s.expected
 
 
@@ -682,7 +740,12 @@ CASES = [
     ("extreme", case_extreme),
     ("interleave", case_interleave),
     ("reset", case_reset),
+    ("lead_8", lambda: case_lead(8)),
+    ("lead_9", lambda: case_lead(9)),
+    ("queue_full", case_queue_full),
 ]
+
+FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full")
 
 REALISTIC = ("sustained", "single", "quarter")
 
@@ -735,7 +798,7 @@ def main(argv):
             check_sender_rules(packets, open_end=True)
             check_sender_rules(extra)
             parts = [("reset_a", packets), ("reset_b", extra)]
-        elif name in ("malformed", "lost"):
+        elif name in FAULTY:
             parts = [(name, packets)]
         else:
             check_sender_rules(packets)
@@ -744,7 +807,7 @@ def main(argv):
         for part, stream in parts:
             lines, out = write_case(directory, part, stream)
             summary = xm.window_summary(out)
-            if name in ("malformed", "lost"):
+            if name in FAULTY:
                 assert summary == extra, (part, summary)
             else:
                 assert all(flag == 0 for flag, _ in summary), part

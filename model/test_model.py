@@ -532,8 +532,28 @@ class ErrorTableTest(unittest.TestCase):
                 s.level(1, 2)
                 s.clean(2)
                 out = s.run()
-                self.assertEqual(summary(out), [(0, 2), (1, 2), (0, 2)], (kind, place))
+                self.assertEqual(summary(out), [(0, 2)] * 3, (kind, place))
                 self.assertEqual(data_of(out), data_of(self.reference(s)))
+
+    def test_reserved_in_place_of_query_at_lead_six(self):
+        # Q8 is replaced while window 3 receives its key-value packets. Only
+        # window 8 is flagged, by the tag jump of Q9.
+        s = Sender()
+        packets = lead_stream(s, 12, 6)
+        position = next(n for n, packet in enumerate(packets)
+                        if packet[0][0] == (8 << 3 | xm.TYPE_QUERY))
+        block = xm.Block()
+        for beat in mc.flatten(packets[:position]):
+            block.beat(*beat)
+        self.assertEqual((block.q, block.e), (8, 3))
+        packets[position] = mc.frame(5, 8, [s.src.word()] * COUNT)
+        s.packets = [s.packets[0]] + packets
+        out = s.run()
+        self.assertEqual(summary(out), [(0, 2)] * 8 + [(1, 2)] + [(0, 2)] * 3)
+
+        def no_queries(data):
+            data[8].queries = [[0] * 16] * COUNT
+        self.assertEqual(data_of(out), data_of(self.reference(s, no_queries)))
 
     def test_two_reserved_queries(self):
         s = Sender()
@@ -549,6 +569,181 @@ class ErrorTableTest(unittest.TestCase):
             for w in (0, 1):
                 data[w].queries = [[0] * 16] * COUNT
         self.assertEqual(data_of(out), data_of(self.reference(s, no_queries)))
+
+
+def lead_stream(sender, windows, lead, lost=()):
+    """Packets of windows 0 to windows-1 at a query lead, without those lost.
+
+    lost holds windows (all packets of their key-value part) and
+    (window, level) pairs.
+    """
+    data = [sender.window(w) for w in range(windows)]
+    packets = mc.clean_stream([mc.WindowData(d.queries, d.levels) for d in data],
+                              mc.lead_slots(windows, lead))
+    kept = []
+    for packet in packets:
+        kind = packet[0][0] & 7
+        tag = packet[0][0] >> 3
+        if kind >= xm.TYPE_LEVEL0 and (tag in lost or
+                                      (tag, kind - xm.TYPE_LEVEL0) in lost):
+            continue
+        kept.append(packet)
+    return kept
+
+
+class QueryCloseTest(unittest.TestCase):
+    reference = ErrorTableTest.reference
+
+    def test_lost_burst_at_lead_six(self):
+        # Window 2's level 2 and all of windows 3 and 4 are lost. Q8, Q9 and
+        # Q10 close windows 2, 3 and 4, so the queue never holds nine windows.
+        s = Sender()
+        s.packets += lead_stream(s, 12, 6, lost=((2, 2), 3, 4))
+        block = xm.Block()
+        for beat in mc.flatten(s.packets):
+            block.beat(*beat)
+            self.assertLessEqual(block.q - block.e, 6)
+        out = s.run()
+        self.assertEqual(summary(out), [(0, 2)] * 2 + [(1, 2)] * 3 + [(0, 2)] * 7)
+
+        def missing(data):
+            data[2].levels[2] = [([0] * 16, [0] * 16)] * 64
+            for w in (3, 4):
+                data[w].levels = [[([0] * 16, [0] * 16)] * 64] * 3
+        self.assertEqual(data_of(out), data_of(self.reference(s, missing)))
+
+    def test_close_order_and_moment(self):
+        # Q6 closes window 0 before it is queued, so window 0's key-value
+        # packets that follow are stale.
+        s = Sender()
+        for w in range(6):
+            s.query(w)
+        s.level(0, 0)
+        before = xm.Block()
+        for beat in mc.flatten(s.packets):
+            before.beat(*beat)
+        self.assertEqual((before.q, before.e), (6, 0))
+        s.query(6)
+        after = xm.Block()
+        for beat in mc.flatten(s.packets):
+            after.beat(*beat)
+        self.assertEqual((after.q, after.e), (7, 1))
+        self.assertTrue(after.windows[0].closed and after.windows[0].flagged)
+        self.assertFalse(after.windows[1].closed)
+
+    def test_jump_closes_behind(self):
+        # A query tag jump of seven from q = e = 0 queues windows 0 to 6 and
+        # closes windows 0 and 1, flagged.
+        s = Sender()
+        s.query(7)
+        out = s.run()
+        self.assertEqual(summary(out), [(1, 2), (1, 2)])
+
+    def test_stale_query_closes_nothing(self):
+        s = Sender()
+        for w in range(6):
+            s.query(w)
+        s.query(14)                          # d 8 from q = 6: stale
+        for w in range(6):
+            s.levels(w)
+        self.assertEqual(summary(s.run()), [(0, 2)] * 6)
+
+
+LEAD_SENTENCE = ("windows 0 to L-7 are closed early and windows 0 to L-6 are "
+                 "flagged, for a lead L from 7 to 14. At a lead of six or less "
+                 "no window is flagged.")
+
+
+class LeadTest(unittest.TestCase):
+    reference = ErrorTableTest.reference
+
+    def test_note_states_the_rule(self):
+        with open(os.path.join(os.path.dirname(HERE), "doc", "interface.rst")) as handle:
+            note = " ".join(handle.read().split())
+        self.assertIn(LEAD_SENTENCE, note)
+
+    def lead_run(self, lead):
+        s = Sender(seed=40 + lead)
+        for w in range(lead):
+            s.query(w)
+        for w in range(lead):
+            s.levels(w)
+        return s, s.run()
+
+    def test_flagged_windows_by_lead(self):
+        # The rule of the interface note, checked at leads 1 to 14
+        for lead in range(1, 15):
+            s, out = self.lead_run(lead)
+            flagged = [w for w, (flag, _) in enumerate(summary(out)) if flag]
+            expected = list(range(lead - 5)) if lead >= 7 else []
+            self.assertEqual(flagged, expected, lead)
+            self.assertEqual(len(summary(out)), lead)
+
+            def early(data):
+                for w in range(lead - 6):
+                    data[w].levels = [[([0] * 16, [0] * 16)] * 64] * 3
+            self.assertEqual(data_of(out), data_of(self.reference(s, early)), lead)
+
+    def test_leads_six_to_nine(self):
+        expected = {6: [], 7: [0, 1], 8: [0, 1, 2], 9: [0, 1, 2, 3]}
+        for lead, windows in expected.items():
+            _, out = self.lead_run(lead)
+            self.assertEqual([w for w, (flag, _) in enumerate(summary(out)) if flag],
+                             windows, lead)
+
+    def test_legal_streams_flag_nothing(self):
+        rng = random.Random(17)
+        for trial in range(40):
+            windows = rng.randrange(8, 30)
+            slots = []
+            for w in range(windows):
+                # the query of window w goes before some packet of a window
+                # from w-5 on, and never before one of window w-6
+                window = rng.randrange(max(0, w - 5), w + 1)
+                slot = (window, 0 if window == w else rng.randrange(3))
+                slots.append(max(slot, slots[-1]) if slots else slot)
+            orders = [tuple(rng.sample(range(3), 3)) for _ in range(windows)]
+            s = Sender(seed=100 + trial)
+            data = [s.window(w) for w in range(windows)]
+            s.packets += mc.clean_stream(data, slots, orders)
+            mc.check_sender_rules(s.packets)
+            block = xm.Block()
+            for beat in mc.flatten(s.packets):
+                block.beat(*beat)
+                self.assertLessEqual(block.q - block.e, 6)
+            out = block.output()
+            self.assertEqual(summary(out), [(0, COUNT)] * windows, trial)
+            self.assertEqual(data_of(out), data_of(self.reference(s)), trial)
+
+
+class OpenBoundTest(unittest.TestCase):
+    def test_guard_message(self):
+        block = xm.Block()
+        for _ in range(xm.QUEUE_ENTRIES):
+            block.queue([], True)
+        with self.assertRaises(xm.StreamError) as raised:
+            block.queue([], True)
+        self.assertIn("at most 8 open", str(raised.exception))
+
+    def test_random_streams_stay_within(self):
+        # Packets of any type, tag and length in any order never open more
+        # windows than the queue holds.
+        rng = random.Random(23)
+        for trial in range(300):
+            block = xm.Block()
+            block.query_count = rng.choice((1, 2, 16))
+            for _ in range(rng.randrange(10, 80)):
+                kind = rng.choice((0, 1, 1, 1, 2, 3, 4, 2, 3, 4, 5, 7))
+                tag = rng.randrange(16)
+                if kind == xm.TYPE_CONFIG:
+                    words = [mc.config_word(rng.choice((1, 2, 16, 0)), 0x05C)]
+                elif kind == xm.TYPE_QUERY:
+                    words = [0] * rng.choice((1, 2, 16))
+                else:
+                    words = [0] * rng.choice((2, 128, 128))
+                for n, word in enumerate(words):
+                    block.beat(tag << 3 | kind, int(n == len(words) - 1), word)
+                self.assertLessEqual(block.q - block.e, xm.QUEUE_ENTRIES, trial)
 
 
 class FramingTest(unittest.TestCase):
@@ -597,14 +792,6 @@ class FramingTest(unittest.TestCase):
                 self.assertEqual(data, sum(row[4 * b + i] << 16 * i for i in range(4)))
                 self.assertEqual(last, int(r == COUNT - 1 and b == 3))
 
-    def test_queue_bound(self):
-        s = Sender()
-        s.query(7)
-        self.assertEqual(summary(s.run()), [])
-        s.query(8)                           # a ninth queued window
-        with self.assertRaises(xm.StreamError):
-            s.run()
-
     def test_tag_wrap(self):
         s = Sender()
         for w in range(20):
@@ -650,7 +837,8 @@ class CaseFileTest(unittest.TestCase):
     LINE_IN = re.compile(r"^[0-7][0-9a-f] [01] [0-9a-f]{32}$")
     LINE_OUT = re.compile(r"^[01] [01] [0-9a-f]{16}$")
     NAMES = ["sustained", "single", "quarter", "mixed", "partial", "malformed",
-             "lost", "extreme", "interleave", "reset_a", "reset_b"]
+             "lost", "extreme", "interleave", "reset_a", "reset_b", "lead_8", "lead_9",
+             "queue_full"]
 
     def test_reproducible_and_committed(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:

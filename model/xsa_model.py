@@ -8,6 +8,7 @@ KEYS = LEVELS * TOKENS
 KV_BEATS = 2 * TOKENS
 TAGS = 16
 QUEUE_ENTRIES = 8
+QUERY_LEAD = 6                  # a query packet of window t closes windows up to t-6
 
 RESET_QUERY_COUNT = 16
 RESET_SCORE_SCALE = 0x05C
@@ -248,8 +249,6 @@ class Block:
             self.query_packet(tag, words)
         elif kind < TYPE_LEVEL0 + LEVELS:
             self.kv_packet(tag, kind - TYPE_LEVEL0, words)
-        else:
-            self.kv_flag = True
 
     def configure(self, words):
         count = words[0] & 0x1F
@@ -270,18 +269,29 @@ class Block:
         self.windows.append(window)
         self.q += 1
         if self.q - self.e > QUEUE_ENTRIES:
-            raise StreamError("window %d needs more than %d queued windows"
-                              % (self.q - 1, QUEUE_ENTRIES))
+            raise StreamError("window %d makes %d windows open, but the closing "
+                              "rules leave at most %d open"
+                              % (self.q - 1, self.q - self.e, QUEUE_ENTRIES))
 
     def query_packet(self, tag, words):
         ahead = (tag - self.q) % TAGS
         if ahead >= 8:
             self.query_flag = True
             return
+        number = self.q + ahead
         for _ in range(ahead):
+            self.close_behind(number)
             self.queue([], True)
+        self.close_behind(number)
         short_or_long = len(words) != self.query_count
         self.queue(words[:self.query_count], short_or_long)
+
+    def close_behind(self, number):
+        # Windows are closed before each placeholder is queued, so that the
+        # open count never passes its bound on the way. The block may close
+        # them after the placeholders, with the same result at the pins.
+        while self.e < self.q and self.e <= number - QUERY_LEAD:
+            self.close(True)
 
     def close(self, flagged):
         window = self.windows[self.e]
