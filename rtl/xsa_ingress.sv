@@ -135,6 +135,7 @@ module xsa_ingress (
   // TAG CASES
   logic query_stale;
   logic query_gap;
+  logic query_leads;
   logic kv_stale;
   logic kv_unqueued;
   logic kv_later;
@@ -143,6 +144,7 @@ module xsa_ingress (
 
   assign query_stale = query_distance[3];
   assign query_gap = ~query_distance[3] & (query_distance != 4'd0);
+  assign query_leads = (kv_tag_q != query_tag_q) & (kv_distance >= 4'd6);
   assign kv_stale = kv_distance[3];
   assign kv_unqueued = ~kv_distance[3] & ~query_distance[3];
   assign kv_later = ~kv_distance[3] & query_distance[3] & (kv_distance != 4'd0);
@@ -195,13 +197,18 @@ module xsa_ingress (
   assign close_due = (received_q == 3'b111) & ~kv_window_ready;
   assign close_ready = ~kv_window_ready & ~ring_write_valid;
 
+  // A query packet of window t first closes, flagged, every queued window up
+  // to t-6, each after the swap of the one before. Otherwise a burst of lost
+  // key-value packets can fill the queue with open windows and hold the packet
+  // that would close them behind the waiting query.
   assign accept = packet_q | is_config | is_reserved
-                | (is_query & (query_stale | (~query_gap & ~queue_full & ring_room)))
+                | (is_query & (query_stale | (~query_gap & ~query_leads & ~queue_full & ring_room)))
                 | (is_kv & (kv_stale | (kv_current & ~kv_window_ready)));
   assign take = head_valid & ~close_due & accept & (~query_store | write_room);
   assign place = head_valid & ~close_due & ~queue_full
                & ((is_query & query_gap) | (is_kv & kv_unqueued));
-  assign close_later = head_valid & ~close_due & is_kv & kv_later & close_ready;
+  assign close_later = head_valid & ~close_due & close_ready
+                     & ((is_kv & kv_later) | (is_query & ~query_stale & query_leads));
   assign close = (close_due & ~ring_write_valid) | close_later;
 
   assign store_query = take & query_store;
@@ -213,8 +220,7 @@ module xsa_ingress (
 
   assign pending_set = take & ((is_query & query_stale)
                              | (is_config & (~head_last | ~config_ok)));
-  assign kv_error_set = take & (is_reserved
-                              | (is_kv & (kv_stale | (kv_current & kv_duplicate)))
+  assign kv_error_set = take & ((is_kv & (kv_stale | (kv_current & kv_duplicate)))
                               | (kv_beat & (index[7] | (head_last & (index < 8'd127)))));
 
   assign busy = head_valid | close_due | ring_write_valid | kv_write_valid
