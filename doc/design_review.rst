@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the architecture (or the reason for none) and the test
 or run that covers it. Rows D14 to D16 come from a second reading of the plan
-and were settled in the interface note before the RTL was written.
+and were settled in the interface note before the RTL was written. Rows D17 to
+D20 were found after the RTL freeze by working cases through the interface as
+changed, and each was fixed in the interface note, the model and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,47 @@ and were settled in the interface note before the RTL was written.
        the window is flagged. Extra beats are dropped.
      - case ``malformed`` (short and long query packets) in bench run
        ``malformed``
+   * - D17
+     - The loader takes odd query 2k+1 from the upper half of the query
+       ring's ``rd_out`` one or more cycles after the read, across cycles in
+       which the ingress writes the ring or the SRAM is deselected. A real
+       macro gives ``rd_out`` no meaning then. The SRAM model held the word,
+       so no run showed it.
+     - serious
+     - The sequencer registers the upper half of the ring word at the even
+       query's load and takes the odd query from that register. The SRAM
+       model now spoils ``rd_out`` at every edge but the one after a read.
+     - every bench run, on the RTL and in the gate-level runs of both
+       netlists, with the key-value SRAM reads held to the same model (before
+       the fix each run failed at its first odd query)
+   * - D18
+     - At a query lead of six, window 2's level 2 packet and all of windows 3
+       and 4 are lost, seven key-value packets in a row. Windows 2 to 9 fill
+       the eight-entry window queue and the 64 ring words, Q10 waits at the
+       head for a queue entry, and the packet that would close window 2 is
+       behind it, so ``s_axis_tready`` stays low for good.
+     - serious
+     - A query packet of window t closes every open window up to t-6, flagged
+       and with its missing levels zero, in tag order and one swap apart,
+       before it waits for a queue entry or ring room.
+     - case ``lost`` (the same loss at windows 24 to 26) in bench run
+       ``malformed``, model tests
+   * - D19
+     - Nine query packets sent ahead of window 0's key-value packets fill the
+       window queue and deadlock, while the interface note promised only a
+       stall to a stream that breaks the lead rule.
+     - moderate
+     - With the rule of D18 no lead of query packets can hang the block. The
+       interface note states what such a stream loses: at a lead of L from 7
+       to 14, windows 0 to L-7 are closed early and windows 0 to L-6 flagged.
+     - cases ``lead_8`` and ``lead_9`` in bench run ``lead``, and a model test
+       of the note's rule at leads 1 to 14
+   * - D20
+     - At a query lead of six a reserved packet in place of Q8 arrives while
+       e = 3 and flags window 3, although window 3 is complete.
+     - moderate
+     - A reserved packet is dropped up to its tlast and flags no window. The
+       tags flag whatever it replaced (here window 8, queued with no
+       queries).
+     - cases ``lost`` and ``malformed`` in bench run ``malformed``, model
+       tests

@@ -97,8 +97,15 @@ Sender rules
 - Configuration packets may come anywhere between other packets.
 
 A stream that keeps these rules never deadlocks, whatever the back-pressure on
-either side. A stream that breaks only the third rule can stall until the
-egress drains, and never loses data.
+either side. A stream that breaks the third rule cannot deadlock either,
+because a query packet of window t closes every window up to t-6 that is still
+open (see Error handling). It loses the key-value packets of every window closed
+in this way, and those windows are flagged. Their key-value packets arrive
+stale afterwards and flag window e as well. For example, when the query
+packets of windows 0 to L-1 come before any key-value packet and the key-value
+packets of these windows then follow in order, windows 0 to L-7 are closed
+early and windows 0 to L-6 are flagged, for a lead L from 7 to 14. At a lead of
+six or less no window is flagged.
 
 Results
 -------
@@ -175,8 +182,9 @@ fall of ready never loses a beat.
 
 - A key-value packet of a new window waits for the swap of the next buffers,
   which happens when the window before it has issued its last read.
-- A query packet waits until the query ring has ``ceil(query_count/2)`` free
-  words and the window queue has a free entry. The ring holds 64 words of two
+- A query packet that closes earlier windows closes them one swap apart. It
+  then waits until the query ring has ``ceil(query_count/2)`` free words and
+  the window queue has a free entry. The ring holds 64 words of two
   queries, and a word is freed when the lanes load it. The window queue has
   eight entries.
 - A lane's load from the query ring and a query write can meet on the ring's
@@ -195,7 +203,9 @@ Error handling
 The block keeps two window numbers: q, the tag it expects on the next query
 packet, and e, the tag of the window whose key-value packets it is receiving.
 Both are 0 after reset. Window e is closed, and e advances, as soon as its
-third level has arrived, so a later packet with the old tag is stale. A tag difference is taken modulo 16, so d = t - q (or
+third level has arrived or a later packet closes it, so a later packet with the
+old tag is stale. A window is open from the time it is queued until it is
+closed. A tag difference is taken modulo 16, so d = t - q (or
 t - e) lies between 0 and 15, and 1 to 7 means a later window.
 
 A window is flagged when any of the cases below names it. Every flagged window
@@ -211,6 +221,10 @@ query packet, d = t - q is 0                   stored as window t               
 query packet, d from 1 to 7                    windows q to t-1 are queued with no queries, then       windows q to t-1
                                                the packet is stored as window t
 query packet, d from 8 to 15                   stale or duplicate: dropped up to tlast                 the next query window
+query packet with open windows up to t-6       each open window up to t-6 is closed in tag order with  the windows closed
+                                               its missing levels all zero, before the packet waits
+                                               for a queue entry or ring room, then the rows above
+                                               apply
 query packet shorter than ``query_count``      the missing queries are zero                            that window
 query packet longer than ``query_count``       beats after ``query_count`` are dropped                 that window
 key-value packet, t - e from 8 to 15           stale or duplicate: dropped up to tlast                 window e
@@ -223,17 +237,22 @@ key-value packet shorter than 128 beats        tokens after the last complete ke
 key-value packet longer than 128 beats         beats after the 128th are dropped                       that window
 configuration packet longer than one beat      the first beat applies, the rest are dropped            the next query window
 ``query_count`` of 0 or above 16               the configuration word is ignored                       the next query window
-reserved type                                  dropped up to tlast                                     window e
+reserved type                                  dropped up to tlast                                     no window
 =============================================  ======================================================  ================
 
-A key-value packet that closes earlier windows waits with ready low for each
-swap, as a new window's packet does. None of these cases can hang the block:
-every window that has any packet is closed at the latest when a packet of a
-later window arrives, and is then processed.
+A packet that closes earlier windows waits with ready low for each swap, as a
+new window's key-value packet does. None of these cases can hang the block.
+Every window that has any packet is closed at the latest when a packet of a
+later window arrives, and a query packet closes the windows six or more behind
+it, so the window queue and the query ring always drain.
 
-The window queue bounds a jump of the query tag. A query or key-value packet
-that needs more free entries than the queue has waits until windows start, and
-with the sender's lead rule that always happens.
+At most eight windows are open at any time. After a query packet of window t
+only windows t-5 to t can be open, and a key-value packet of window t closes
+every window before it, so the window queue, with its eight entries, can
+always hold every open window. A packet that finds the queue full waits until
+the window at its head, which is then closed, starts, and that needs only the
+egress to drain. A reserved packet flags no
+window, because the tags of the packets around it flag whatever it replaced.
 
 Reset
 -----

@@ -37,15 +37,25 @@ case             contents
 ``mixed``        8 windows with configuration changes between them
 ``partial``      windows of 1, 2, 3, 5, 15 and 16 queries and several scales
 ``malformed``    every row of the error table of the interface note, each in a
-                 window of its own between clean windows
+                 window of its own between clean windows, and at a query lead of
+                 six a reserved packet in place of Q50 while e = 45
 ``lost``         a lost query or key-value packet, a reserved packet in place of
-                 each packet of a window, and two reserved query packets in a row
+                 each packet of a window, two reserved query packets in a row,
+                 and at a query lead of six seven key-value packets lost in a row
+                 (level 2 of window 24 and all of windows 25 and 26) and a
+                 reserved packet in place of Q42 while e = 37
 ``extreme``      largest operands, NaN, subnormals, score saturation at both ends,
                  zero queries, one dominant key, and small terms below the sum's step
 ``interleave``   every order of the three levels within a window, and query leads
                  from zero to six windows
 ``reset``        ``reset_a`` and ``reset_b``: traffic that a reset cuts, then clean
                  traffic
+``lead_8``       the query packets of windows 0 to 7 before any key-value packet,
+                 so windows 0 and 1 are closed early and windows 0 to 2 flagged
+``lead_9``       the same with windows 0 to 8, windows 0 to 3 flagged
+``queue_full``   a key-value packet of window 8 with no packet of windows 2 to 8
+                 before it, while window 1 waits for its swap, so that the seven
+                 windows queued for it fill the eighth entry of the window queue
 ===============  ==================================================================
 
 Runs
@@ -73,7 +83,14 @@ run               what it shows
 ``reset``         reset in mid-traffic at its minimum length, with ready and valid checked
                   against the latencies of the interface note, and a beat offered in the
                   first cycle after reset ends
+``lead``          cases ``lead_9``, ``lead_8`` and ``queue_full`` at full rate on both ports,
+                  every window checked with its flag
 ================  ==========================================================================
+
+The SRAM model gives ``rd_out`` a meaning only in the cycle after a read. At
+every other edge it turns to x in four-state runs and to the inverse of the
+word last read in two-state runs, so any run that uses an SRAM output later
+than that fails, on the RTL and on the netlists alike.
 
 The runs ``sustained``, ``idle`` and ``quarter`` print ``FIGURE measure_start_ns``
 and ``FIGURE measure_end_ns`` around their steady part, for the power ratios.
