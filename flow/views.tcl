@@ -20,10 +20,3 @@ report_worst_slack -min
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$tag -cell_name $design $views_dir/${design}_$tag.lib
-
-# The corner-free views come from the session of the first corner.
-if {$corner eq [lindex $timing_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_verilog -remove_cells [concat $filler_cells $tap_master] $views_dir/$design.v
-  write_sdc $views_dir/$design.sdc
-}
