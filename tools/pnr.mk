@@ -10,7 +10,8 @@ LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
 PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
-.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views
+.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
+  check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -41,6 +42,7 @@ LAYPNR_WIDE = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DI
   taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 PNR_LATE_COMMON := $(PNR_COMMON) $(PNR_SDC_FILES)
 VIEWS_DIR := build/xsa/views
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 define pnr_wide_stage
@@ -70,12 +72,13 @@ $(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa
 	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/xsa_final.def -rd gds_file=$@ \
 	  > $(PNR_DIR)/stream.log 2>&1 || { tail -n 20 $(PNR_DIR)/stream.log; rm -f $@; exit 1; }
 
-# Each Liberty view is written in a session with its corner alone.
-VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc \
+# Each Liberty view is written in a session with its corner alone, and the corner-free
+# views in one of their own.
+VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt \
   $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
+$(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
 $(VIEWS_DIR)/xsa_ff.spef: $(VIEWS_DIR)/xsa_ff.lib
 
 $(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
@@ -83,6 +86,16 @@ $(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
 	  -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt $(VIEWS_CHECK_DIR)/xsa_uncut.lef: \
+  $(VIEWS_DIR)/xsa.lef
+
+$(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_scan_chains.txt flow/views_abstract.tcl \
+  $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(VIEWS_DIR)
+	XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_DIR)/views_abstract.log flow/views_abstract.tcl > /dev/null \
+	  || { tail -n 40 $(VIEWS_DIR)/views_abstract.log; rm -f $@; exit 1; }
+	@grep '^abstract\|^scan view' $(VIEWS_DIR)/views_abstract.log
 
 $(PNR_DIR)/xsa_%.png: $(call content,$(PNR_DIR)/xsa_%.def flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
@@ -99,3 +112,62 @@ check-floorplan: $(PNR_DIR)/xsa_placed.def
 check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
 	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
 	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
+
+# VIEW CHECKS
+# The abstract is read back beside the technology LEF, and the keep-out taken from the final DEF.
+VIEWS_LEF_CHECK = XSA_DEF=$(PNR_DIR)/xsa_final.def XSA_THREADS=$(PNR_WIDE_THREADS) \
+  taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
+VIEWS_TOLERANCE_PS := 5
+
+check-views: check-lef check-pins check-liberty
+check-views-selftest: check-lef-selftest check-pins-selftest check-liberty-selftest
+
+check-lef: $(VIEWS_DIR)/xsa.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
+	XSA_VIEW_LEF=$(VIEWS_DIR)/xsa.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef.log checks/views_lef.tcl > /dev/null \
+	  || { grep -v '^read \|ODB-0' $(VIEWS_CHECK_DIR)/lef.log | tail -n 30; exit 1; }
+	@grep -v '^read \|ODB-0\|ORD-0\|generated-by' $(VIEWS_CHECK_DIR)/lef.log
+
+# The abstract as written, before the keep-out is cut out, must be refused.
+check-lef-selftest: $(VIEWS_CHECK_DIR)/xsa_uncut.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
+	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/xsa_uncut.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_uncut.log \
+	  checks/views_lef.tcl > /dev/null
+	@grep 'meets the keep-out\|LEF KEEP-OUT' $(VIEWS_CHECK_DIR)/lef_uncut.log
+	@grep -q '^LEF KEEP-OUT FAIL' $(VIEWS_CHECK_DIR)/lef_uncut.log
+	@echo "check-lef-selftest: the uncut abstract is refused"
+
+check-pins: $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ff.lib
+	$(PYTHON) checks/views_pins.py --lef $(VIEWS_DIR)/xsa.lef --lib $(VIEWS_DIR)/xsa_ss.lib --lib $(VIEWS_DIR)/xsa_ff.lib
+
+check-pins-selftest: $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa_ss.lib
+	$(PYTHON) checks/test_views_pins.py --lef $(VIEWS_DIR)/xsa.lef --lib $(VIEWS_DIR)/xsa_ss.lib \
+	  --work $(VIEWS_CHECK_DIR)/selftest
+
+# Port figures of the block on its final layout, and of each Liberty view in a top that puts
+# the macro between registers, one corner a session.
+$(VIEWS_CHECK_DIR)/layout_%.tsv: $(call content,$(PNR_DIR)/xsa_final.odb flow/views_check.tcl $(PNR_LATE_COMMON) \
+  constraints/xsa_func.sdc $(VIEWS_DIR)/xsa.sdc)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEW_SOURCE=layout XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
+	  -log $(VIEWS_CHECK_DIR)/layout_$*.log flow/views_check.tcl > /dev/null \
+	  || { tail -n 30 $(VIEWS_CHECK_DIR)/layout_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(call content,$(VIEWS_DIR)/xsa_%.lib $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa.lef flow/views_check.tcl \
+  $(PNR_COMMON))
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEW_SOURCE=model XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
+	  -log $(VIEWS_CHECK_DIR)/model_$*.log flow/views_check.tcl > /dev/null \
+	  || { tail -n 30 $(VIEWS_CHECK_DIR)/model_$*.log; rm -f $@; exit 1; }
+
+check-liberty: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/layout_$(tag).tsv $(VIEWS_CHECK_DIR)/model_$(tag).tsv) \
+  checks/views_compare.py
+	for tag in ss ff; do \
+	  $(PYTHON) checks/views_compare.py --corner $$tag --layout $(VIEWS_CHECK_DIR)/layout_$$tag.tsv \
+	    --model $(VIEWS_CHECK_DIR)/model_$$tag.tsv --tolerance $(VIEWS_TOLERANCE_PS) \
+	    > $(VIEWS_CHECK_DIR)/compare_$$tag.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/compare_$$tag.txt; \
+	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
+
+# The fast view in the slow top, a shifted and a missing figure and an unreadable line must be refused.
+check-liberty-selftest: $(VIEWS_CHECK_DIR)/layout_ss.tsv $(VIEWS_CHECK_DIR)/model_ss.tsv $(VIEWS_CHECK_DIR)/model_ff.tsv
+	$(PYTHON) checks/test_views_compare.py --corner ss --layout $(VIEWS_CHECK_DIR)/layout_ss.tsv \
+	  --model $(VIEWS_CHECK_DIR)/model_ss.tsv --other-model $(VIEWS_CHECK_DIR)/model_ff.tsv \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
