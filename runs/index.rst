@@ -64,9 +64,18 @@ stage does not give the figure.
      - as r04
      - 0
      - 20,630
+   * - r09 hand-off views
+     - 4613c8f (layout of 4fae02c with the pending ingress and sequencer RTL)
+     - views and view checks, no sign-off
+     - +41.1 (final stage's timing)
+     - 0
+     - +5.7 (FF)
+     - -
+     - -
+     - 20,679
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
-``r06_signoff_pass.rst``. The sign-off's own figures of r06 are in
+``r06_signoff_pass.rst``, ``r09_views.rst``. The sign-off's own figures of r06 are in
 ``signoff.csv``.
