@@ -84,8 +84,32 @@ foreach name $keepout_layers {
   if {![dict exists $counted $name]} { error "$lef_file has no obstruction on $name" }
 }
 puts "obstruction rectangles: [join [lmap {name count} $counted { list $name $count }] {, }]; $pin_shapes pin shapes"
-if {$meeting > 0} {
-  puts "LEF KEEP-OUT FAIL: $meeting shapes meet the keep-out"
+
+# OPENING
+# The obstructions must still close the macro right outside the keep-out, beside the middle
+# of each edge and at each corner, so that the opening is the keep-out and no more.
+set mid_x [expr {($x1 + $x2) / 2}]
+set mid_y [expr {($y1 + $y2) / 2}]
+set outside [list $mid_x [expr {$y1 - 1}] $mid_x [expr {$y2 + 1}] [expr {$x1 - 1}] $mid_y [expr {$x2 + 1}] $mid_y \
+  [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y1 - 1}] [expr {$x1 - 1}] [expr {$y2 + 1}] \
+  [expr {$x2 + 1}] [expr {$y2 + 1}]]
+set open 0
+foreach name $keepout_layers {
+  foreach {x y} $outside {
+    set covered 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $name} { continue }
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set covered 1; break }
+    }
+    if {!$covered} {
+      incr open
+      puts [format "open outside the keep-out: %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+if {$meeting > 0 || $open > 0} {
+  puts "LEF KEEP-OUT FAIL: $meeting shapes meet the keep-out, $open points beside it are open"
   exit 1
 }
-puts "LEF KEEP-OUT PASS: no obstruction or pin shape on [join $layers {, }] meets the keep-out"
+puts "LEF KEEP-OUT PASS: no obstruction or pin shape on [join $layers {, }] meets the keep-out,\
+  and [join $keepout_layers {, }] are closed around it"
