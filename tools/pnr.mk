@@ -127,13 +127,21 @@ check-lef: $(VIEWS_DIR)/xsa.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
 	  || { grep -v '^read \|ODB-0' $(VIEWS_CHECK_DIR)/lef.log | tail -n 30; exit 1; }
 	@grep -v '^read \|ODB-0\|ORD-0\|generated-by' $(VIEWS_CHECK_DIR)/lef.log
 
-# The abstract as written, before the keep-out is cut out, must be refused.
-check-lef-selftest: $(VIEWS_CHECK_DIR)/xsa_uncut.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
+# The abstract as written, before the keep-out is cut out, must be refused, and so must one
+# that has lost an M2 obstruction beside the keep-out.
+check-lef-selftest: $(VIEWS_DIR)/xsa.lef $(VIEWS_CHECK_DIR)/xsa_uncut.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl \
+  checks/break_lef.py
 	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/xsa_uncut.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_uncut.log \
 	  checks/views_lef.tcl > /dev/null
 	@grep 'meets the keep-out\|LEF KEEP-OUT' $(VIEWS_CHECK_DIR)/lef_uncut.log
-	@grep -q '^LEF KEEP-OUT FAIL' $(VIEWS_CHECK_DIR)/lef_uncut.log
-	@echo "check-lef-selftest: the uncut abstract is refused"
+	@grep -q '^LEF KEEP-OUT FAIL: [1-9]' $(VIEWS_CHECK_DIR)/lef_uncut.log
+	$(PYTHON) checks/break_lef.py --lef $(VIEWS_DIR)/xsa.lef --layer M2 --out $(VIEWS_CHECK_DIR)/xsa_open_m2.lef
+	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/xsa_open_m2.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_open_m2.log \
+	  checks/views_lef.tcl > /dev/null
+	@grep 'open outside\|LEF KEEP-OUT' $(VIEWS_CHECK_DIR)/lef_open_m2.log
+	@grep -q '^LEF KEEP-OUT FAIL: 0 shapes meet the keep-out, [1-9]' $(VIEWS_CHECK_DIR)/lef_open_m2.log
+	rm -f $(VIEWS_CHECK_DIR)/xsa_open_m2.lef
+	@echo "check-lef-selftest: the uncut abstract and the one open on M2 are refused"
 
 check-pins: $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ff.lib
 	$(PYTHON) checks/views_pins.py --lef $(VIEWS_DIR)/xsa.lef --lib $(VIEWS_DIR)/xsa_ss.lib --lib $(VIEWS_DIR)/xsa_ff.lib
