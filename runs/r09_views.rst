@@ -31,11 +31,13 @@ on M5 to M7 to the final database.
 
 ``check-lef`` reads the abstract back with the technology LEF, takes the
 keep-out from the final DEF and lists every obstruction or pin shape on M1 to
-M4 or an implant layer that shares area with it::
+M4 or an implant layer that shares area with it. It also checks that M1 to M4
+stay closed just outside the keep-out, so that no more than the keep-out is
+opened::
 
     keep-out 73.462 79.424 93.462 99.424 in the macro, layers M1 M2 M3 M4 LVTN LVTP RVTN RVTP SLVTN SLVTP
     obstruction rectangles: LVTN 4, LVTP 4, SLVTN 4, SLVTP 4, M1 4, M2 4, M3 4, M4 4, M5 1, M6 1, M7 1; 1889 pin shapes
-    LEF KEEP-OUT PASS: no obstruction or pin shape on M1, M2, M3, M4, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP meets the keep-out
+    LEF KEEP-OUT PASS: no obstruction or pin shape on M1, M2, M3, M4, LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP meets the keep-out, and M1, M2, M3, M4 are closed around it
 
 ========================================  ================  ===============
 abstract                                  as written        cut
@@ -45,6 +47,10 @@ shapes in the keep-out, implant layers    4                 0
 obstruction rectangles, M1 to M4          4                 16
 ``check-lef``                             FAIL (self-test)  PASS
 ========================================  ================  ===============
+
+The self-test also refuses a copy of the cut abstract that has lost one M2
+obstruction beside the keep-out (``open outside the keep-out: M2 at 93.463
+89.424``).
 
 Pins
 ----
