@@ -10,7 +10,8 @@ LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
 PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
-.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views
+.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
+  worst-paths worst-paths-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -83,6 +84,22 @@ $(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
 	  -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
+
+# WORST PATHS
+# The worst setup endpoints of the final layout at SS in func mode, each split into
+# clock, logic and wire; the run fails where the parts miss the timer's totals.
+WORST_PATHS_REPORT := $(PNR_DIR)/reports/worst_paths_ss.rpt
+
+worst-paths: $(WORST_PATHS_REPORT)
+
+$(WORST_PATHS_REPORT): $(call content,$(PNR_DIR)/xsa_final.odb flow/worst_paths.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	$(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths.log flow/worst_paths.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/worst_paths.log; rm -f $@; exit 1; }
+
+worst-paths-selftest: $(PNR_DIR)/xsa_final.odb
+	XSA_PATHS_SELFTEST=1 $(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths_selftest.log flow/worst_paths.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/worst_paths_selftest.log; exit 1; }
+	@grep -q '^self-test: passed' $(PNR_DIR)/worst_paths_selftest.log
 
 $(PNR_DIR)/xsa_%.png: $(call content,$(PNR_DIR)/xsa_%.def flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
