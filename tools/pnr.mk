@@ -11,7 +11,8 @@ PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
-  check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest
+  check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
+  worst-paths worst-paths-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -96,6 +97,22 @@ $(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_sca
 	XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_DIR)/views_abstract.log flow/views_abstract.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_abstract.log; rm -f $@; exit 1; }
 	@grep '^abstract\|^scan view' $(VIEWS_DIR)/views_abstract.log
+
+# WORST PATHS
+# The worst setup endpoints of the final layout at SS in func mode, each split into
+# clock, logic and wire; the run fails where the parts miss the timer's totals.
+WORST_PATHS_REPORT := $(PNR_DIR)/reports/worst_paths_ss.rpt
+
+worst-paths: $(WORST_PATHS_REPORT)
+
+$(WORST_PATHS_REPORT): $(call content,$(PNR_DIR)/xsa_final.odb flow/worst_paths.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	$(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths.log flow/worst_paths.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/worst_paths.log; rm -f $@; exit 1; }
+
+worst-paths-selftest: $(PNR_DIR)/xsa_final.odb
+	XSA_PATHS_SELFTEST=1 $(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths_selftest.log flow/worst_paths.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/worst_paths_selftest.log; exit 1; }
+	@grep -q '^self-test: passed' $(PNR_DIR)/worst_paths_selftest.log
 
 $(PNR_DIR)/xsa_%.png: $(call content,$(PNR_DIR)/xsa_%.def flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
