@@ -280,8 +280,9 @@ mode          period     ``scan_en``       use
 ``shift``     10 ns      1                 scan shift through eight chains
 ============  =========  ================  ============================================
 
-The eight chains are balanced, stitched by location after global placement,
-and no chain ends on a synchronizer's first stage.
+The eight chains are balanced and stitched after global placement, the flops
+of one clock gate next to each other and in order of place, and no chain ends
+on a synchronizer's first stage.
 
 Floorplan
 ---------

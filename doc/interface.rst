@@ -277,6 +277,6 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, from ``scan_in[c]``
 to ``scan_out[c]``. With ``scan_en`` high every clock gate is open and each
 chain shifts by one flip-flop at each edge, at up to 100 MHz. The chains are
-stitched by location in layout, so their order is given by the hand-off netlist
-and not by this note. A chain's output is inverted at some stages, as the
-library's scan flip-flop has only an inverted output.
+stitched in layout by clock gate and place, so their order is given by the
+hand-off netlist and not by this note. A chain's output is inverted at some
+stages, as the library's scan flip-flop has only an inverted output.

@@ -5,23 +5,97 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# FLOPS BY PLACE
-# One serpentine runs through bands of the core; cut into equal runs, it gives each
-# chain a compact patch of the die.
+# CLOCK GATES
+# Each flop is traced up its clock net to the port, through any buffer, so that it is
+# known by the gates above it. The first gate below the port is its branch, the last its
+# group, and a flop on the free clock has the port for both.
+proc gate_path {inst} {
+  global block
+  set clock_net [[$block findBTerm clk] getNet]
+  set net [[$inst findITerm CLK] getNet]
+  set path {}
+  while {$net ne $clock_net} {
+    if {$net eq "NULL"} { error "[$inst getName] has a clock pin that no gate or port drives" }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { error "clock net [$net getName] has no driver" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set path [linsert $path 0 [$cell getName]]
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "clock of [$inst getName] comes from $master [$cell getName]"
+    }
+  }
+  if {[llength $path] == 0} { return {clk clk} }
+  return [list [lindex $path 0] [lindex $path end]]
+}
+
+# One serpentine runs through bands of the core, and a point is known by its place on it.
 set band [expr {round($scan_band_height * $dbu)}]
+set die_width [[$block getDieArea] dx]
+proc serpentine {x y} {
+  global band die_width
+  set row [expr {int($y) / $band}]
+  return [expr {$row * 2 * $die_width + ($row % 2 ? $die_width - int($x) : int($x))}]
+}
+
 set flops {}
+set branch_sums [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} { continue }
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key $inst]
+  lassign [gate_path $inst] branch group
+  lappend flops [list $inst $branch $group [serpentine $x $y]]
+  dict lappend branch_sums $branch [list $x $y]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-set flops [lmap entry $flops {lindex $entry 2}]
 set count [llength $flops]
 if {$count < $scan_chain_count} { error "only $count scan flops" }
+
+# FLOPS BY GATE
+# Each gate's flops are kept together and the gates of a branch follow each other,
+# because a hop across gates sees the derates on a long uncommon clock path. In run r07
+# such hops took hold buffers at 85% of branch crossings and 17% of gate crossings, and
+# hops within a gate almost never. Which side of a crossing is clocked later is left to
+# the tree builder, so gates and branches are ordered by place alone.
+set branch_keys [dict create]
+dict for {branch points} $branch_sums {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  dict set branch_keys $branch [serpentine [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set order {}
+foreach flop $flops {
+  lassign $flop inst branch group flop_key
+  if {$group eq "clk"} {
+    set group_key $flop_key
+  } else {
+    lassign [[$block findInst $group] getLocation] gx gy
+    set group_key [serpentine $gx $gy]
+  }
+  lappend order [list [dict get $branch_keys $branch] $branch $group_key $group $flop_key $inst]
+}
+foreach index {4 3 2 1 0} {
+  set order [lsort [expr {$index % 2 ? "-ascii" : "-integer"}] -index $index $order]
+}
+set flops [lmap entry $order {lindex $entry 5}]
+set group_of [dict create]
+set branch_of [dict create]
+foreach entry $order {
+  dict set group_of [lindex $entry 5] [lindex $entry 3]
+  dict set branch_of [lindex $entry 5] [lindex $entry 1]
+}
+puts "scan stitch: $count flops behind [llength [lsort -unique [dict values $group_of]]] gates in\
+  [dict size $branch_keys] branches"
 
 proc is_sync {inst} {
   global sync_pattern
@@ -75,10 +149,25 @@ proc output_net {inst} {
 # SDFH has only QN, so the data inverts at every stage of a chain.
 set chain_file [open $pnr_dir/${design}_scan_chains.txt w]
 set lengths {}
+set group_hops 0
+set branch_hops 0
+set hop_length 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set source [port_net "scan_in\[$chain\]"]
+  set previous {}
   foreach flop $members {
+    if {$previous ne {}} {
+      if {[dict get $branch_of $flop] ne [dict get $branch_of $previous]} {
+        incr branch_hops
+      } elseif {[dict get $group_of $flop] ne [dict get $group_of $previous]} {
+        incr group_hops
+      }
+      lassign [$flop getLocation] x y
+      lassign [$previous getLocation] px py
+      set hop_length [expr {$hop_length + abs($x - $px) + abs($y - $py)}]
+    }
+    set previous $flop
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
     $si connect $source
@@ -116,6 +205,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $chain_file
 puts "scan stitch: $count flops in $scan_chain_count chains of [join $lengths {, }]"
+puts [format "scan stitch: %d hops between gates of one branch, %d between branches, %.0f um of hops" \
+  $group_hops $branch_hops [expr {$hop_length / double($dbu)}]]
 foreach members $chains {
   if {[is_sync [lindex $members end]]} { error "a chain ends on a synchronizer flop" }
 }
