@@ -78,7 +78,12 @@ set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
 set cts_setup_margin 10
-set hold_margin 10
+# The hold margin of the clock tree and global route is the ECO's 2 ps plus the worst
+# drift from the global-route estimate to the extracted wires, because uncertainty and
+# OCV are in the constraints already. Over the FF ends within 15 ps at global route the
+# drift was -2.9 ps at worst in the baseline and final builds of run r07, and -2.3 ps in
+# its build at a 10 ps margin, hence 5 ps.
+set hold_margin 5
 
 # GLOBAL ROUTE
 set route_adjustments {M2-M7 0.25}
