@@ -26,7 +26,8 @@ CHECKS_NETLIST_SIM := poppy sim -nospecify -v $(CHECKS_CELL_MODELS) tb/fakeram7_
 CHECKS_OPENROAD := openroad -no_splash -exit -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios \
-  scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest
+  scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest \
+  hold-buffers hold-buffers-selftest
 
 own-checks: scan-shift reset-x slvt clock-skew power-ratios
 
@@ -168,3 +169,14 @@ power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DEF)
 power-ratios-selftest: $(CHECKS_DEF) $(CHECKS_POWER_DIR)/idle.vcd
 	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
 	  --work $(CHECKS_SELFTEST_DIR)/power --threads $(CHECKS_THREADS)
+
+# HOLD BUFFERS BY CLASS
+CHECKS_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+
+hold-buffers: $(CHECKS_DEF)
+	$(PYTHON) checks/hold_buffers.py --def $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+hold-buffers-selftest: $(CHECKS_DEF)
+	$(PYTHON) checks/test_hold_buffers.py --def $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  --work $(CHECKS_SELFTEST_DIR)/hold_buffers

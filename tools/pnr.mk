@@ -10,7 +10,8 @@ LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
 PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
-.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views
+.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
+  hold-drift
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -99,3 +100,19 @@ check-floorplan: $(PNR_DIR)/xsa_placed.def
 check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
 	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
 	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
+
+# HOLD DRIFT
+# Every hold end on the global-route estimate and on the final extracted wires, to
+# compare end by end when the hold margin is set.
+HOLD_END_REPORTS := $(foreach stage,global_route final,$(foreach corner,ss ff,\
+  $(PNR_DIR)/reports/$(stage)_$(corner)_hold_all_ends.rpt))
+
+$(PNR_DIR)/reports/%_ss_hold_all_ends.rpt $(PNR_DIR)/reports/%_ff_hold_all_ends.rpt: $(PNR_DIR)/xsa_%.odb \
+  flow/hold_ends.tcl $(PNR_LATE_COMMON)
+	XSA_HOLD_STAGE=$* $(LAYPNR_WIDE) -log $(PNR_DIR)/hold_ends_$*.log flow/hold_ends.tcl > /dev/null \
+	  || { tail -n 40 $(PNR_DIR)/hold_ends_$*.log; exit 1; }
+
+hold-drift: $(HOLD_END_REPORTS)
+	for corner in ss ff; do \
+	  $(PYTHON) checks/hold_drift.py --estimate $(PNR_DIR)/reports/global_route_$${corner}_hold_all_ends.rpt \
+	    --extracted $(PNR_DIR)/reports/final_$${corner}_hold_all_ends.rpt || exit 1; done
