@@ -81,8 +81,8 @@ set cts_setup_margin 10
 # The hold margin of the clock tree and global route is the ECO's 2 ps plus the worst
 # drift from the global-route estimate to the extracted wires, because uncertainty and
 # OCV are in the constraints already. Over the FF ends within 15 ps at global route the
-# drift was -2.9 ps at worst in the baseline and final builds of run r07, and -2.3 ps in
-# its build at a 10 ps margin, hence 5 ps.
+# drift was -2.9 ps at worst in the before and after builds of run r07, and -2.3 ps in
+# its new-order build at a 10 ps margin, hence 5 ps.
 set hold_margin 5
 
 # GLOBAL ROUTE
