@@ -64,9 +64,18 @@ stage does not give the figure.
      - as r04
      - 0
      - 20,630
+   * - r07 hold buffers at their cause
+     - 73f7398
+     - final layout, sign-off slack only
+     - +22.2
+     - 0
+     - +7.5 (FF)
+     - 114 gcell edges over derated capacity, none short of tracks
+     - 0 (router)
+     - 20,420
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
-``r06_signoff_pass.rst``. The sign-off's own figures of r06 are in
-``signoff.csv``.
+``r06_signoff_pass.rst``, ``r07_hold_buffers.rst``. The sign-off's own
+figures of r06 are in ``signoff.csv``.
