@@ -12,7 +12,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
-  worst-paths worst-paths-selftest
+  worst-paths worst-paths-selftest hold-drift
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -196,3 +196,18 @@ check-liberty-selftest: $(VIEWS_CHECK_DIR)/layout_ss.tsv $(VIEWS_CHECK_DIR)/mode
 	$(PYTHON) checks/test_views_compare.py --corner ss --layout $(VIEWS_CHECK_DIR)/layout_ss.tsv \
 	  --model $(VIEWS_CHECK_DIR)/model_ss.tsv --other-model $(VIEWS_CHECK_DIR)/model_ff.tsv \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
+# HOLD DRIFT
+# Every hold end on the global-route estimate and on the final extracted wires, to
+# compare end by end when the hold margin is set.
+HOLD_END_REPORTS := $(foreach stage,global_route final,$(foreach corner,ss ff,\
+  $(PNR_DIR)/reports/$(stage)_$(corner)_hold_all_ends.rpt))
+
+$(PNR_DIR)/reports/%_ss_hold_all_ends.rpt $(PNR_DIR)/reports/%_ff_hold_all_ends.rpt: $(PNR_DIR)/xsa_%.odb \
+  flow/hold_ends.tcl $(PNR_LATE_COMMON)
+	XSA_HOLD_STAGE=$* $(LAYPNR_WIDE) -log $(PNR_DIR)/hold_ends_$*.log flow/hold_ends.tcl > /dev/null \
+	  || { tail -n 40 $(PNR_DIR)/hold_ends_$*.log; exit 1; }
+
+hold-drift: $(HOLD_END_REPORTS)
+	for corner in ss ff; do \
+	  $(PYTHON) checks/hold_drift.py --estimate $(PNR_DIR)/reports/global_route_$${corner}_hold_all_ends.rpt \
+	    --extracted $(PNR_DIR)/reports/final_$${corner}_hold_all_ends.rpt || exit 1; done
