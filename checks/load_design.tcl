@@ -10,25 +10,24 @@ proc require_file {path} {
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set def_file [require_file [require_env XSA_DEF]]
+set db_file [require_file [require_env XSA_DB]]
 set corner [require_env XSA_CORNER]
 set spef_file ""
 if {[info exists ::env(XSA_SPEF)] && $::env(XSA_SPEF) ne ""} { set spef_file [require_file $::env(XSA_SPEF)] }
 
 # LIBRARIES
-read_lef [require_file $platform_dir/lef/asap7_tech_1x_201209.lef]
-read_lef [require_file $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-read_lef [require_file $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-read_lef [require_file $platform_dir/lef/fakeram7_64x256.lef]
+# The database carries the technology and cell LEFs, so only Liberty is read.
+set liberty_files {}
 foreach vt {LVT SLVT} {
   set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
   if {[llength $libs] != 5} { error "found [llength $libs] $vt libraries at $corner, 5 expected" }
-  foreach lib $libs { read_liberty $lib }
+  lappend liberty_files {*}$libs
 }
-read_liberty [require_file $lib_dir/fakeram7_64x256.lib]
+lappend liberty_files [require_file $lib_dir/fakeram7_64x256.lib]
+foreach lib $liberty_files { read_liberty $lib }
 
 # DESIGN
-read_def $def_file
+read_db $db_file
 read_sdc [require_file constraints/xsa_func.sdc]
 source $platform_dir/setRC.tcl
 
@@ -42,4 +41,67 @@ proc load_parasitics {{clock_layer M5}} {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
   }
+}
+
+proc captured {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error $message }
+  return $text
+}
+
+# POWER RUNS
+# Every pin must carry its activity from the run, and the clock in the dump
+# must have the constrained period, or the window was read wrongly. STA-1452
+# is the timer's warning for a clock period that differs from the constraints.
+# A dump that spans no time (STA-1450) annotates nothing and leaves the
+# activity of the run read before it in place, so each read must itself
+# annotate every pin.
+proc read_activity {run file scope} {
+  if {[catch {captured {read_vcd -scope $scope $file}} reading]} {
+    error "$run: no activity read from $file under $scope ($reading)"
+  }
+  puts -nonewline $reading
+  if {[string first STA-1450 $reading] >= 0} { error "$run: no activity read from $file, which spans no time" }
+  if {[string first STA-1452 $reading] >= 0} {
+    error "$run: $file: the clock period of the dump differs from the constraints"
+  }
+  if {![regexp {Annotated (\d+) pin activities} $reading -> read_pins]} {
+    error "$run: the reader gave no count of the pins annotated from $file"
+  }
+  set annotation [captured report_activity_annotation]
+  if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} { error "activity annotation cannot be read" }
+  if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
+    error "$run: no activity read from $file under $scope (annotated no pin)"
+  }
+  if {$unannotated > 0} { error "$run: $unannotated pins have no activity from $file" }
+  set pins [expr {$annotated + $unannotated}]
+  if {$read_pins != $pins} { error "$run: $file gave activity to $read_pins of $pins pins" }
+  return [list $read_pins $pins]
+}
+
+# The JSON is flat and read by pattern, because tcllib is not on every tool's path.
+proc power_groups {run} {
+  set groups [dict create]
+  set text [captured {report_power -format json -digits 6}]
+  foreach {-> group body} [regexp -all -inline {"(\w+)":\s*\{([^\}]*)\}} $text] {
+    foreach {-> part value} [regexp -all -inline {"(\w+)":\s*([-+0-9.eE]+)} $body] {
+      dict set groups $group $part $value
+    }
+  }
+  set sum 0.0
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    foreach part {internal switching leakage total} {
+      if {![dict exists $groups $group $part]} { error "$run: report_power gave no $part power of $group" }
+    }
+    set parts [expr {[dict get $groups $group internal] + [dict get $groups $group switching] \
+      + [dict get $groups $group leakage]}]
+    set total [dict get $groups $group total]
+    if {abs($parts - $total) > 1e-3 * $total} { error "$run: the parts of $group add up to $parts W, not $total W" }
+    if {$group ne "Total"} { set sum [expr {$sum + $total}] }
+  }
+  set total [dict get $groups Total total]
+  if {abs($sum - $total) > 1e-3 * $total} { error "$run: the power groups add up to $sum W, not $total W" }
+  return $groups
 }

@@ -1,4 +1,3 @@
-package require json
 source [file join [file dirname [info script]] load_design.tcl]
 
 set scope [require_env XSA_VCD_SCOPE]
@@ -12,41 +11,13 @@ foreach run $runs {
 
 load_parasitics
 
-proc captured {command} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  if {$failed} { error $message }
-  return $text
-}
-
 # RUNS
+# The SRAMs stay out of the ratios, since their figure rests on the SRAM model.
 set powers [dict create]
 foreach run $runs {
   set file [dict get $vcd_files $run]
-  # Every pin must carry its activity from this run, and the clock must toggle
-  # at the constrained period, or the window was read wrongly.
-  set reading [captured {read_vcd -scope $scope $file}]
-  puts -nonewline $reading
-  foreach fault {{differs from SDC clock period} {has no vcd transitions} {VCD max time is zero}} {
-    if {[string first $fault $reading] >= 0} { error "$run: $file: $fault" }
-  }
-  set annotation [captured report_activity_annotation]
-  if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} { error "activity annotation cannot be read" }
-  if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} { error "$file annotated no pin" }
-  if {$unannotated > 0} { error "$run: $unannotated pins have no activity from $file" }
-
-  # Standard cells are the sequential, combinational and clock groups. The
-  # SRAMs are the macro group and stay out, since their figure rests on the
-  # SRAM model.
-  set groups [json::json2dict [captured {report_power -format json -digits 6}]]
-  set sum 0.0
-  foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![dict exists $groups $group total]} { error "report_power gave no $group group" }
-    if {$group ne "Total"} { set sum [expr {$sum + [dict get $groups $group total]}] }
-  }
-  set total [dict get $groups Total total]
-  if {abs($sum - $total) > 1e-3 * $total} { error "$run: the power groups add up to $sum W, not $total W" }
+  lassign [read_activity $run $file $scope] annotated
+  set groups [power_groups $run]
   set cells [expr {[dict get $groups Sequential total] + [dict get $groups Combinational total] \
     + [dict get $groups Clock total]}]
   set macro [dict get $groups Macro total]

@@ -1,56 +1,59 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
 
 SCRIPT = Path(__file__).with_name("clock_skew.tcl")
+BREAK_SCRIPT = Path(__file__).with_name("move_to_clock_root.tcl")
 REGISTER = "u_egress.m_axis_tvalid$_DFF_P_"
 
 
-def run_check(def_file, corner, threads):
-    environment = dict(os.environ, XSA_DEF=str(def_file), XSA_CORNER=corner, XSA_SPEF="")
-    result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", str(threads), str(SCRIPT)],
+def run_tool(tool, script, log, **variables):
+    environment = dict(os.environ, **variables)
+    result = subprocess.run(shlex.split(tool) + ["-log", str(log), str(script)],
                             capture_output=True, text=True, env=environment)
-    return result.returncode, result.stdout + result.stderr
+    output = log.read_text() if log.exists() else ""
+    return result.returncode, output + result.stdout + result.stderr
 
 
 # BAD INPUTS
-def register_on_clock_root(text):
+def register_on_clock_root(tool, db_file, work):
     """The m_axis_tvalid flop is taken off its leaf and hung on the clock port's net."""
-    pin = f"( {REGISTER} CLK )"
-    start = text.index("\nNETS ")
-    leaf = text.index(pin, start)
-    text = text[:leaf] + text[leaf + len(pin):]
-    root = re.compile(r"^(\s*- clk \( PIN clk \))", re.M)
-    text, count = root.subn(rf"\g<1> {pin}", text, count=1)
-    if count != 1:
-        raise ValueError("no net clk in the DEF")
-    return text
+    broken = work / "register_on_clock_root.odb"
+    code, output = run_tool(tool, BREAK_SCRIPT, work / "register_on_clock_root_edit.log",
+                            XSA_DB=str(db_file), XSA_BROKEN_DB=str(broken), XSA_REGISTER=REGISTER)
+    if code != 0 or not broken.exists():
+        raise RuntimeError(f"the broken database was not written: {output.strip().splitlines()[-1:]}")
+    return broken
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--db", required=True, type=Path)
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--work", required=True, type=Path)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tool", required=True)
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
-    broken = args.work / "register_on_clock_root.def"
-    broken.write_text(register_on_clock_root(args.def_file.read_text()))
+    try:
+        broken = register_on_clock_root(args.tool, args.db, args.work)
+    except RuntimeError as error:
+        print(f"test_clock_skew: {error}")
+        return 1
     cases = [
         ("register_on_clock_root", broken, "port registers lie outside the window"),
-        ("missing_def", args.work / "missing.def", "cannot read"),
+        ("missing_db", args.work / "missing.odb", "cannot read"),
     ]
 
     passed = failed = 0
-    for name, def_file, expected in cases:
-        code, output = run_check(def_file, args.corner, args.threads)
-        (args.work / f"{name}.log").write_text(output)
+    for name, db_file, expected in cases:
+        log = args.work / f"{name}.log"
+        log.unlink(missing_ok=True)
+        code, output = run_tool(args.tool, SCRIPT, log, XSA_DB=str(db_file), XSA_CORNER=args.corner, XSA_SPEF="")
         if code != 0 and expected in output:
             passed += 1
             lines = [line for line in output.splitlines() if "FAIL" in line or "Error" in line]

@@ -4,4 +4,4 @@ set netlist_file [require_env XSA_NETLIST_OUT]
 file mkdir [file dirname $netlist_file]
 write_verilog $netlist_file.tmp
 file rename -force $netlist_file.tmp $netlist_file
-puts "netlist: $netlist_file from $def_file"
+puts "netlist: $netlist_file from $db_file"
