@@ -3,13 +3,13 @@ PYTHON ?= python3
 CHECKS_DIR := build/xsa/checks
 CHECKS_PNR_DIR := build/xsa/pnr
 CHECKS_STAGE ?= placed
-CHECKS_DEF ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).def
+CHECKS_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).odb
 CHECKS_STAGE_NETLIST := $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).v
 CHECKS_NETLIST ?= $(if $(filter placed,$(CHECKS_STAGE))$(wildcard $(CHECKS_STAGE_NETLIST)),$(CHECKS_STAGE_NETLIST),$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v)
 CHECKS_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).spef)
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/xsa_scan_chains.txt
 CHECKS_CLOCK_STAGE ?= cts
-CHECKS_CLOCK_DEF ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).def
+CHECKS_CLOCK_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).odb
 CHECKS_CLOCK_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).spef)
 CHECKS_CLOCK_CORNER ?= SS
 CHECKS_POWER_CORNER := TT
@@ -23,7 +23,7 @@ CHECKS_CLOCK_DIR := $(CHECKS_DIR)/$(CHECKS_CLOCK_STAGE)
 CHECKS_SELFTEST_DIR := $(CHECKS_DIR)/selftest
 CHECKS_SIM := poppy sim --threads $(CHECKS_THREADS)
 CHECKS_NETLIST_SIM := poppy sim -nospecify -v $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv
-CHECKS_OPENROAD := openroad -no_splash -exit -threads $(CHECKS_THREADS)
+CHECKS_LAYPNR := laypnr -no_splash -exit -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios \
   scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest
@@ -46,12 +46,12 @@ $(CHECKS_CELL_MODELS): $(CHECKS_KIT_FILES)
 	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.tmp
 	mv $@.tmp $@
 
-# NETLIST FROM DEF
-# Stages after placement leave no netlist, so one is written from their DEF.
-$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(CHECKS_DEF) checks/write_netlist.tcl checks/load_design.tcl
+# NETLIST FROM DATABASE
+# Stages after placement leave no netlist, so one is written from their database.
+$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(CHECKS_DB) checks/write_netlist.tcl checks/load_design.tcl
 	@mkdir -p $(dir $@)
-	XSA_DEF=$(CHECKS_DEF) XSA_CORNER=$(CHECKS_POWER_CORNER) XSA_NETLIST_OUT=$@ \
-	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/netlist/write_netlist.log checks/write_netlist.tcl > /dev/null \
+	XSA_DB=$(CHECKS_DB) XSA_CORNER=$(CHECKS_POWER_CORNER) XSA_NETLIST_OUT=$@ \
+	  $(CHECKS_LAYPNR) -log $(CHECKS_DIR)/netlist/write_netlist.log checks/write_netlist.tcl > /dev/null \
 	  || { tail -n 20 $(CHECKS_DIR)/netlist/write_netlist.log; exit 1; }
 
 # SCAN SHIFT
@@ -109,16 +109,16 @@ slvt-selftest: $(CHECKS_NETLIST)
 	$(PYTHON) checks/test_slvt_share.py --netlist $(CHECKS_NETLIST) --work $(CHECKS_SELFTEST_DIR)/slvt
 
 # CLOCK LATENCY AND SKEW
-clock-skew: $(CHECKS_CLOCK_DEF)
+clock-skew: $(CHECKS_CLOCK_DB)
 	@mkdir -p $(CHECKS_CLOCK_DIR)
-	XSA_DEF=$(CHECKS_CLOCK_DEF) XSA_SPEF=$(CHECKS_CLOCK_SPEF) XSA_CORNER=$(CHECKS_CLOCK_CORNER) \
-	  $(CHECKS_OPENROAD) -log $(CHECKS_CLOCK_DIR)/clock_skew.log checks/clock_skew.tcl > /dev/null \
+	XSA_DB=$(CHECKS_CLOCK_DB) XSA_SPEF=$(CHECKS_CLOCK_SPEF) XSA_CORNER=$(CHECKS_CLOCK_CORNER) \
+	  $(CHECKS_LAYPNR) -log $(CHECKS_CLOCK_DIR)/clock_skew.log checks/clock_skew.tcl > /dev/null \
 	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log | tail -n 30; exit 1; }
 	@grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log
 
-clock-skew-selftest: $(CHECKS_CLOCK_DEF)
-	$(PYTHON) checks/test_clock_skew.py --def $(CHECKS_CLOCK_DEF) --corner $(CHECKS_CLOCK_CORNER) \
-	  --work $(CHECKS_SELFTEST_DIR)/clock_skew --threads $(CHECKS_THREADS)
+clock-skew-selftest: $(CHECKS_CLOCK_DB)
+	$(PYTHON) checks/test_clock_skew.py --db $(CHECKS_CLOCK_DB) --corner $(CHECKS_CLOCK_CORNER) \
+	  --work $(CHECKS_SELFTEST_DIR)/clock_skew --tool "$(CHECKS_LAYPNR)"
 
 # POWER RATIOS
 # The reference run of each test on the RTL gives its measurement window. The
@@ -131,7 +131,7 @@ CHECKS_POWER_RUNS := sustained idle quarter
 CHECKS_POWER_WINDOWS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.window)
 CHECKS_POWER_VCDS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.vcd)
 CHECKS_POWER_SCOPE := xsa_power_tb/bench/dut
-CHECKS_POWER_ENV = XSA_DEF=$(CHECKS_DEF) XSA_SPEF=$(CHECKS_SPEF) XSA_CORNER=$(CHECKS_POWER_CORNER) \
+CHECKS_POWER_ENV = XSA_DB=$(CHECKS_DB) XSA_SPEF=$(CHECKS_SPEF) XSA_CORNER=$(CHECKS_POWER_CORNER) \
   XSA_VCD_SCOPE=$(CHECKS_POWER_SCOPE)
 
 # The dumps take several GB, so they go once the report is written.
@@ -157,14 +157,14 @@ $(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(CHECKS_POWER_DIR)/%.window $(
 	  || { rm -f $@; exit 1; }
 	$(PYTHON) checks/power_window.py cut --vcd $@ --window $< || { rm -f $@; exit 1; }
 
-power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DEF)
+power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DB)
 	$(CHECKS_POWER_ENV) XSA_VCD_SUSTAINED=$(CHECKS_POWER_DIR)/sustained.vcd \
 	  XSA_VCD_IDLE=$(CHECKS_POWER_DIR)/idle.vcd XSA_VCD_QUARTER=$(CHECKS_POWER_DIR)/quarter.vcd \
-	  $(CHECKS_OPENROAD) -log $(CHECKS_POWER_DIR)/power_ratios.log checks/power_ratios.tcl > /dev/null \
+	  $(CHECKS_LAYPNR) -log $(CHECKS_POWER_DIR)/power_ratios.log checks/power_ratios.tcl > /dev/null \
 	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log | tail -n 40; exit 1; }
 	@grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log
 
 # The bad inputs are made from the idle dump alone, the smallest of the three.
-power-ratios-selftest: $(CHECKS_DEF) $(CHECKS_POWER_DIR)/idle.vcd
+power-ratios-selftest: $(CHECKS_DB) $(CHECKS_POWER_DIR)/idle.vcd
 	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
-	  --work $(CHECKS_SELFTEST_DIR)/power --threads $(CHECKS_THREADS)
+	  --work $(CHECKS_SELFTEST_DIR)/power --tool "$(CHECKS_LAYPNR)"
