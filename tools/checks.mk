@@ -6,11 +6,12 @@ CHECKS_STAGE ?= placed
 CHECKS_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).odb
 CHECKS_STAGE_NETLIST := $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).v
 CHECKS_NETLIST ?= $(if $(filter placed,$(CHECKS_STAGE))$(wildcard $(CHECKS_STAGE_NETLIST)),$(CHECKS_STAGE_NETLIST),$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v)
-CHECKS_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).spef)
+CHECKS_EXTRACTED := routed eco final
+CHECKS_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_STAGE)),$(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).spef)
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/xsa_scan_chains.txt
 CHECKS_CLOCK_STAGE ?= cts
 CHECKS_CLOCK_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).odb
-CHECKS_CLOCK_SPEF ?= $(wildcard $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).spef)
+CHECKS_CLOCK_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_CLOCK_STAGE)),$(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).spef)
 CHECKS_CLOCK_CORNER ?= SS
 CHECKS_POWER_CORNER := TT
 CHECKS_THREADS ?= 4
@@ -41,21 +42,22 @@ CHECKS_KIT_FILES := $(addprefix $(CHECKS_KIT_CELLS)/,asap7sc7p5t_AO_RVT_TT_20102
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 
-$(CHECKS_CELL_MODELS): $(CHECKS_KIT_FILES)
+$(CHECKS_CELL_MODELS): $(call content,$(CHECKS_KIT_FILES))
 	@mkdir -p $(dir $@)
-	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@.tmp
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CHECKS_KIT_FILES); done > $@.tmp
 	mv $@.tmp $@
 
 # NETLIST FROM DATABASE
 # Stages after placement leave no netlist, so one is written from their database.
-$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(CHECKS_DB) checks/write_netlist.tcl checks/load_design.tcl
+$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(call content,$(CHECKS_DB) checks/write_netlist.tcl checks/load_design.tcl \
+  constraints/xsa_func.sdc)
 	@mkdir -p $(dir $@)
 	XSA_DB=$(CHECKS_DB) XSA_CORNER=$(CHECKS_POWER_CORNER) XSA_NETLIST_OUT=$@ \
 	  $(CHECKS_LAYPNR) -log $(CHECKS_DIR)/netlist/write_netlist.log checks/write_netlist.tcl > /dev/null \
 	  || { tail -n 20 $(CHECKS_DIR)/netlist/write_netlist.log; exit 1; }
 
 # SCAN SHIFT
-scan-shift: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv
+scan-shift: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv)
 	@mkdir -p $(CHECKS_RUN_DIR)
 	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top scan_shift_tb $(CHECKS_NETLIST) \
 	  tb/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_RUN_DIR)/scan_shift.log 2>&1 \
@@ -63,7 +65,8 @@ scan-shift: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shi
 	@grep -v warning $(CHECKS_RUN_DIR)/scan_shift.log
 	@grep -q '^SCAN PASS' $(CHECKS_RUN_DIR)/scan_shift.log
 
-scan-shift-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv
+scan-shift-selftest: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv \
+  checks/break_scan_chain.py)
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
 	$(PYTHON) checks/break_scan_chain.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --chain 3 \
 	  --out $(CHECKS_SELFTEST_DIR)/broken_chain.v
@@ -78,7 +81,8 @@ scan-shift-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb
 # Both runs start from X, the netlist with the kit's cell models.
 CHECKS_RESET_CASE := tests/cases/single.in
 
-reset-x: $(CHECKS_RTL) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/reset_x_tb.sv $(CHECKS_RESET_CASE)
+reset-x: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/reset_x_tb.sv \
+  $(CHECKS_RESET_CASE))
 	@mkdir -p $(CHECKS_RUN_DIR)
 	$(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/reset_x_tb.sv \
 	  +case=$(CHECKS_RESET_CASE) > $(CHECKS_RUN_DIR)/reset_x_rtl.log 2>&1; \
@@ -91,7 +95,8 @@ reset-x: $(CHECKS_RTL) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/reset_x_tb.sv 
 	@grep -q '^RESET PASS' $(CHECKS_RUN_DIR)/reset_x_netlist.log
 
 # The copy loses the reset of the m_axis_tvalid flop, which must then be reported.
-reset-x-selftest: $(CHECKS_RTL) tb/reset_x_tb.sv $(CHECKS_RESET_CASE)
+reset-x-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/reset_x_tb.sv $(CHECKS_RESET_CASE) \
+  checks/break_reset.py)
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
 	$(PYTHON) checks/break_reset.py --rtl rtl --out $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
 	! $(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset/*.sv \
@@ -102,21 +107,23 @@ reset-x-selftest: $(CHECKS_RTL) tb/reset_x_tb.sv $(CHECKS_RESET_CASE)
 	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
 
 # SLVT SHARE
-slvt: $(CHECKS_NETLIST)
+slvt: $(call content,$(CHECKS_NETLIST) checks/slvt_share.py)
 	$(PYTHON) checks/slvt_share.py --netlist $(CHECKS_NETLIST)
 
-slvt-selftest: $(CHECKS_NETLIST)
+slvt-selftest: $(call content,$(CHECKS_NETLIST) checks/slvt_share.py checks/test_slvt_share.py)
 	$(PYTHON) checks/test_slvt_share.py --netlist $(CHECKS_NETLIST) --work $(CHECKS_SELFTEST_DIR)/slvt
 
 # CLOCK LATENCY AND SKEW
-clock-skew: $(CHECKS_CLOCK_DB)
+clock-skew: $(call content,$(CHECKS_CLOCK_DB) $(CHECKS_CLOCK_SPEF) checks/clock_skew.tcl checks/load_design.tcl \
+  constraints/xsa_func.sdc)
 	@mkdir -p $(CHECKS_CLOCK_DIR)
 	XSA_DB=$(CHECKS_CLOCK_DB) XSA_SPEF=$(CHECKS_CLOCK_SPEF) XSA_CORNER=$(CHECKS_CLOCK_CORNER) \
 	  $(CHECKS_LAYPNR) -log $(CHECKS_CLOCK_DIR)/clock_skew.log checks/clock_skew.tcl > /dev/null \
 	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log | tail -n 30; exit 1; }
 	@grep -v 'STA-1212\|ODB-' $(CHECKS_CLOCK_DIR)/clock_skew.log
 
-clock-skew-selftest: $(CHECKS_CLOCK_DB)
+clock-skew-selftest: $(call content,$(CHECKS_CLOCK_DB) checks/clock_skew.tcl checks/load_design.tcl \
+  checks/test_clock_skew.py checks/move_to_clock_root.tcl constraints/xsa_func.sdc)
 	$(PYTHON) checks/test_clock_skew.py --db $(CHECKS_CLOCK_DB) --corner $(CHECKS_CLOCK_CORNER) \
 	  --work $(CHECKS_SELFTEST_DIR)/clock_skew --tool "$(CHECKS_LAYPNR)"
 
@@ -139,25 +146,28 @@ ifneq ($(CHECKS_KEEP_VCD),1)
 .INTERMEDIATE: $(CHECKS_POWER_VCDS)
 endif
 
-$(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/xsa_tb.sv
+$(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/xsa_tb.sv \
+  checks/power_window.py)
 	@mkdir -p $(CHECKS_POWER_DIR)
 	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/xsa_tb.sv +test=$* \
 	  > $(CHECKS_POWER_DIR)/$*_rtl.log 2>&1 || { tail -n 5 $(CHECKS_POWER_DIR)/$*_rtl.log; exit 1; }
 	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_rtl.log > $@.tmp
 	mv $@.tmp $@
 
-$(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(CHECKS_POWER_DIR)/%.window $(CHECKS_NETLIST) \
-  $(CHECKS_CELL_MODELS) tb/xsa_tb.sv tb/xsa_power_tb.sv
-	read start end < $<; \
+$(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(call content,$(CHECKS_POWER_DIR)/%.window $(CHECKS_NETLIST) \
+  $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv tb/xsa_tb.sv tb/xsa_power_tb.sv checks/power_window.py)
+	read start end < $(CHECKS_POWER_DIR)/$*.window; \
 	$(CHECKS_NETLIST_SIM) --threads 1 -initreg 1 --top xsa_power_tb $(CHECKS_NETLIST) tb/xsa_tb.sv \
 	  tb/xsa_power_tb.sv +test=$* +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
 	  > $(CHECKS_POWER_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_POWER_DIR)/$*_netlist.log; rm -f $@; exit 1; }
-	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_netlist.log --expect $< > /dev/null \
+	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_netlist.log \
+	  --expect $(CHECKS_POWER_DIR)/$*.window > /dev/null \
 	  || { rm -f $@; exit 1; }
-	$(PYTHON) checks/power_window.py cut --vcd $@ --window $< || { rm -f $@; exit 1; }
+	$(PYTHON) checks/power_window.py cut --vcd $@ --window $(CHECKS_POWER_DIR)/$*.window || { rm -f $@; exit 1; }
 
-power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DB)
+power-ratios: $(CHECKS_POWER_VCDS) $(call content,$(CHECKS_DB) $(CHECKS_SPEF) checks/power_ratios.tcl \
+  checks/load_design.tcl constraints/xsa_func.sdc)
 	$(CHECKS_POWER_ENV) XSA_VCD_SUSTAINED=$(CHECKS_POWER_DIR)/sustained.vcd \
 	  XSA_VCD_IDLE=$(CHECKS_POWER_DIR)/idle.vcd XSA_VCD_QUARTER=$(CHECKS_POWER_DIR)/quarter.vcd \
 	  $(CHECKS_LAYPNR) -log $(CHECKS_POWER_DIR)/power_ratios.log checks/power_ratios.tcl > /dev/null \
@@ -165,6 +175,7 @@ power-ratios: $(CHECKS_POWER_VCDS) $(CHECKS_DB)
 	@grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log
 
 # The bad inputs are made from the idle dump alone, the smallest of the three.
-power-ratios-selftest: $(CHECKS_DB) $(CHECKS_POWER_DIR)/idle.vcd
+power-ratios-selftest: $(CHECKS_POWER_DIR)/idle.vcd $(call content,$(CHECKS_DB) checks/power_ratios.tcl \
+  checks/load_design.tcl checks/test_power_ratios.py constraints/xsa_func.sdc)
 	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
 	  --work $(CHECKS_SELFTEST_DIR)/power --tool "$(CHECKS_LAYPNR)"

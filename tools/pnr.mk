@@ -57,6 +57,7 @@ $(eval $(call pnr_wide_stage,eco,$(PNR_DIR)/xsa_routed.odb,eco))
 $(eval $(call pnr_wide_stage,final,$(PNR_DIR)/xsa_eco.odb,finish))
 
 $(PNR_DIR)/xsa_final.def: $(PNR_DIR)/xsa_final.odb
+$(PNR_DIR)/xsa_routed.spef $(PNR_DIR)/xsa_eco.spef $(PNR_DIR)/xsa_final.spef: %.spef: %.odb
 
 cts: $(PNR_DIR)/xsa_cts.odb
 route: $(PNR_DIR)/xsa_routed.odb
