@@ -8,15 +8,26 @@ set vcd_files [dict create]
 foreach run $runs {
   dict set vcd_files $run [require_file [require_env XSA_VCD_[string toupper $run]]]
 }
+set figures_file ""
+if {[info exists ::env(XSA_POWER_FIGURES)]} { set figures_file $::env(XSA_POWER_FIGURES) }
 
 load_parasitics
+
+# FIGURES
+set figures [list "corner $corner" "layout $db_file"]
+if {$spef_file ne ""} {
+  lappend figures "parasitics extracted $spef_file"
+} else {
+  lappend figures "parasitics estimated"
+}
+foreach lib $liberty_files { lappend figures "library $lib" }
 
 # RUNS
 # The SRAMs stay out of the ratios, since their figure rests on the SRAM model.
 set powers [dict create]
 foreach run $runs {
   set file [dict get $vcd_files $run]
-  lassign [read_activity $run $file $scope] annotated
+  lassign [read_activity $run $file $scope] annotated pins
   set groups [power_groups $run]
   set cells [expr {[dict get $groups Sequential total] + [dict get $groups Combinational total] \
     + [dict get $groups Clock total]}]
@@ -26,6 +37,12 @@ foreach run $runs {
   puts [captured report_power]
   puts [format "%-10s standard cells %.3f mW, SRAMs %.3f mW (left out)" $run [expr {$cells * 1e3}] \
     [expr {$macro * 1e3}]]
+  lappend figures "activity $run $file $annotated $pins"
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    foreach part {internal switching leakage total} {
+      lappend figures "power $run $group $part [dict get $groups $group $part]"
+    }
+  }
 }
 
 # RATIOS
@@ -38,6 +55,10 @@ puts [format "power at %s: sustained %.3f mW, idle %.3f mW, quarter %.3f mW (sta
 puts [format "idle/sustained %.1f%% (limit %.0f%%), quarter/sustained %.1f%% (limit %.0f%%)" \
   $idle_pct $idle_limit $quarter_pct $quarter_limit]
 set faults 0
+foreach {run share limit} [list idle $idle_pct $idle_limit quarter $quarter_pct $quarter_limit] {
+  set verdict [expr {$share > $limit ? "FAIL" : "PASS"}]
+  lappend figures [format "ratio %s %.6f %.1f %s" $run $share $limit $verdict]
+}
 if {$idle_pct > $idle_limit} {
   puts [format "power_ratios: FAIL idle is %.1f%% of sustained, above %.0f%%" $idle_pct $idle_limit]
   incr faults
@@ -45,6 +66,14 @@ if {$idle_pct > $idle_limit} {
 if {$quarter_pct > $quarter_limit} {
   puts [format "power_ratios: FAIL quarter rate is %.1f%% of sustained, above %.0f%%" $quarter_pct $quarter_limit]
   incr faults
+}
+
+# The figures are written whatever the verdict, so that the power report can show a failing ratio.
+if {$figures_file ne ""} {
+  set channel [open $figures_file.tmp w]
+  puts $channel [join $figures \n]
+  close $channel
+  file rename -force $figures_file.tmp $figures_file
 }
 if {$faults > 0} { exit 1 }
 puts "power_ratios: PASS"
