@@ -166,16 +166,48 @@ $(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(call content,$(CHECKS_POWER_D
 	  || { rm -f $@; exit 1; }
 	$(PYTHON) checks/power_window.py cut --vcd $@ --window $(CHECKS_POWER_DIR)/$*.window || { rm -f $@; exit 1; }
 
-power-ratios: $(CHECKS_POWER_VCDS) $(call content,$(CHECKS_DB) $(CHECKS_SPEF) checks/power_ratios.tcl \
+# The figures file is written whenever every figure was read, also when a ratio
+# fails, so that the report can show the failure. power-ratios judges the log.
+CHECKS_POWER_FIGURES := $(CHECKS_POWER_DIR)/power_figures.txt
+CHECKS_POWER_LOG := $(CHECKS_POWER_DIR)/power_ratios.log
+
+$(CHECKS_POWER_FIGURES): $(CHECKS_POWER_VCDS) $(call content,$(CHECKS_DB) $(CHECKS_SPEF) checks/power_ratios.tcl \
   checks/load_design.tcl constraints/xsa_func.sdc)
-	$(CHECKS_POWER_ENV) XSA_VCD_SUSTAINED=$(CHECKS_POWER_DIR)/sustained.vcd \
+	rm -f $@
+	$(CHECKS_POWER_ENV) XSA_POWER_FIGURES=$@ XSA_VCD_SUSTAINED=$(CHECKS_POWER_DIR)/sustained.vcd \
 	  XSA_VCD_IDLE=$(CHECKS_POWER_DIR)/idle.vcd XSA_VCD_QUARTER=$(CHECKS_POWER_DIR)/quarter.vcd \
-	  $(CHECKS_LAYPNR) -log $(CHECKS_POWER_DIR)/power_ratios.log checks/power_ratios.tcl > /dev/null \
-	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log | tail -n 40; exit 1; }
-	@grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_DIR)/power_ratios.log
+	  $(CHECKS_LAYPNR) -log $(CHECKS_POWER_LOG) checks/power_ratios.tcl > /dev/null; \
+	  test -s $@ || { grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_LOG) | tail -n 40; exit 1; }
+
+power-ratios: $(call content,$(CHECKS_POWER_FIGURES))
+	@grep -v 'STA-1212\|ODB-' $(CHECKS_POWER_LOG)
+	@grep -q '^power_ratios: PASS' $(CHECKS_POWER_LOG)
 
 # The bad inputs are made from the idle dump alone, the smallest of the three.
 power-ratios-selftest: $(CHECKS_POWER_DIR)/idle.vcd $(call content,$(CHECKS_DB) checks/power_ratios.tcl \
   checks/load_design.tcl checks/test_power_ratios.py constraints/xsa_func.sdc)
 	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
 	  --work $(CHECKS_SELFTEST_DIR)/power --tool "$(CHECKS_LAYPNR)"
+
+# POWER REPORT
+# The report is made from the final layout's power figures, which power-ratios
+# also judges, so the runs are simulated once for both.
+CHECKS_POWER_REPORT := $(VIEWS_DIR)/xsa_power.rpt
+
+.PHONY: power-report power-report-selftest
+power-report: $(CHECKS_POWER_REPORT)
+
+ifeq ($(CHECKS_STAGE),final)
+$(CHECKS_POWER_REPORT): $(call content,$(CHECKS_POWER_FIGURES) $(CHECKS_POWER_WINDOWS) checks/power_report.py)
+	@mkdir -p $(dir $@)
+	$(PYTHON) checks/power_report.py --figures $(CHECKS_POWER_FIGURES) --windows $(CHECKS_POWER_DIR) --out $@
+	@cat $@
+
+power-report-selftest: $(call content,$(CHECKS_POWER_FIGURES) $(CHECKS_POWER_WINDOWS) checks/power_report.py \
+  checks/test_power_report.py)
+	$(PYTHON) checks/test_power_report.py --figures $(CHECKS_POWER_FIGURES) --windows $(CHECKS_POWER_DIR) \
+	  --work $(CHECKS_SELFTEST_DIR)/power_report
+else
+$(CHECKS_POWER_REPORT) power-report-selftest: FORCE
+	$(MAKE) CHECKS_STAGE=final $@
+endif
