@@ -65,10 +65,10 @@ signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sour
 
 ci: tools-check model-test function place equiv early check
 
-# The whole sign-off, then the own checks on the final layout; both always run.
+# The whole sign-off, then the own checks and the power report on the final layout; both always run.
 signoff: gds views signoff/xsa_power.toml
 	signoff run $(CONFIG) -j 8; verdict=$$?; \
-	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks; checks=$$?; \
+	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks power-report; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:

@@ -76,6 +76,8 @@ view               contents
 ``xsa_ss.spef``,   parasitics at each corner
 ``xsa_ff.spef``
 ``xsa.sdc``        the functional constraints
+``xsa_power.rpt``  power at TT of the sustained, quarter-rate and idle runs, by
+                   group, written by ``make power-report``
 =================  ============================================================
 
 Each Liberty view is written in a session of its own with one corner loaded,

@@ -105,5 +105,13 @@ check             what it shows
                   netlist's own activity; limits 15% and 40%
 ================  ===========================================================================
 
-The power figures leave out the SRAMs, whose model has no power, and rest on
-the SRAM model's activity, so they are estimates.
+The ratios leave out the SRAMs and rest on the SRAM model's activity, so they
+are estimates. The SRAM abstract has one typical view, whose clock pin draws
+the same energy at every edge whether the SRAM is enabled or not, so the
+SRAMs' own figure is an estimate too.
+
+``make power-report`` writes the figures of the same three runs on the final
+layout into ``build/xsa/views/xsa_power.rpt``. For each run it gives the
+standard-cell power by group (sequential, combinational, clock) with leakage,
+the SRAMs' power from their one typical view as an estimate, the corner, the
+window and the share of annotated pins, and it ends with both ratios.
