@@ -299,7 +299,10 @@ north row          flush with the north edge from the west: level 0 pair, then l
 south row          flush with the south edge from the west: level 2 pair around its channel,
                    then the query SRAM with its pins facing east into its own channel
 keep-out           20 x 20 um centred at 35% of the width and 60% of the height; no cells
-                   and no M1 to M4 shapes, rails included
+                   and no M1 to M4 shapes within the edge margins, rails and via stacks
+                   included
+access window      1.152 um square at the centre of the keep-out; no M5 to M7 shapes
+                   within the edge margins
 ingress            west edge, pins on M4 and M6
 read select        central channel, south of the keep-out, between the escape channels
 lanes              east of the keep-out and the north row, lane 0 north, lane 1 south
@@ -313,6 +316,51 @@ the macro's supply pins. The chip grid owns M8 and M9, and signals stop at M7.
 The SRAMs join the grid from M4 to M5. IR drop is judged from feed points at
 the crossings with the chip's M8 straps, at the pitch given in the integration
 notes.
+
+Keep-out edge and access window
+-------------------------------
+
+The chip puts its thermal sensor and process monitor in the keep-out and draws
+its own M1 to M4 shapes there, up to the edge. A shape of the macro nearer the
+edge than the spacing that the technology LEF asks beside such a shape is then
+a fault at chip level, even though the block's own checks pass. We take as the
+margin of each layer the largest spacing that a chip shape at the edge can call
+for:
+
+- M4 to M7 have a wide-metal rule of 0.072 um beside any shape wider than the
+  minimum (0.024 um on M4 and M5, 0.032 um on M6 and M7). The chip may draw
+  shapes as wide as the keep-out, so the margin is 0.072 um. This is more than
+  their line-end rules (0.040 um end to end, 0.048 um ahead of a line end).
+- M1 to M3 have no wide-metal rule, but the rails of the cut rows end at the
+  keep-out's west and east edges. A line end needs 0.031 um ahead of it (the
+  end-to-end spacing of M2 and M3, the end-of-line keep-out of M1), so the
+  margin is 0.031 um rather than the plain 0.018 um.
+
+=====  ===========  ===========
+layer  plain (um)   margin (um)
+=====  ===========  ===========
+M1     0.018        0.031
+M2     0.018        0.031
+M3     0.018        0.031
+M4     0.024        0.072
+M5     0.024        0.072
+M6     0.032        0.072
+M7     0.032        0.072
+=====  ===========  ===========
+
+The rows through the keep-out stop at the M1 margin, rounded outward to the
+site. The rail that runs along the south edge stays, 0.035 um from it, but
+keeps no via stack under the M5 straps there, since their M4 pads would lie
+0.032 um from the edge.
+
+The chip reaches the sensor from above, through the macro's M5 to M7. The grid
+leaves an area of about 5.1 x 4.7 um free of straps around the centre of the
+keep-out, between the M5 straps at 81.55 and 86.64 um, the M6 straps at 87.44
+and 92.17 um and the M7 strap at 87.13 um. The access window is the middle of
+that area, 1.152 um square, a whole number of tracks on each layer (24 on M5,
+18 on M6 and M7). It takes 81 stacked vias at twice the M6 and M7 pitch, and
+no route of the macro crosses it. The window can grow to the strap-free area
+without a change of the grid.
 
 Budgets
 -------

@@ -52,6 +52,15 @@ foreach inst [$block getInsts] {
 }
 if {$unplaced > 0} { error "$unplaced instances are not placed" }
 detailed_route -check_only -output_drc $reports/final_drc.rpt
+
+# The router leaves markers at supplies, fill and blockages out of its count, so
+# check_drc lists every marker, and the stage stops on any.
+drt::check_drc -output_file $reports/final_check_drc.rpt
+set file [open $reports/final_check_drc.rpt]
+set markers [regexp -all {violation type:} [read $file]]
+close $file
+puts "check_drc: $markers markers"
+if {$markers > 0} { error "check_drc finds $markers markers on the final database" }
 save_stage final
 
 # TIMING ON EXTRACTED WIRES

@@ -130,10 +130,35 @@ set keepout [list [on_grid [expr {$keepout_x - $half}]] [on_grid [expr {$keepout
                   [on_grid [expr {$keepout_x + $half}]] [on_grid [expr {$keepout_y + $half}]]]
 puts "keep-out $keepout"
 create_blockage -region $keepout
-lassign $keepout x1 y1 x2 y2
-foreach layer $keepout_layers {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+
+# The chip draws up to the keep-out edge, so every shape of the macro keeps its layer's
+# edge margin from it. pdngen keeps only a layer's plain spacing from an obstruction, so
+# each obstruction is grown by the difference.
+proc add_grown_obstruction {name box} {
+  global block tech dbu edge_margins
+  set layer [$tech findLayer $name]
+  set grow [expr {round([dict get $edge_margins $name] * $dbu) - [$layer getSpacing]}]
+  lassign $box x1 y1 x2 y2
+  odb::dbObstruction_create $block $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+    [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+  puts [format "%s: margin %.3f um, obstruction grown by %.3f um" $name [dict get $edge_margins $name] [microns $grow]]
+}
+foreach name $keepout_layers {
+  add_grown_obstruction $name [list $kx1 $ky1 $kx2 $ky2]
+}
+
+# ACCESS WINDOW
+# The chip reaches its sensor from M8 through this window, so no strap and no route of the
+# macro crosses it on M5 to M7.
+set access_half [expr {round($access_size * $dbu / 2.0)}]
+set access_x [expr {($kx1 + $kx2) / 2}]
+set access_y [expr {($ky1 + $ky2) / 2}]
+set access [list [expr {$access_x - $access_half}] [expr {$access_y - $access_half}] \
+                 [expr {$access_x + $access_half}] [expr {$access_y + $access_half}]]
+puts "access window [lmap value $access {microns $value}] on [join $access_layers /]"
+foreach name $access_layers {
+  add_grown_obstruction $name $access
 }
 
 # MACRO CHECKS
@@ -165,10 +190,15 @@ foreach channel $channels {
 
 # ROWS AND TAPS
 # tapcell cuts rows at macros only, so the rows through the keep-out are cut here first.
-lassign [lmap value $keepout {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+# They stop at the M1 margin, so that the rails and pins of the cells keep it too.
+set row_margin [expr {round([dict get $edge_margins M1] * $dbu)}]
+set cut_x1 [expr {$kx1 - $row_margin}]
+set cut_y1 [expr {$ky1 - $row_margin}]
+set cut_x2 [expr {$kx2 + $row_margin}]
+set cut_y2 [expr {$ky2 + $row_margin}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $ky1 || [$box yMin] >= $ky2 || [$box xMax] <= $kx1 || [$box xMin] >= $kx2} { continue }
+  if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} { continue }
   set name [$row getName]
   set row_site [$row getSite]
   set step [$row getSpacing]
@@ -176,11 +206,11 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] ox oy
   set row_end [$box xMax]
   odb::dbRow_destroy $row
-  set left_sites [expr {($kx1 - $ox) / $step}]
+  set left_sites [expr {($cut_x1 - $ox) / $step}]
   if {$left_sites > 0} {
     odb::dbRow_create $block ${name}_west $row_site $ox $oy $orient HORIZONTAL $left_sites $step
   }
-  set east_x [expr {$ox + (($kx2 - $ox + $step - 1) / $step) * $step}]
+  set east_x [expr {$ox + (($cut_x2 - $ox + $step - 1) / $step) * $step}]
   set right_sites [expr {($row_end - $east_x) / $step}]
   if {$right_sites > 0} {
     odb::dbRow_create $block ${name}_east $row_site $east_x $oy $orient HORIZONTAL $right_sites $step

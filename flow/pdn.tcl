@@ -32,34 +32,68 @@ add_pdn_connect -grid sram_grid -layers [list $macro_pin_layer M5]
 
 pdngen
 
-# KEEP-OUT
-# The rails are cut with the rows, and no shape of the grid may stay on M1 to M4 there.
+# KEEP-OUT AND ACCESS WINDOW
+# Every grid shape must keep its layer's edge margin from the keep-out on M1 to M4 and from
+# the access window on M5 to M7, via stacks included.
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} { set keepout [$blockage getBBox] }
+  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} { set keepout_box [$blockage getBBox] }
+}
+set keepout [list [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]]
+lassign $keepout kx1 ky1 kx2 ky2
+set access_half [expr {round($access_size * $dbu / 2.0)}]
+set access_x [expr {($kx1 + $kx2) / 2}]
+set access_y [expr {($ky1 + $ky2) / 2}]
+set access [list [expr {$access_x - $access_half}] [expr {$access_y - $access_half}] \
+                 [expr {$access_x + $access_half}] [expr {$access_y + $access_half}]]
+foreach name $keepout_layers { set guarded($name) $keepout }
+foreach name $access_layers { set guarded($name) $access }
+foreach name [array names guarded] {
+  set margin($name) [expr {round([dict get $edge_margins $name] * $dbu)}]
+}
+
+proc gap {box area} {
+  lassign $box x1 y1 x2 y2
+  lassign $area ax1 ay1 ax2 ay2
+  set dx [expr {max(0, $ax1 - $x2, $x1 - $ax2)}]
+  set dy [expr {max(0, $ay1 - $y2, $y1 - $ay2)}]
+  return [expr {hypot($dx, $dy)}]
 }
 set intruders 0
+foreach name [array names guarded] { set near($name) 0 }
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
+      set boxes {}
       if {[$shape isVia]} {
         set via [$shape getBlockVia]
         if {$via eq "NULL"} { set via [$shape getTechVia] }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        lassign [$shape getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} { continue }
+          lappend boxes [list [$layer getName] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+        }
       } else {
-        set layers [list [[$shape getTechLayer] getName]]
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      set low 0
-      foreach layer $layers { if {$layer in $keepout_layers} { set low 1 } }
-      if {!$low} { continue }
-      if {[$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax] &&
-          [$shape yMax] > [$keepout yMin] && [$shape yMin] < [$keepout yMax]} {
-        incr intruders
+      foreach box $boxes {
+        set name [lindex $box 0]
+        if {![info exists guarded($name)]} { continue }
+        if {[gap [lrange $box 1 end] $guarded($name)] < $margin($name)} {
+          incr intruders
+          incr near($name)
+          if {$intruders <= 10} {
+            puts "grid shape of $net on $name at [lmap value [lrange $box 1 end] {expr {$value / double($dbu)}}]"
+          }
+        }
       }
     }
   }
 }
-puts "grid shapes on [join $keepout_layers /] in the keep-out: $intruders"
-if {$intruders > 0} { error "$intruders grid shapes on M1 to M4 lie in the keep-out" }
+puts "grid shapes within their margin of the keep-out or the access window: $intruders\
+  ([join [lmap name [lsort [array names near]] {list $name $near($name)}] {, }])"
+if {$intruders > 0} { error "$intruders grid shapes come within their layer's margin of the keep-out or the access window" }
 
 check_supplies
 save_stage pdn

@@ -36,6 +36,12 @@ set keepout_size 20.0
 set keepout_x_share 0.35
 set keepout_y_share 0.60
 set keepout_layers {M1 M2 M3 M4}
+set access_layers {M5 M6 M7}
+set access_size 1.152  ;# square over the keep-out centre, 24 M5 and 18 M6 and M7 tracks
+# Least distance in um of the macro's shapes from the keep-out on M1 to M4 and from the
+# access window on M5 to M7. A line end facing the edge needs 0.031 on M1 to M3, and a wide
+# shape of the chip 0.072 on M4 to M7.
+set edge_margins {M1 0.031 M2 0.031 M3 0.031 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set pin_layers_side {M4 M6}
 set pin_layers_south {M5}
 set south_pin_pitch 1.0
