@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import statistics
 import sys
@@ -16,7 +17,7 @@ LEGAL_ORIENTS = {"N", "FN"}
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
+        match = re.match(r"^set\s+(\w+)\s+(.*?)\s*(;#.*)?$", line)
         if not match or "[" in match.group(2) or "$" in match.group(2):
             continue
         value = match.group(2)
@@ -33,26 +34,111 @@ def number(settings, name):
 
 
 # LEF
+def lef_words(text):
+    words = re.findall(r'"[^"]*"|#[^\n]*|;|[^\s;"#]+', text)
+    return [word for word in words if not word.startswith("#")]
+
+
+NAMED_BLOCKS = ("MACRO", "LAYER", "VIA", "VIARULE", "SITE", "NONDEFAULTRULE")
+PLAIN_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS", "SPACING", "BEGINEXT")
+
+
 def read_lef(paths):
-    sizes, via_layers = {}, {}
+    lef = {"sizes": {}, "layers": {}, "vias": {}}
     for path in paths:
-        macro = via = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
+        words = lef_words(Path(path).read_text())
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in NAMED_BLOCKS + PLAIN_BLOCKS and index + 1 < len(words):
+                name = words[index + 1] if word in NAMED_BLOCKS else word
+                end = index + 1
+                while end + 1 < len(words) and not (words[end] == "END" and words[end + 1] == name):
+                    end += 1
+                if end + 1 >= len(words):
+                    raise ValueError(f"{path}: {word} {name} has no END")
+                body = words[index + 2:end]
+                if word == "MACRO":
+                    if "SIZE" in body:
+                        at = body.index("SIZE")
+                        lef["sizes"][name] = (float(body[at + 1]), float(body[at + 3]))
+                elif word == "LAYER":
+                    lef["layers"][name] = read_layer(body)
+                elif word == "VIA":
+                    lef["vias"][name] = read_via(body)
+                index = end + 2
                 continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "VIA" and len(words) > 1:
-                via = words[1]
-                via_layers[via] = set()
-            elif words[0] == "LAYER" and via:
-                via_layers[via].add(words[1])
-            elif words[0] == "END" and len(words) > 1 and words[1] in (macro, via):
-                macro = via = None
-    return sizes, via_layers
+            index += 1
+    return lef
+
+
+def lef_statements(body):
+    statement = []
+    for word in body:
+        if word == ";":
+            if statement:
+                yield statement
+            statement = []
+        else:
+            statement.append(word)
+
+
+def read_layer(body):
+    layer = {"type": None, "width": 0.0, "spacing": 0.0, "table": None, "line_end": 0.0}
+    for words in lef_statements(body):
+        if words[0] == "TYPE":
+            layer["type"] = words[1]
+        elif words[0] == "WIDTH" and len(words) == 2:
+            layer["width"] = float(words[1])
+        elif words[0] == "SPACING":
+            layer["spacing"] = max(layer["spacing"], float(words[1]))
+        elif words[0] == "SPACINGTABLE" and words[1] == "PARALLELRUNLENGTH":
+            rows = " ".join(words[2:]).split("WIDTH")
+            lengths = [float(value) for value in rows[0].split()]
+            table = []
+            for row in rows[1:]:
+                values = [float(value) for value in row.split()]
+                table.append((values[0], values[1:]))
+            layer["table"] = (lengths, table)
+        elif words[0] == "PROPERTY" and len(words) == 3:
+            layer["line_end"] = max(layer["line_end"], line_end_spacing(words[1], words[2].strip('"')))
+    return layer
+
+
+# A line end of the macro that faces the edge must keep the end-to-end spacing from a line
+# end of the chip there, and the forward extent of its end-of-line keep-out from any shape.
+def line_end_spacing(name, text):
+    spacing = 0.0
+    for rule in text.split(";"):
+        words = rule.split()
+        if name == "LEF58_SPACING" and "ENDOFLINE" in words and "ENDTOEND" in words:
+            spacing = max(spacing, float(words[words.index("ENDTOEND") + 1]))
+        elif name == "LEF58_EOLKEEPOUT" and words[:1] == ["EOLKEEPOUT"] and "EXTENSION" in words:
+            spacing = max(spacing, float(words[words.index("EXTENSION") + 3]))
+    return spacing
+
+
+def read_via(body):
+    shapes, layer = [], None
+    for words in lef_statements(body):
+        if "LAYER" in words:
+            layer = words[words.index("LAYER") + 1]
+        elif words[0] == "RECT" and layer:
+            x1, y1, x2, y2 = (float(value) for value in words[-4:])
+            shapes.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+    return shapes
+
+
+# The chip can draw shapes as wide as the area itself there, so the wide-metal spacing counts.
+def edge_margin(layer, width):
+    margin = max(layer["spacing"], layer["line_end"])
+    if layer["table"]:
+        lengths, table = layer["table"]
+        column = max(i for i, length in enumerate(lengths) if length <= width)
+        for row_width, values in table:
+            if row_width <= width:
+                margin = max(margin, values[column])
+    return margin
 
 
 # DEF
@@ -65,8 +151,22 @@ def statements(lines):
             text = []
 
 
-WIRING_STARTS = ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD")
+WIRING_STARTS = ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD", "NOSHIELD")
 WIRING_OPTIONS = ("SHAPE", "STYLE", "MASK", "TAPERRULE")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+def moved(box, x, y):
+    return (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+
+
+def turned(box, orient):
+    x1, y1, x2, y2 = box
+    corners = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+               "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+               "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}[orient]
+    (ax, ay), (bx, by) = corners(x1, y1), corners(x2, y2)
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
 
 
 def segment_box(start, end, width, extension):
@@ -78,53 +178,126 @@ def segment_box(start, end, width, extension):
             start[0] + half, max(start[1], end[1]) + extension)
 
 
-def read_wiring(words, units, special, shapes, vias):
-    layer, width, last = None, 0.0, None
+def read_point(words, index, last, units):
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    x = last[0] if values[0] == "*" else int(values[0]) / units
+    y = last[1] if values[1] == "*" else int(values[1]) / units
+    extension = int(values[2]) / units if len(values) > 2 else None
+    return (x, y), extension, end + 1
+
+
+def read_wiring(words, units, special, design):
+    layer, width, last, virtual = None, 0.0, None, False
     index = 0
     while index < len(words):
         word = words[index]
         if word in WIRING_STARTS and index + 1 < len(words):
             layer, last = words[index + 1], None
             index += 2
-            width = 0.0
             if special and index < len(words) and re.fullmatch(r"\d+", words[index]):
                 width = int(words[index]) / units
                 index += 1
+            else:
+                width = design["widths"].get(layer, 0.0)
             continue
-        if word == "+" and index + 1 < len(words) and words[index + 1] not in WIRING_OPTIONS + ("RECT",):
+        if word == "+" and index + 1 < len(words) and words[index + 1] not in WIRING_OPTIONS + ("RECT", "POLYGON"):
             layer, last = None, None
             index += 1
             continue
-        if layer is None or word in ("+", ";", "TAPER", "VIRTUAL"):
+        if word == "+" and index + 1 < len(words) and words[index + 1] in ("RECT", "POLYGON") and special:
+            kind, rect_layer = words[index + 1], words[index + 2]
+            end = words.index(";", index) if ";" in words[index:] else len(words)
+            following = [i for i in range(index + 3, end) if words[i] == "+"]
+            stop = following[0] if following else end
+            numbers = [int(value) / units for value in words[index + 3:stop] if re.fullmatch(r"-?\d+", value)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            design["add"](rect_layer, (min(xs), min(ys), max(xs), max(ys)))
+            index = stop
+            continue
+        if layer is None or word in ("+", ";", "TAPER"):
+            index += 1
+            continue
+        if word == "VIRTUAL":
+            virtual = True
             index += 1
             continue
         if word in WIRING_OPTIONS:
             index += 2
             continue
-        if word == "RECT" and special:
-            numbers = [int(value) / units for value in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", value)]
-            x1, y1, x2, y2 = numbers[:4]
-            shapes.append((words[index + 1], (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
-            index += 10
+        if word == "RECT" and not special and last is not None:
+            dx1, dy1, dx2, dy2 = (int(value) / units for value in words[index + 2:index + 6])
+            design["add"](layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+            index += 7
             continue
         if word == "(":
-            end = words.index(")", index)
-            x, y = words[index + 1], words[index + 2]
-            x = last[0] if x == "*" else int(x) / units
-            y = last[1] if y == "*" else int(y) / units
-            if last is not None:
-                extension = 0.0 if special else width / 2
-                shapes.append((layer, segment_box(last, (x, y), width, extension)))
-            last = (x, y)
-            index = end + 1
+            point, extension, index = read_point(words, index, last, units)
+            if last is not None and not virtual and point != last:
+                if extension is None:
+                    extension = 0.0 if special else width / 2
+                design["add"](layer, segment_box(last, point, width, extension))
+            last, virtual = point, False
             continue
         if last is not None:
-            vias.append((word, last))
+            orient = "N"
+            if index + 1 < len(words) and words[index + 1] in ORIENTS:
+                orient = words[index + 1]
+                index += 1
+            columns, rows, step_x, step_y = 1, 1, 0.0, 0.0
+            if index + 6 < len(words) and words[index + 1] == "DO":
+                columns, rows = int(words[index + 2]), int(words[index + 4])
+                step_x, step_y = int(words[index + 6]) / units, int(words[index + 7]) / units
+                index += 7
+            shapes = design["via_shapes"].get(word)
+            if shapes is None:
+                raise ValueError(f"via {word} has no definition in the LEF or the DEF")
+            for column in range(columns):
+                for row in range(rows):
+                    x, y = last[0] + column * step_x, last[1] + row * step_y
+                    for via_layer, box in shapes:
+                        design["add"](via_layer, moved(turned(box, orient), x, y))
+            if not special:
+                layer = next((name for name, _ in shapes if name in design["widths"] and name != layer), layer)
+                width = design["widths"].get(layer, width)
         index += 1
 
 
-def read_def(path):
-    design = {"components": [], "pins": [], "shapes": [], "vias": [], "via_layers": {}}
+def generated_via(words, units):
+    values = {}
+    for i, word in enumerate(words):
+        if word in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN", "OFFSET", "ENCLOSURE", "LAYERS"):
+            count = {"ENCLOSURE": 4, "OFFSET": 4, "LAYERS": 3}.get(word, 2)
+            values[word] = words[i + 1:i + 1 + count]
+    bottom, _, top = values["LAYERS"]
+    cut_x, cut_y = (int(value) / units for value in values["CUTSIZE"])
+    space_x, space_y = (int(value) / units for value in values["CUTSPACING"])
+    rows, columns = (int(value) for value in values.get("ROWCOL", ["1", "1"]))
+    bottom_x, bottom_y, top_x, top_y = (int(value) / units for value in values["ENCLOSURE"])
+    origin_x, origin_y = (int(value) / units for value in values.get("ORIGIN", ["0", "0"]))
+    offsets = [int(value) / units for value in values.get("OFFSET", ["0"] * 4)]
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = []
+    for layer, (enclose_x, enclose_y), (offset_x, offset_y) in (
+            (bottom, (bottom_x, bottom_y), offsets[0:2]), (top, (top_x, top_y), offsets[2:4])):
+        x, y = origin_x + offset_x, origin_y + offset_y
+        shapes.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y,
+                               x + half_x + enclose_x, y + half_y + enclose_y)))
+    return shapes
+
+
+# Only the shapes that near() accepts, once the die is known, are kept; all are counted.
+def read_def(path, lef, near=None):
+    design = {"components": [], "pins": [], "shapes": [], "counts": {},
+              "via_shapes": dict(lef["vias"]), "keep": lambda layer, box: True,
+              "widths": {name: layer["width"] for name, layer in lef["layers"].items()
+                         if layer["type"] == "ROUTING"}}
+
+    def add(layer, box):
+        design["counts"][layer] = design["counts"].get(layer, 0) + 1
+        if design["keep"](layer, box):
+            design["shapes"].append((layer, box))
+    design["add"] = add
     section = None
     units = 1000
     body = []
@@ -139,6 +312,8 @@ def read_def(path):
                 points = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
                 xs, ys = points[0::2], points[1::2]
                 design["die"] = (min(xs), min(ys), max(xs), max(ys))
+                if near:
+                    design["keep"] = near(design["die"])
             elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS", "VIAS"):
                 section, body = words[0], []
             continue
@@ -164,30 +339,51 @@ def parse_section(design, section, body, units):
             x, y = int(words[place + 2]) / units, int(words[place + 3]) / units
             design["components"].append((words[1], words[2], x, y, words[place + 5]))
         elif section == "PINS":
-            pin = {"name": words[1], "layers": [], "use": "SIGNAL"}
+            pin = {"name": words[1], "layers": [], "use": "SIGNAL", "boxes": []}
+            pending = []
             for i, word in enumerate(words):
                 if word == "USE":
                     pin["use"] = words[i + 1]
                 elif word == "LAYER":
                     pin["layers"].append(words[i + 1])
-                elif word in ("PLACED", "FIXED"):
+                    numbers = [int(value) / units for value in words[i + 2:i + 12] if re.fullmatch(r"-?\d+", value)]
+                    x1, y1, x2, y2 = numbers[:4]
+                    pending.append((words[i + 1], (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                elif word in ("PLACED", "FIXED", "COVER"):
                     pin["x"], pin["y"] = int(words[i + 2]) / units, int(words[i + 3]) / units
+                    for layer, box in pending:
+                        pin["boxes"].append((layer, moved(turned(box, words[i + 5]), pin["x"], pin["y"])))
+                    pending = []
             design["pins"].append(pin)
         elif section in ("SPECIALNETS", "NETS"):
-            read_wiring(words[2:], units, section == "SPECIALNETS", design["shapes"], design["vias"])
+            read_wiring(words[2:], units, section == "SPECIALNETS", design)
         elif section == "VIAS":
-            layers = set()
-            for i, word in enumerate(words):
-                if word == "LAYERS":
-                    layers.update(words[i + 1:i + 4])
-                elif word == "RECT":
-                    layers.add(words[i + 1])
-            design["via_layers"][words[1]] = layers
+            if "RECT" in words or "POLYGON" in words:
+                shapes = []
+                for i, word in enumerate(words):
+                    if word in ("RECT", "POLYGON"):
+                        stop = next((j for j in range(i + 2, len(words)) if words[j] in ("+", ";")), len(words))
+                        numbers = [int(value) / units for value in words[i + 2:stop] if re.fullmatch(r"-?\d+", value)]
+                        xs, ys = numbers[0::2], numbers[1::2]
+                        shapes.append((words[i + 1], (min(xs), min(ys), max(xs), max(ys))))
+                design["via_shapes"][words[1]] = shapes
+            else:
+                design["via_shapes"][words[1]] = generated_via(words, units)
 
 
 # GEOMETRY
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def gap(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return math.hypot(dx, dy)
+
+
+def on_grid(value, step=0.001):
+    return round(round(value / step) * step, 6)
 
 
 def component_box(component, sizes):
@@ -236,9 +432,34 @@ def check(args):
     faults, notes = [], []
     settings = read_settings(args.settings)
     platform = Path(settings.get("platform_dir", "/opt/orfs/flow/platforms/asap7"))
-    sizes, via_layers = read_lef(sorted((platform / "lef").glob("*.lef")))
-    design = read_def(args.def_file)
-    via_layers.update(design["via_layers"])
+    lef = read_lef(sorted((platform / "lef").glob("*.lef")))
+    sizes = lef["sizes"]
+    size = number(settings, "keepout_size")
+    access_size = number(settings, "access_size")
+    low_layers = settings.get("keepout_layers", ["M1", "M2", "M3", "M4"])
+    high_layers = settings.get("access_layers", ["M5", "M6", "M7"])
+    missing = [name for name in low_layers + high_layers if name not in lef["layers"]]
+    if missing:
+        raise ValueError(f"the technology LEF has no layer {missing[0]}")
+    margins = {name: edge_margin(lef["layers"][name], size) for name in low_layers}
+    margins.update({name: edge_margin(lef["layers"][name], access_size) for name in high_layers})
+
+    # The access window is centred on the keep-out and open on the layers above it.
+    def areas_of(die):
+        centre_x = die[0] + number(settings, "keepout_x_share") * (die[2] - die[0])
+        centre_y = die[1] + number(settings, "keepout_y_share") * (die[3] - die[1])
+        keepout = (on_grid(centre_x - size / 2), on_grid(centre_y - size / 2),
+                   on_grid(centre_x + size / 2), on_grid(centre_y + size / 2))
+        middle_x, middle_y = (keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2
+        access = (on_grid(middle_x - access_size / 2), on_grid(middle_y - access_size / 2),
+                  on_grid(middle_x + access_size / 2), on_grid(middle_y + access_size / 2))
+        return {name: keepout for name in low_layers} | {name: access for name in high_layers}
+
+    def near(die):
+        area = areas_of(die)
+        return lambda layer, box: layer in area and gap(box, area[layer]) < 1.0
+
+    design = read_def(args.def_file, lef, near)
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     components = design["components"]
@@ -256,34 +477,52 @@ def check(args):
     if unplaced:
         faults.append(f"{len(unplaced)} components are unplaced, such as {unplaced[0]}")
     placed = [c for c in components if c[2] is not None]
-    used = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in placed)
+    fillers = set(settings.get("filler_cells", []))
+    used = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in placed if c[1] not in fillers)
     utilization = used / (die_width * die_height)
-    notes.append(f"utilization {100 * utilization:.1f}% ({used:.0f} of {die_width * die_height:.0f} um2)")
+    notes.append(f"utilization {100 * utilization:.1f}% ({used:.0f} of {die_width * die_height:.0f} um2, "
+                 f"without {sum(1 for c in placed if c[1] in fillers)} fill cells)")
     low = number(settings, "start_utilization") - 0.02
     high = number(settings, "max_utilization") / 100
     if not low <= utilization <= high:
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
 
-    # Keep-out
-    size = number(settings, "keepout_size")
-    centre_x = die[0] + number(settings, "keepout_x_share") * die_width
-    centre_y = die[1] + number(settings, "keepout_y_share") * die_height
-    keepout = (centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
-    notes.append("keep-out " + " ".join(f"{value:.3f}" for value in keepout))
-    inside = [c[0] for c in placed if overlaps(component_box(c, sizes), keepout)]
+    # Keep-out and access window
+    area = areas_of(die)
+    keepout, access = area[low_layers[0]], area[high_layers[0]]
+    notes.append("keep-out " + " ".join(f"{value:.3f}" for value in keepout) + ", access window " +
+                 " ".join(f"{value:.3f}" for value in access) + ", margins " +
+                 ", ".join(f"{name} {margin:.3f}" for name, margin in margins.items()) + " um")
+    cell_margin = margins.get("M1", 0.0)
+    inside = [c[0] for c in placed
+              if overlaps(component_box(c, sizes), keepout) or gap(component_box(c, sizes), keepout) < cell_margin - 1e-6]
     if inside:
-        faults.append(f"{len(inside)} cells overlap the keep-out, such as {inside[0]}")
-    low_layers = set(settings.get("keepout_layers", ["M1", "M2", "M3", "M4"]))
-    wires = [s for s in design["shapes"] if s[0] in low_layers and overlaps(s[1], keepout)]
-    if wires:
-        faults.append(f"{len(wires)} wires on {'/'.join(sorted(low_layers))} lie in the keep-out, "
-                      f"such as {wires[0][0]} at {wires[0][1]}")
-    cuts = [v for v in design["vias"]
-            if via_layers.get(v[0], set()) & low_layers
-            and keepout[0] < v[1][0] < keepout[2] and keepout[1] < v[1][1] < keepout[3]]
-    if cuts:
-        faults.append(f"{len(cuts)} vias touching {'/'.join(sorted(low_layers))} lie in the keep-out, "
-                      f"such as {cuts[0][0]} at {cuts[0][1]}")
+        faults.append(f"{len(inside)} cells overlap the keep-out or come within {cell_margin:.3f} um of it, "
+                      f"such as {inside[0]}")
+    pin_shapes = [box for pin in design["pins"] for box in pin["boxes"]
+                  if box[0] in area and gap(box[1], area[box[0]]) < 1.0]
+    shapes = design["shapes"] + pin_shapes
+    for label, layers in (("keep-out", low_layers), ("access window", high_layers)):
+        own = [s for s in shapes if s[0] in layers]
+        names = "/".join(layers)
+        within = [s for s in own if overlaps(s[1], area[s[0]])]
+        if within:
+            faults.append(f"{len(within)} shapes on {names} lie in the {label}, such as {within[0][0]} at "
+                          + " ".join(f"{value:.3f}" for value in within[0][1]))
+        close = [(gap(s[1], area[s[0]]), s) for s in own if not overlaps(s[1], area[s[0]])
+                 and gap(s[1], area[s[0]]) < margins[s[0]] - 1e-6]
+        if close:
+            distance, (layer, box) = min(close)
+            faults.append(f"{len(close)} shapes on {names} come within their layer's margin of the {label} edge, "
+                          f"such as {layer} at " + " ".join(f"{value:.3f}" for value in box) +
+                          f", {distance:.3f} um from it against {margins[layer]:.3f}")
+        closest = {}
+        for layer, box in own:
+            if not overlaps(box, area[layer]):
+                closest[layer] = min(closest.get(layer, math.inf), gap(box, area[layer]))
+        notes.append(f"{len(own)} shapes on {names} within 1 um of the {label}" + (", closest on " +
+                     ", ".join(f"{name} {closest[name]:.3f}" for name in layers if name in closest) + " um"
+                     if closest else ""))
 
     # Macros
     master = settings.get("sram_master", "fakeram7_64x256")
@@ -372,9 +611,10 @@ def check(args):
             faults.append(f"{name} {settings[name]} go above {top}")
     if "top_routing_layer" in settings and layer_index(settings["top_routing_layer"]) > layer_index(top):
         faults.append(f"top_routing_layer {settings['top_routing_layer']} is above {top}")
-    high = [s for s in design["shapes"] if re.fullmatch(r"M\d+", s[0]) and layer_index(s[0]) > layer_index(top)]
+    high = {layer: count for layer, count in design["counts"].items()
+            if re.fullmatch(r"M\d+", layer) and layer_index(layer) > layer_index(top)}
     if high:
-        faults.append(f"{len(high)} wires above {top}, such as {high[0][0]}")
+        faults.append(f"{sum(high.values())} wires above {top}, such as {next(iter(high))}")
     return faults, notes
 
 

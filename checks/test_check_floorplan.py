@@ -55,6 +55,27 @@ def rail_in_keepout(text, settings_text, chains_text):
     return text[:start] + wire + text[start:], settings_text, chains_text
 
 
+# A grid via stack whose M4 pads end 0.048 um below the keep-out, over the plain spacing of
+# M4 but under its wide-metal spacing. The M3 pads keep their margin.
+def via_stack_at_edge(text, settings_text, chains_text):
+    x, y = keepout_centre(text, settings_text)
+    size = float(re.search(r"^set keepout_size (\S+)", settings_text, re.M).group(1))
+    edge = y - round(size * units_of(text) / 2)
+    point = f"( {x} {edge - 60} )"
+    vias = " NEW ".join(f"M{layer} 0 + SHAPE STRIPE {point} VIA{layer}{layer + 1}" for layer in (2, 3, 4))
+    wire = f"- VSS ( * VSS ) + USE GROUND + ROUTED {vias} ;\n"
+    start = text.index("\n", text.index("\nSPECIALNETS") + 1) + 1
+    return text[:start] + wire + text[start:], settings_text, chains_text
+
+
+# A signal routed on M6 straight across the access window.
+def route_in_window(text, settings_text, chains_text):
+    x, y = keepout_centre(text, settings_text)
+    wire = f"- window_probe + ROUTED M6 ( {x - 3000} {y} ) ( {x + 3000} * ) ;\n"
+    start = text.index("\n", text.index("\nNETS") + 1) + 1
+    return text[:start] + wire + text[start:], settings_text, chains_text
+
+
 def chains_unbalanced(text, settings_text, chains_text):
     lines = chains_text.splitlines()
     first = [i for i, line in enumerate(lines) if line.startswith("chain ")]
@@ -82,6 +103,8 @@ CASES = [
     (pin_on_wrong_side, "pin s_axis_tdata[0] is on the east edge"),
     (macro_turned, "has orientation S"),
     (rail_in_keepout, "lie in the keep-out"),
+    (via_stack_at_edge, "come within their layer's margin of the keep-out edge, such as M4"),
+    (route_in_window, "lie in the access window"),
     (chains_unbalanced, "scan chains are unbalanced"),
     (chain_ends_on_sync, "ends on the synchronizer flop"),
     (layers_too_high, "signal_layers M2-M8 go above M7"),
