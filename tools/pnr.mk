@@ -92,8 +92,10 @@ $(PNR_DIR)/xsa_%.png: $(PNR_DIR)/xsa_%.def flow/picture.tcl
 
 picture-final: $(PNR_DIR)/xsa_final.png
 
-check-floorplan: $(PNR_DIR)/xsa_placed.def
-	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
+FLOORPLAN_CHECK_STAGE ?= placed
+
+check-floorplan: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def \
 	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl
 
 check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
