@@ -64,9 +64,18 @@ stage does not give the figure.
      - as r04
      - 0
      - 20,630
+   * - r08 keep-out edge and access window
+     - d64b204
+     - final database, sign-off slack check only
+     - +52.0
+     - 0
+     - +1.3 (FF)
+     - 89 edges over derated capacity, none over real tracks
+     - 0 (router's full check)
+     - 20,571
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
-``r06_signoff_pass.rst``. The sign-off's own figures of r06 are in
-``signoff.csv``.
+``r06_signoff_pass.rst``, ``r08_keepout_edge.rst``. The sign-off's own
+figures of r06 are in ``signoff.csv``.
