@@ -206,7 +206,7 @@ def read_wiring(words, units, special, design):
             index += 1
             continue
         if word == "+" and index + 1 < len(words) and words[index + 1] in ("RECT", "POLYGON") and special:
-            kind, rect_layer = words[index + 1], words[index + 2]
+            rect_layer = words[index + 2]
             end = words.index(";", index) if ";" in words[index:] else len(words)
             following = [i for i in range(index + 3, end) if words[i] == "+"]
             stop = following[0] if following else end
