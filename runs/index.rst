@@ -91,10 +91,19 @@ stage does not give the figure.
      - -
      - -
      - 20,679
+   * - r10 keep-out edge and access window
+     - d64b204
+     - final database, sign-off slack check only
+     - +52.0
+     - 0
+     - +1.3 (FF)
+     - 89 edges over derated capacity, none over real tracks
+     - 0 (router's full check)
+     - 20,571
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
-mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``. The sign-off's own
-figures of r06 are in ``signoff.csv``.
+mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
+``r10_keepout_edge.rst``. The sign-off's own figures of r06 are in ``signoff.csv``.
