@@ -306,7 +306,8 @@ access window      1.152 um square at the centre of the keep-out; no M5 to M7 sh
                    within the edge margins
 ingress            west edge, pins on M4 and M6
 read select        central channel, south of the keep-out, between the escape channels
-lanes              east of the keep-out and the north row, lane 0 north, lane 1 south
+lanes              east of the ingress; planned as lane 0 north and lane 1 south, placed
+                   by stage (see the picture below)
 normalizer,        east edge, pins on M4 and M6
 egress
 south pins         east of the south SRAM row, clock in the middle of the group
@@ -317,6 +318,25 @@ the macro's supply pins. The chip grid owns M8 and M9, and signals stop at M7.
 The SRAMs join the grid from M4 to M5. IR drop is judged from feed points at
 the crossings with the chip's M8 straps, at the pitch given in the integration
 notes.
+
+.. image:: images/xsa_units.png
+   :width: 700
+
+The picture shows the placed cells of the final layout by unit, with the SRAMs
+named and the keep-out and the escape channels outlined. It is drawn by
+``flow/unit_picture.py`` from the placed DEF (``make doc/images/xsa_units.png``).
+
+The placement follows the data flow from west to east. The ingress sits at the
+west edge between the two SRAM rows, beside its pins and the level 2 and query
+SRAMs that it writes. The key-value broadcast runs along the south side of the
+north row, where the level SRAMs' channels open, and hands each key to both
+lanes. The score arrays come next, lane 0 west of the keep-out and lane 1 east
+of it. The accumulators of both lanes fill the east half, interleaved with the
+normalizer that takes their sums, and the egress ends the flow at the east edge.
+The plan put lane 0 north of lane 1. The placer split the lanes by stage
+instead, so that a lane's score array and its accumulators lie apart, joined
+by the small softmax stage. Both lanes read the same broadcast key and feed the
+one normalizer, and nothing in the netlist pulls a lane's stages to one side.
 
 Keep-out edge and access window
 -------------------------------
