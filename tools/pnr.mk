@@ -115,11 +115,17 @@ worst-paths-selftest: $(PNR_DIR)/xsa_final.odb
 	  || { tail -n 20 $(PNR_DIR)/worst_paths_selftest.log; exit 1; }
 	@grep -q '^self-test: passed' $(PNR_DIR)/worst_paths_selftest.log
 
-$(PNR_DIR)/xsa_%.png: $(call content,$(PNR_DIR)/xsa_%.def flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$* openroad -threads $(PNR_THREADS) \
-	  -no_splash -exit -log $(PNR_DIR)/picture_$*.log flow/picture.tcl > /dev/null \
-	  || { tail -n 20 $(PNR_DIR)/picture_$*.log; exit 1; }
-	@test -s $@
+# One rule for each stage, since make does not use the stamps' pattern rule twice in one chain.
+define pnr_picture
+$(PNR_DIR)/xsa_$(1).png: $(call content,$(PNR_DIR)/xsa_$(1).def flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$(1) openroad -threads $(PNR_THREADS) \
+	  -no_splash -exit -log $(PNR_DIR)/picture_$(1).log flow/picture.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/picture_$(1).log; exit 1; }
+	@test -s $$@
+endef
+
+$(eval $(call pnr_picture,placed))
+$(eval $(call pnr_picture,final))
 
 picture-final: $(PNR_DIR)/xsa_final.png
 
