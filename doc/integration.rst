@@ -2,8 +2,10 @@ Integration notes
 =================
 
 The chip places four copies of the ``xsa`` macro, one per camera group. Each
-copy is a flat hard macro with its own clock and reset pins. These notes give
-what the chip level needs to place, connect, power and time it.
+copy is a flat hard macro with its own clock, reset and scan pins. These notes
+give what the chip level needs to place, connect, power, time and test it.
+Figures come from the layout of the release (see the README) unless a run is
+named.
 
 Macro
 -----
@@ -12,14 +14,194 @@ Macro
 item                 value
 ===================  ==========================================================
 outline              238.464 x 149.040 um (1.6:1), the die equal to the core
-orientation          any of the chip's row orientations; the macro has no
-                     internal preference
+orientation          built in R0; the chip may place it in any orientation
+                     that keeps its rows on the chip's row grid
 signal layers        M1 to M7; nothing of the macro lies above M7
 supply pins          VDD and VSS straps on M7, vertical, 10.8 um pitch
-keep-out             20 x 20 um centred at 35% of the width and 60% of the
-                     height, free of cells and of M1 to M4; the chip places
-                     its thermal sensor and process monitor there
+keep-out             20 x 20 um at (73.462, 79.424) to (93.462, 99.424) um,
+                     free of cells and of M1 to M4 shapes within the edge
+                     margins below; the chip places its thermal sensor and
+                     process monitor there
+access window        1.152 um square at the keep-out's centre, (82.846,
+                     88.808) to (84.078, 90.040) um, free of M5 to M7 shapes
+                     within the edge margins
 ===================  ==========================================================
+
+Keep-out and access
+-------------------
+
+The chip draws its own cells and M1 to M4 shapes inside the keep-out, up to its
+edge. Every shape of the macro keeps at least the margin below from the edge,
+so that a chip shape at the edge, however wide, meets the technology's spacing
+rules. The margins are derived in the architecture note (section Keep-out edge
+and access window).
+
+=====  ===========  =====================================================
+layer  margin (um)  what the macro has near the keep-out
+=====  ===========  =====================================================
+M1     0.031        cut rows and rails, ending at the margin
+M2     0.031        rails and signal routes
+M3     0.031        signal routes
+M4     0.072        signal routes; no grid via stack
+M5     0.072        straps and routes around the keep-out, none over the
+                    access window
+M6     0.072        straps and routes, none over the access window
+M7     0.072        supply straps, none over the access window
+=====  ===========  =====================================================
+
+Above the keep-out the macro keeps M5 to M7 for its own straps and routes,
+except over the access window. The chip reaches the sensor from its M8 through
+that window with a stack of vias down to M4, which needs no route of its own on
+M5 to M7. The window is a whole number of tracks on each layer (24 on M5, 18
+on M6 and M7) and holds 81 stacked vias at twice the M6 and M7 pitch. The grid
+leaves an area of about 5.1 x 4.7 um around it free of straps, so a later
+release can widen the window without a change of the grid. The window takes about 0.01% of the track
+capacity of M5 to M7, and a build without it showed no better slack or
+overflow than the differences that any new placement brings (run r10).
+
+The LEF abstract shows this. ``write_abstract_lef -bloat_occupied_layers``
+blocks every used layer over the whole die, so the views stage cuts out of each
+obstruction the keep-out on M1 to M4 (and on the implant layers) and the access
+window on M5 to M7. ``make check-lef`` reads the LEF back in a fresh session
+with the technology LEF and fails on any obstruction or pin shape that meets the
+keep-out on M1 to M4, and on M1 to M4 left open just outside it. On the release
+layout it reports none (run r09 gives the method and the self-test).
+
+Pins
+----
+
+==================  =========  =====  =========  =====
+port                direction  width  layers     edge
+==================  =========  =====  =========  =====
+``s_axis_tdata``    input      128    M4, M6     west
+``s_axis_tuser``    input      7      M4, M6     west
+``s_axis_tlast``    input      1      M4         west
+``s_axis_tvalid``   input      1      M6         west
+``s_axis_tready``   output     1      M4         west
+``m_axis_tdata``    output     64     M4, M6     east
+``m_axis_tuser``    output     1      M6         east
+``m_axis_tlast``    output     1      M6         east
+``m_axis_tvalid``   output     1      M4         east
+``m_axis_tready``   input      1      M6         east
+``clk``             input      1      M5         south
+``rst_n``           input      1      M5         south
+``scan_en``         input      1      M5         south
+``scan_in``         input      8      M5         south
+``scan_out``        output     8      M5         south
+==================  =========  =====  =========  =====
+
+The table is printed by ``make check-pins``, which also holds the LEF and both
+Liberty views to the same ports, directions and widths.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The Liberty views time the macro from its ``clk`` pin, with the clock tree
+inside. The worst figure of each group, in ps from the rising edge at the pin:
+
+============================  ===============  ===============
+figure                        SS               FF
+============================  ===============  ===============
+``s_axis_tdata`` setup        -1.4             -34.4
+``s_axis_tdata`` hold         134.3            111.1
+``s_axis_tvalid`` setup       93.5             15.5
+``m_axis_tready`` setup       127.9            27.9
+``m_axis_tready`` hold        116.9            104.0
+``m_axis_tdata`` out, late    433.4            260.5
+``m_axis_tdata`` out, early   306.3            196.2
+``s_axis_tready`` out, late   389.4            243.6
+``scan_out`` out, late        476.3            303.2
+``scan_in`` hold              154.3            108.0
+============================  ===============  ===============
+
+Each view was read in a fresh timing session with the hand-off SDC and a top
+that puts the macro between registers, and every port figure (872 at each
+corner) agreed with the block's own timing on the final layout within 5 ps
+(``make check-liberty``).
+
+The port budgets of the specification count from the mean clock arrival at
+the macro's registers. The chip's clock tree must therefore balance the
+macro's ``clk`` pin against the insertion delay below, or use the Liberty
+figures, which already contain it.
+
+=======================  ===========  ===========
+clock at the registers   SS           FF
+=======================  ===========  ===========
+mean insertion delay     262.7 ps     171.8 ps
+port registers, mean     265.5 ps     178.3 ps
+spread, all registers    34.6 ps      31.3 ps
+spread, port registers   15.7 ps      12.0 ps
+=======================  ===========  ===========
+
+The figures come from ``make clock-skew`` on the final layout with its
+extracted parasitics (``CHECKS_CLOCK_CORNER=FF`` for the fast corner). Both
+stream ports are register slices, so no path runs through the macro from one
+port to another.
+
+Points to note:
+
+- ``rst_n`` is bounded inside the block by a maximum delay that ignores clock
+  latency, which Liberty cannot hold. The view gives it a plain setup arc, and
+  the chip must bound ``rst_n`` itself (it comes from the chip's reset
+  synchronizer, see Reset below).
+- ``scan_en`` is held at 0 by the functional constraints and is not timed in
+  the views. In shift it is a static signal.
+- The view leaves out the false path from shift to ``scan_out`` in func mode,
+  so the chip times ``scan_out`` at the functional clock, which is pessimistic.
+- The hand-off SDC (``xsa.sdc``) is the block's own constraint file, whose
+  input and output delays refer to clock pins inside the block. The chip
+  should time the macro through the Liberty views, not by reading that file.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin and is synchronized inside by two
+flip-flops, and all reset action is synchronous, so the clock must run during
+reset.
+
+=====================  ===========================================================
+event                  at the pins
+=====================  ===========================================================
+minimum length         ``rst_n`` low for 8 rising edges of ``clk``
+entry                  ``s_axis_tready`` and ``m_axis_tvalid`` are low from just
+                       after the third edge that samples ``rst_n`` low
+exit                   ``s_axis_tready`` is high at the fourth edge that samples
+                       ``rst_n`` high, and the first beat can be taken there
+=====================  ===========================================================
+
+A shorter pulse may or may not reset the block. Every control output is known
+from the fourth edge of reset on, in four-state simulation of the RTL and of
+the final netlist (own check ``reset-x``).
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains from ``scan_in[c]``
+to ``scan_out[c]``. With ``scan_en`` high every clock gate is open, and each
+chain shifts by one stage at each rising edge of ``clk``, at up to 100 MHz.
+``scan_en`` must be low in functional operation. The shift mode is timed by
+the sign-off at SS with +791 ps of setup slack at 100 MHz.
+
+========  ======  ========================================
+chains    length  ``scan_out`` after ``length`` shifts
+========  ======  ========================================
+0, 1, 2,  1,240   the first bit shifted in, true
+4, 5, 6
+3, 7      1,241   the first bit shifted in, inverted
+========  ======  ========================================
+
+The library's scan flip-flop has only an inverted output, and the chains are
+stitched by clock gate and place, with some buffers and inverters on the hops.
+``make views`` therefore writes ``build/xsa/views/xsa_scan_chains.txt``, which
+lists for each chain its flip-flops in order from ``scan_in`` and, for each,
+whether the data at its scan input is true or inverted against ``scan_in``. A
+pattern is loaded by applying, for stage k, the value meant for that flip-flop
+(inverted where the list says so) at shift ``length - k + 1``. The own check
+``scan-shift`` shifts a pattern through every chain of the final netlist and
+checks it at ``scan_out``.
+
+Supplies and IR drop
+--------------------
 
 The chip grid owns M8 and M9 and must cross the macro's M7 straps with M8
 straps of both supplies, joined by V7 vias at every crossing. We assume M8
@@ -27,60 +209,95 @@ straps running east to west, one of each supply every 21.6 um (two M7
 pitches), VDD at 10.8 um plus multiples of 21.6 um from the macro's south
 edge and VSS halfway between. The macro's IR analysis feeds its grid at those
 crossings (154 VDD and 132 VSS points), so a chip grid with sparser M8 straps
-must redo it. In a hierarchy the drops add, so the 3% limit of the
-specification is shared between the chip grid and the macro.
+must redo it. The static IR drop of the release is given in the README. In a
+hierarchy the drops add, so the 3% limit of the specification is shared
+between the chip grid and the macro.
 
-Pins
-----
+Power
+-----
 
-==============================  =====  ======  ==========================================
-pins                            edge   layers  timing at the pins
-==============================  =====  ======  ==========================================
-``s_axis_*`` (ingress)          west   M4, M6  inputs 445 ps after the clock,
-                                               ``s_axis_tready`` 445 ps before the next
-``m_axis_*`` (egress)           east   M4, M6  outputs 555 ps before the next clock,
-                                               ``m_axis_tready`` 555 ps after it
-``clk``, ``rst_n``, ``scan_*``  south  M5      clock in the middle of the group
-==============================  =====  ======  ==========================================
+``make power-report`` writes ``build/xsa/views/xsa_power.rpt`` from the final
+layout and its extracted parasitics, with the activity of three bench runs on
+the final netlist. The figures are at TT (0.70 V, 25 C). The specification
+gives the idle and quarter-rate loads as shares of full load and names no
+corner for them, and the sign-off's power check works at the typical corner,
+so the report takes the same operating point. At SS or FF the absolute figures
+differ, and the chip must scale them for its own corners.
 
-The port budgets count from the mean clock arrival at the macro's registers,
-so the chip's clock tree must deliver ``clk`` with the macro's insertion delay
-taken into account. Both stream ports are register slices, so no path runs through the macro from one
-port to another.
+==================  ===============  ==============  ============  ==================
+run                 standard cells   of which clock  SRAMs         share of sustained
+                                                     (estimate)    (standard cells)
+==================  ===============  ==============  ============  ==================
+sustained           30.40 mW         6.31 mW         18.06 mW      100%
+quarter rate        8.24 mW          2.02 mW         17.90 mW      27.1% (limit 40%)
+idle                0.71 mW          0.55 mW         17.85 mW      2.3% (limit 15%)
+==================  ===============  ==============  ============  ==================
 
-Reset and test
---------------
-
-``rst_n`` is asynchronous at the pin and is synchronized inside by two
-flip-flops, so the clock must run during reset. Hold it low for at least 8
-clock edges. ``scan_en`` must be held low in functional operation. In scan
-shift (100 MHz) the eight chains run from ``scan_in[c]`` to ``scan_out[c]``,
-with 1,224 or 1,225 flip-flops each, in the order given by the hand-off
-netlist.
+Each run's activity covers its measurement window as printed by the bench on
+the RTL, and every pin of the netlist is annotated from it. Leakage of the
+standard cells is 0.12 mW. The SRAM figures rest on the kit's SRAM view, whose
+clock pin draws the same energy at every edge, so the SRAMs seem to draw
+nearly the same power at every load. The ratios are therefore taken over the
+standard cells. The sign-off's own power figure for the sustained workload,
+with its own activity, is 53.2 mW, of which the SRAMs take 28.5 mW.
 
 Hand-off views
 --------------
 
 ``make views`` writes them into ``build/xsa/views/`` from the final layout,
-and ``make gds`` the GDS into ``build/xsa/pnr/``.
+``make power-report`` the power report beside them, and ``make gds`` the GDS
+into ``build/xsa/pnr/``.
 
-=================  ============================================================
-view               contents
-=================  ============================================================
-``xsa_final.gds``  the macro's layout, with the SRAMs as empty cells, since the
-                   kit has no layout for them
-``xsa.lef``        outline, pins and obstructions
-``xsa_ss.lib``     timing at SS, 0.63 V, 100 C
-``xsa_ff.lib``     timing at FF
-``xsa.v``          the scan-inserted netlist
-``xsa_ss.spef``,   parasitics at each corner
+=========================  ==========================================================
+view                       contents
+=========================  ==========================================================
+``xsa_final.gds``          the macro's layout, with the SRAMs as empty cells, since
+                           the kit has no layout for them
+``xsa.lef``                outline, pins and obstructions, open over the keep-out on
+                           M1 to M4 and over the access window on M5 to M7
+``xsa_ss.lib``             timing at SS, 0.63 V, 100 C
+``xsa_ff.lib``             timing at FF
+``xsa.v``                  the scan-inserted netlist
+``xsa_scan_chains.txt``    the chains in order, with the polarity at every stage
+``xsa_ss.spef``,           parasitics at each corner
 ``xsa_ff.spef``
-``xsa.sdc``        the functional constraints
-``xsa_power.rpt``  power at TT of the sustained, quarter-rate and idle runs, by
-                   group, written by ``make power-report``
-=================  ============================================================
+``xsa.sdc``                the block's functional constraints
+``xsa_power.rpt``          power at TT of the sustained, quarter-rate and idle runs
+=========================  ==========================================================
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from constraints without the driving-cell lines, so that the fast view keeps
 the fast clock-to-output delays.
 
+Estimates
+---------
+
+The kit's ``fakeram7_64x256`` has one typical timing view, a clock pin that
+draws the same energy at every edge whether the SRAM is enabled or not, and no
+layout. Every figure that rests on it is an estimate:
+
+- timing of every path to and from an SRAM, at both corners
+- the SRAM share of the power report, which is nearly the same at every load
+- the IR drop, which counts each SRAM at 1.5 mW
+- DRC and LVS, which see the SRAMs as black boxes
+- the GDS, whose SRAM cells are empty
+
+Known weaknesses
+----------------
+
+- Hold at FF is thin: +3.5 ps at sign-off on the worst end.
+- The SRAM inputs carry 3,116 hold buffers, because the kit's SRAM view asks
+  50 ps of hold at every corner and the SRAM clocks arrive up to 58 ps after
+  the registers' mean.
+- Two control mutants survive the bench (a clock-gate enable term in the
+  softmax and the load enable of ``query_scale_q`` in the sequencer). Neither
+  was shown at the pins.
+- The sign-off's equivalence of RTL and netlist rests on random simulation
+  for 935 of 31,674 compare points.
+- Each DRC run covers 72 of the die's 360 windows, drawn by seed.
+- There is no LVS deck for the kit: the GDS was traced to the cells' pins,
+  with the SRAMs as black boxes.
+- A query lead beyond six windows closes windows early and flags them (see the
+  interface note, Sender rules). The block never hangs on it, but such windows
+  lose their key-value data.
+- ``signoff/pending`` is empty at the release.

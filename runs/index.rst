@@ -100,10 +100,20 @@ stage does not give the figure.
      - 89 edges over derated capacity, none over real tracks
      - 0 (router's full check)
      - 20,571
+   * - r11 rebuilt layout signs off
+     - 2b746d7
+     - GDS, SIGNOFF PASS
+     - +55.3
+     - 0
+     - +3.5 (FF)
+     - 64 edges over derated capacity, none over real tracks
+     - 0
+     - 20,476
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
-``r10_keepout_edge.rst``. The sign-off's own figures of r06 are in ``signoff.csv``.
+``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``. The sign-off's own
+figures of r11 are in ``signoff.csv``.
