@@ -22,8 +22,8 @@ keep-out             20 x 20 um at (73.462, 79.424) to (93.462, 99.424) um,
                      free of cells and of M1 to M4 shapes within the edge
                      margins below; the chip places its thermal sensor and
                      process monitor there
-access window        1.152 um square at the keep-out's centre, (82.846,
-                     88.808) to (84.078, 90.040) um, free of M5 to M7 shapes
+access window        1.152 um square at the keep-out's centre, (82.886,
+                     88.848) to (84.038, 90.000) um, free of M5 to M7 shapes
                      within the edge margins
 ===================  ==========================================================
 
@@ -50,7 +50,18 @@ M7     0.072        supply straps, none over the access window
 =====  ===========  =====================================================
 
 Above the keep-out the macro keeps M5 to M7 for its own straps and routes,
-except over the access window. The chip reaches the sensor from its M8 through
+except over the access window. The straps there are (centre lines, VSS then
+VDD of each pair, in um):
+
+- M5, 0.12 um wide, vertical: x 75.900/76.092, 81.300/81.492, 86.700/86.892,
+  92.100/92.292
+- M6, 0.288 um wide, horizontal: y 81.513/81.897, 86.913/87.297,
+  92.313/92.697, 97.713/98.097
+- M7, 0.544 um wide, vertical: x 76.600/77.272, 87.400/88.072
+
+Signal routes of 153 nets on M5, 238 on M6 and 114 on M7 cross the keep-out
+outside the window (counted on the layout of run r10, whose floorplan and grid
+the release keeps). The chip reaches the sensor from its M8 through
 that window with a stack of vias down to M4, which needs no route of its own on
 M5 to M7. The window is a whole number of tracks on each layer (24 on M5, 18
 on M6 and M7) and holds 81 stacked vias at twice the M6 and M7 pitch. The grid

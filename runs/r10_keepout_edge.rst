@@ -124,10 +124,13 @@ so it comes with the base build and not with this change.
 Not checked
 -----------
 
-- The whole sign-off was not run, only its slack check. GDS and hand-off views
-  were not rebuilt. The abstract LEF is written with every layer blocked up to
-  M7, so it shows neither the keep-out nor the window, and the chip must open
-  both in its copy.
+- The whole sign-off was not run here, only its slack check and its drc
+  check. The drc check passed on the GDS streamed from this run's final DEF
+  (``--only drc``), on 72 of the die's 360 windows. Whether those windows hold
+  the keep-out edge was not looked at.
+- The hand-off views were not rebuilt in this run. The abstract of the
+  views stage (run r09) opens the keep-out and the window, and the release
+  views are checked in run r11.
 - The chip's own shapes in the keep-out and the window were not drawn, so the
   margins are checked against the areas' edges, not against real shapes.
 - The router also warns that two pairs of SRAMs abut with pins or
