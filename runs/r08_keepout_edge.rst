@@ -124,10 +124,13 @@ so it comes with the base build and not with this change.
 Not checked
 -----------
 
-- The whole sign-off was not run, only its slack check. GDS and hand-off views
-  were not rebuilt. The abstract LEF is written with every layer blocked up to
-  M7, so it shows neither the keep-out nor the window, and the chip must open
-  both in its copy.
+- The whole sign-off was not run, only its slack check and its drc check. The
+  drc check passed on the GDS streamed from the r08 final DEF
+  (``--only drc``, build/signoff/r08_drc), on 72 of the die's 360 windows.
+  Whether those windows hold the keep-out edge was not looked at.
+- The hand-off views were not rebuilt. The abstract LEF is written with every
+  layer blocked up to M7, so it shows neither the keep-out nor the window, and
+  the chip must open both in its copy.
 - The chip's own shapes in the keep-out and the window were not drawn, so the
   margins are checked against the areas' edges, not against real shapes.
 - The router also warns that two pairs of SRAMs abut with pins or
