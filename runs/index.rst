@@ -109,11 +109,20 @@ stage does not give the figure.
      - 64 edges over derated capacity, none over real tracks
      - 0
      - 20,476
+   * - r12 release 1.0
+     - 55cee63 (make signoff), ae3c04e (--release)
+     - GDS, SIGNOFF PASS twice
+     - +55.3
+     - 0
+     - +3.5 (FF)
+     - as r11
+     - 0
+     - 20,476
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
-``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``. The sign-off's own
+``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``. The sign-off's own
 figures of r11 are in ``signoff.csv``.
