@@ -12,7 +12,7 @@ KINDS = [
     ("taps", "master", r"^TAPCELL"),
     ("registers", "master", r"^(SDF|DFF|DHL|DLL)"),
     ("clock gates", "master", r"^ICG"),
-    ("clock tree", "name", r"^clk(buf|inv|load)_"),
+    ("clock tree", "name", r"^(clk(buf|inv|load)_|sram_clock_)"),
     ("hold buffers", "name", r"^hold\d+$"),
     ("port buffers", "name", r"^(port_buffer|input|output)\d+$"),
     ("repair buffers", "name", r"^(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$"),
