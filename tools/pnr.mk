@@ -12,7 +12,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
-  worst-paths worst-paths-selftest hold-drift
+  worst-paths worst-paths-selftest hold-drift hold-gap hold-gap-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -220,3 +220,14 @@ hold-drift: $(HOLD_END_REPORTS)
 	for corner in ss ff; do \
 	  $(PYTHON) checks/hold_drift.py --estimate $(PNR_DIR)/reports/global_route_$${corner}_hold_all_ends.rpt \
 	    --extracted $(PNR_DIR)/reports/final_$${corner}_hold_all_ends.rpt || exit 1; done
+
+# The gap between the flow's final extraction and the whole sign-off's timer (its
+# SIGNOFF_DIR, both modes), end by end at FF, which the ECO's hold margin covers.
+SIGNOFF_DIR ?= build/signoff/xsa
+HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv)
+
+hold-gap: $(PNR_DIR)/reports/final_ff_hold_all_ends.rpt
+	$(PYTHON) checks/hold_gap.py --flow $< --signoff $(HOLD_GAP_SIGNOFF)
+
+hold-gap-selftest: $(PNR_DIR)/reports/final_ff_hold_all_ends.rpt
+	$(PYTHON) checks/test_hold_gap.py --flow $< --signoff $(HOLD_GAP_SIGNOFF) --work $(PNR_DIR)/selftest/hold_gap
