@@ -61,64 +61,223 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
-# SRAMS ON THE REGISTER TREE
-# Every net of the free clock that the tree drives and that reaches a clock gate or a
-# register is a candidate. Each SRAM takes the nearest one through a buffer of its own
-# beside the pin, so that the long wire up the channel does not slow the leaf.
+# SRAM CLOCK BRANCH
+# The SRAMs take a branch of their own, designed for its arrival (architecture note,
+# "Clocks, reset and modes"): a buffer beside a net of the free clock's tree taps it, a
+# feed of repeaters leads to a centre buffer between the macro rows, and the centre drives
+# one leaf buffer beside each SRAM's clock pin. The centre's place keeps the ways to the
+# seven pins alike; the tap and the feed's length set the arrival. The SRAMs and the
+# tree's nets are found by query.
 proc tree_nets {net} {
-  set nets {}
-  set leaf 0
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} { lappend nets {*}[tree_nets $out] }
-    } else {
-      set leaf 1
     }
   }
-  if {$leaf} { lappend nets $net }
   return $nets
 }
-proc driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
   return {}
 }
-set leaves {}
-foreach net [tree_nets [[$block findBTerm clk] getNet]] {
-  set location [driver_location $net]
-  if {$location ne {}} { lappend leaves [list $net {*}$location] }
-}
-puts "clock tree: [llength $leaves] leaf nets on the free clock"
-
-foreach inst $srams {
-  set iterm [$inst findITerm clk]
+proc pin_centre {iterm} {
   set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_centre_bterm {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc mean {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / [llength $values]}]
+}
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# Each SRAM pin gets a leaf buffer of its own beside it, 2 um into the core from the pin,
+# so that the pin's large load hangs on no wire. The centre buffer drives all leaves:
+# it stands between the two channels' x and halfway between the rows' heights, so that
+# the ways to the leaves differ only by the channel's width.
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set leaves {}
+foreach inst $srams {
+  lassign [pin_centre [$inst findITerm clk]] px py
+  set bbox [$inst getBBox]
+  # The pin lies on a vertical edge of the macro; its leaf goes beside that edge.
+  set lx [expr {abs($px - [$bbox xMin]) < abs($px - [$bbox xMax]) ? $px - 2 * $dbu : $px + 2 * $dbu}]
+  set ly [expr {$py > $middle_y ? $py - 2 * $dbu : $py + 2 * $dbu}]
+  lappend leaves [list [$inst getName] $lx $ly]
+}
+set leaf_x [lmap leaf $leaves { lindex $leaf 1 }]
+set leaf_y [lmap leaf $leaves { lindex $leaf 2 }]
+set branch_x [expr {([tcl::mathfunc::min {*}$leaf_x] + [tcl::mathfunc::max {*}$leaf_x]) / 2.0}]
+set branch_y [expr {([tcl::mathfunc::min {*}$leaf_y] + [tcl::mathfunc::max {*}$leaf_y]) / 2.0}]
+puts [format "SRAM clock branch: %d leaves, centre at %.2f %.2f um" [llength $leaves] [um $branch_x] [um $branch_y]]
+
+# Every SRAM pin goes first on the clock root's net; the centre and the leaves are then
+# put in. The feed from the tap to the centre comes last.
+set clock_net [[$block findBTerm clk] getNet]
+foreach inst $srams { [$inst findITerm clk] connect $clock_net }
+set all_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
+# The centre may not stand on the keep-out, whose rows are cut: it goes just above it. The
+# keep-out is the obstruction on M1.
+set keepout_box {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout_box eq {}} { error "no keep-out obstruction on M1" }
+lassign $keepout_box kx1 ky1 kx2 ky2
+if {$branch_x > $kx1 && $branch_x < $kx2 && $branch_y > $ky1 && $branch_y < $ky2} {
+  set centre_y [expr {$ky2 + 2.0 * $dbu}]
+} else {
+  set centre_y $branch_y
+}
+lassign $sram_branch_buffers feed_buffer leaf_buffer
+set centre [insert_buffer -buffer_cell $feed_buffer -load_pins $all_pins \
+  -location [list [um $branch_x] [um $centre_y]] -buffer_name sram_clock_centre -net_name sram_clock]
+foreach leaf $leaves {
+  lassign $leaf name lx ly
+  insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins $name/clk] -location [list [um $lx] [um $ly]] \
+    -buffer_name sram_clock_leaf -net_name sram_clock_leaf
+  puts [format "SRAM clock branch: leaf at %.2f %.2f um for %s" [um $lx] [um $ly] $name]
+}
+
+# FEED
+# The tap's driver gets a buffer beside it, so that the tap net carries no long wire and
+# the registers' tree keeps its timing; repeaters then lead along the feed to the centre,
+# one about every sram_feed_step. A repeater more or less moves the SRAMs by one stage.
+# The feed runs upright from the tap first, then across to the centre, so that it stays
+# clear of the macro rows.
+proc feed_point {from to along} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set dx [expr {$tx - $fx}]
+  set dy [expr {$ty - $fy}]
+  if {$along <= abs($dy)} {
+    return [list $fx [expr {$fy + ($dy < 0 ? -$along : $along)}]]
+  }
+  set rest [expr {$along - abs($dy)}]
+  return [list [expr {$fx + ($dx < 0 ? -$rest : $rest)}] $ty]
+}
+proc build_feed {tap_net repeaters} {
+  global centre feed_buffer dbu block
+  set driver [net_driver $tap_net]
+  if {$driver eq {}} {
+    lassign [pin_centre_bterm [lindex [$tap_net getBTerms] 0]] dx dy
+    # A port's buffer goes two microns inside the die.
+    set core [$block getCoreArea]
+    set dx [expr {min(max($dx, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
+    set dy [expr {min(max($dy, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+  } else {
+    lassign [[$driver getInst] getLocation] dx dy
+  }
+  set from [list $dx $dy]
+  set to [$centre getLocation]
+  set length [expr {abs([lindex $to 0] - $dx) + abs([lindex $to 1] - $dy)}]
+  set input [$centre findITerm A]
+  $input disconnect
+  $input connect $tap_net
+  set load [get_pins [$centre getName]/A]
+  for {set i $repeaters} {$i >= 0} {incr i -1} {
+    set along [expr {$length * $i / double($repeaters + 1)}]
+    lassign [feed_point $from $to $along] x y
+    set name [expr {$i == 0 ? "sram_clock_tap" : "sram_clock_feed"}]
+    set buffer [insert_buffer -buffer_cell $feed_buffer -load_pins $load -location [list [um $x] [um $y]] \
+      -buffer_name $name -net_name ${name}_net]
+    set load [get_pins [$buffer getName]/A]
+  }
+  return $length
+}
+
+# TAP
+# The branch's arrival is set at FF, where the SRAMs' hold binds: the SRAM pins' late
+# arrival is to lie sram_clock_offset_ff before the registers' mean late arrival. In a
+# session with both corners the timer gives a pin the SS late and the FF early arrival;
+# every clock cell and wire carries the same derates, so the FF late arrival is the FF
+# early one scaled by late_over_early.
+set late_over_early [expr {1.05 / 0.95}]
+proc register_clock_pins {} {
+  global sram_master
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getName] eq $sram_master} { continue }
+    if {[$inst findITerm CLK] eq "NULL"} { continue }
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  return $pins
+}
+set register_pins [register_clock_pins]
+proc branch_arrivals {} {
+  global srams register_pins late_over_early
+  estimate_parasitics -placement
+  set ff [lmap inst $srams { expr {$late_over_early * [get_property [get_pins [$inst getName]/clk] arrival_min_rise]} }]
+  set ss [lmap inst $srams { get_property [get_pins [$inst getName]/clk] arrival_max_rise }]
+  set reg_ff [expr {$late_over_early * [mean [lmap pin $register_pins { get_property $pin arrival_min_rise }]]}]
+  set reg_ss [mean [lmap pin $register_pins { get_property $pin arrival_max_rise }]]
+  return [list [mean $ff] [expr {[tcl::mathfunc::max {*}$ff] - [tcl::mathfunc::min {*}$ff]}] $reg_ff \
+               [mean $ss] [expr {[tcl::mathfunc::max {*}$ss] - [tcl::mathfunc::min {*}$ss]}] $reg_ss]
+}
+# Taps: the clock port's net and the nets of the free clock's tree within two buffers of it.
+set candidates [list $clock_net]
+set level [list $clock_net]
+for {set depth 1} {$depth <= 2} {incr depth} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match sram_clock_* [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { continue }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend next $out }
     }
   }
-  $iterm connect $best
-  # The buffer goes a few rows inside the core from the pin, in the escape channel.
-  set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
-  set bx [expr {$px / double($dbu) + $side}]
-  set by [expr {$py / double($dbu)}]
-  set by [expr {$by > 75 ? $by - 4.0 : $by + 4.0}]
-  set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [$inst getName]/clk] \
-    -location [list $bx $by] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  puts [format "clock tree: %s hangs on %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  lappend candidates {*}$next
+  set level $next
+}
+set best {}
+foreach net $candidates {
+  foreach extra {-2 -1 0 1 2 3} {
+    begin_trial
+    set length [build_feed $net 0]
+    set repeaters [expr {int(ceil($length / ($sram_feed_step * $dbu))) - 1 + $extra}]
+    end_trial -undo
+    if {$repeaters < 0} { continue }
+    begin_trial
+    build_feed $net $repeaters
+    lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
+    end_trial -undo
+    set offset_ff [expr {$reg_ff - $ff}]
+    set miss [expr {abs($offset_ff - $sram_clock_offset_ff)}]
+    puts [format "SRAM clock branch: tap %s, %.0f um, %d repeaters: FF %.1f ps (%.1f apart), %.1f before the registers' %.1f;\
+ SS %.1f ps (%.1f apart), %.1f before the registers' %.1f" [$net getName] [um $length] $repeaters $ff $ff_spread \
+      $offset_ff $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]
+    if {$best eq {} || $miss < [lindex $best 2]} { set best [list $net $repeaters $miss] }
+  }
+}
+lassign $best tap_net repeaters
+build_feed $tap_net $repeaters
+lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
+puts [format "SRAM clock branch: tap %s with %d repeaters; SRAM pins at FF %.1f ps mean, %.1f apart, %.1f before the\
+ registers' mean %.1f; at SS %.1f ps mean, %.1f apart, %.1f before the registers' mean %.1f" [$tap_net getName] $repeaters \
+  $ff $ff_spread [expr {$reg_ff - $ff}] $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 detailed_placement
 

@@ -83,13 +83,20 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
+# The SRAMs' branch is tapped so that their clock pins arrive this much before the
+# registers' mean at FF (late arrivals), derived in the architecture note from the
+# SRAM's 50 ps hold, the 8 ps hold uncertainty, the spread among the SRAMs and a
+# register's clock to output at FF. The feed's buffers (tap, repeaters, centre) drive some
+# 50 um of wire each, the centre's net about 400 um; each leaf drives its SRAM pin alone.
+# The feed has a repeater about every sram_feed_step um.
+set sram_clock_offset_ff 35
+set sram_branch_buffers {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set sram_feed_step 50
 set cts_setup_margin 10
-# The hold margin of the clock tree and global route is the ECO's 2 ps plus the worst
-# drift from the global-route estimate to the extracted wires, because uncertainty and
-# OCV are in the constraints already. Over the FF ends within 15 ps at global route the
-# drift was -2.9 ps at worst in the before and after builds of run r08, and -2.3 ps in
-# its new-order build at a 10 ps margin, hence 5 ps.
-set hold_margin 5
+# The hold margin of the tree and global route lies above the ECO's by the worst drift from
+# the global-route estimate to the extracted wires, -2.9 ps over the FF ends within 15 ps
+# in run r08, so that the ECO has little left to pad.
+set hold_margin 10
 
 # GLOBAL ROUTE
 set route_adjustments {M2-M7 0.25}
@@ -100,7 +107,11 @@ set route_seed 0
 
 # ECO
 set eco_setup_margin 0
-set eco_hold_margin 2
+# The ECO pads hold to the sign-off target of +5 ps plus the gap between the flow's final
+# extraction and the sign-off, which was -1.4 ps at worst over the register ends within
+# 15 ps in run r11 (checks/hold_gap.py). SRAM pins read up to 7.6 ps lower at sign-off,
+# but the SRAM branch leaves them 20 ps or more above the flow's worst.
+set eco_hold_margin 7
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
