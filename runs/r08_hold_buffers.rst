@@ -147,7 +147,7 @@ the worst hold at FF ended on ``wd_in[216]`` of the same SRAM.
 On the after layout ``make check-floorplan`` passes (chains of 1,240 or 1,241
 flops), ``make CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final scan-shift`` gives
 SCAN PASS on all eight chains, and ``make equiv`` proves the placed netlist
-equal to the RTL (eqcheck exit 0). ``make CHECKS_STAGE=final
+equal to the RTL. ``make CHECKS_STAGE=final
 hold-buffers-selftest`` refuses all six bad inputs, and ``checks/hold_drift.py``
 was seen to fail on an unreadable line, a missing report and a cut report.
 
