@@ -299,17 +299,18 @@ The SRAMs are not left to the tree builder, which would give them a macro
 tree of its own clocked far from the registers. Their clock pins are taken off
 before the tree is built and get a branch of their own afterwards:
 
-- a tap buffer beside a net near the root of the free clock's tree,
-- a feed of repeaters to a centre buffer halfway between the two macro rows
-  and between the two escape channels,
+- a tap buffer beside the clock port or beside the root buffer of the tree,
+- a feed of repeaters to a centre buffer between the two escape channels, on
+  the line halfway between the two macro rows, or just above the keep-out
+  where that line crosses it,
 - one leaf buffer beside each SRAM's clock pin, all driven by the centre.
 
 The centre's place keeps the ways to the seven pins alike, so the pins arrive
-within a few picoseconds of each other, well inside the 20 ps that the design
-allows. The tap and the number of repeaters set the arrival. The script tries
-the clock port's net and the tree's nets within two buffers of it, each with
-a range of feed lengths, and keeps the one whose FF arrival comes nearest to
-the offset below.
+within a few picoseconds of each other. The design allows 20 ps, a third of
+the SRAM's hold time. The tap and the number of repeaters set the arrival. A
+tap deeper in the tree would load one subtree and move its registers against
+the rest, so only the port and the root are tried, each with feeds of
+several lengths.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -319,8 +320,9 @@ write data, address and enables must reach the SRAM later than its clock by
 that much. A register launches them at its own clock arrival plus its clock to
 output, so the SRAM clock must arrive earlier than the launching registers.
 Hold binds at FF, where the whole tree is about 35% shorter than at SS, so the
-offset is derived there. With the late arrivals that the reports give (mean
-register arrival 171.8 ps at FF):
+offset is derived there. The offset is counted between late arrivals, against
+the registers' mean, as the reports give them. For a bare register-to-pin
+path it comes to:
 
 ==========================================================  ===========
 term at FF                                                  ps
@@ -328,53 +330,64 @@ term at FF                                                  ps
 SRAM input hold                                             50
 hold uncertainty                                            8
 half the spread among the SRAM pins                         2
-early and late derates on the unshared clock paths (5%)     17
-scan flip-flop clock to output, early                       -32
-offset for a bare register-to-pin path                      45
+late less early arrival of the launching register           22
+SLVT scan flip-flop clock to output, early                  -22
+offset for a bare register-to-pin path                      60
 ==========================================================  ===========
 
-Nearly every write-data bit also passes an inverter and a shared net to six
-SRAMs, worth 15 to 50 ps at FF, so an offset of 25 to 30 ps leaves only the
-shortest bits to hold repair. The SRAMs lie at the far corners of the die from
-the clock pin, about 200 um of feed, and the earliest tap (the clock port with
-one repeater) reaches about 27 ps before the register mean at FF. That is the
-branch built, and hold repair pads the remaining bits.
+The early arrival in the third row is the timer's own, which reads about 12%
+below the late one on the tree (more than the two 5% derates, since the early
+side also sees the sharper slews of its faster stages).
+
+The branch cannot come that early. The SRAMs lie at the far corners of the
+die from the clock pin, behind about 200 um of feed, and the earliest branch
+(the clock port with one repeater) arrives about 27 ps before the register
+mean at FF. The script keeps the earliest branch that does not pass the
+offset. Nearly every write-data bit also passes an inverter and a net shared
+by six SRAMs, worth 15 to 50 ps at FF, so only the shortest bits are left to
+hold repair.
 
 At SS the same branch arrives about 70 ps before the register mean, because
 its wires do not slow down with the corner as the cells do. SS bounds the
-offset from above through the SRAM input setup (50 ps), which has about
-800 ps to spare on the write paths, so the bound is far away. The read path
-(218 ps at SS with the 10% derate, to the select registers) starts earlier by
-the offset and gains it. Its hold at FF is the SRAM's read delay less the
-derate (196 ps) plus the offset against the 8 ps uncertainty, so it cannot
-bind.
+offset from above through the SRAM input setup (50 ps) on write data,
+address and enables alike. The run record gives their setup slack at SS with
+the branch in place. The read path (218 ps from the clock, 240 ps with the
+10% late derate at SS, to the select registers) starts earlier by the offset
+and gains it at SS. At FF its hold slack is the SRAM's early read delay
+(196 ps) less the offset, the derates and the uncertainty, about 140 ps, so
+it cannot bind.
 
 Skew on the worst paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst setup paths run from key-value line and softmax registers to the
 product and accumulator registers of the lanes. Their launch and capture
-branches part at the first level under the root (key-value unit against a
-lane) or at the lane's second tree level (softmax against accumulator). With
-the derates removed, the two ends of each of the ten worst paths lie within
-5 ps of each other, so the tree is balanced there. The 35 to 45 ps that such
-a path loses between its late launch and its early capture at SS comes from
-the 5% derates on the 150 to 250 ps of tree that the two ends do not share.
-The timer's early side also sees the sharper slews of its own faster stages,
-so it reads somewhat more than 5% below the nominal arrival. The reconvergence
-credit returns only the shared part. Balancing the branches further cannot
-remove this term, and a deeper tree would add to it.
+branches part right below the root (key-value unit against a lane) or below
+the lane's gate (softmax against accumulator). With the derates removed, the
+two ends of each of the ten worst paths lie within 5 ps of each other
+(``make worst-paths``, column nominal), so the tree is balanced there and the
+inferred gates cost these paths nothing.
+
+What such a path loses between its late launch and its early capture at SS
+(the skew column, 35 to 45 ps) is the early and late reading of 220 to 270 ps
+of tree on each side, about 12% apart. The reconvergence credit returns the
+part that the two ends share, so the path's net loss to the clock is 15 to
+30 ps, the larger where the ends part at the root. Balancing cannot remove
+it. It would take a shorter tree, more shared tree (the key-value unit and
+the lanes under one buffer of their own), or skew on purpose on the capture
+leaves, which the FF hold of these registers (7 to 10 ps) limits.
 
 Hold margins
 ~~~~~~~~~~~~
 
 Hold is repaired three times: after the tree, after global routing and in the
-ECO on the routed layout. The ECO's margin covers the target of +5 ps at
-sign-off plus the largest gap between the flow's last extraction and the
-sign-off on any end that the flow leaves near its margin. The tree and
-global-route margin lies above the ECO's by the worst drift from the
-global-route estimate to the extracted wires (2.9 ps), so that the ECO has
-little left to pad. The run records give the measured gap and drift.
+ECO on the routed layout. The release asks for +5 ps of hold at FF at
+sign-off. The ECO's margin is that plus the largest gap between the flow's
+last extraction and the sign-off on any end that the flow leaves within 15 ps
+of zero (``make hold-gap``), rounded up. The tree and global-route margin lies
+above the ECO's by the worst drift from the global-route estimate to the
+extracted wires (2.9 ps), so that the ECO has little left to pad. The run
+records give the measured gap and drift.
 
 Floorplan
 ---------

@@ -63,7 +63,7 @@ report_cts
 
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,
-# "Clocks, reset and modes"): a buffer beside a net of the free clock's tree taps it, a
+# "Clock tree"): a buffer beside a net of the free clock's tree taps it, a
 # feed of repeaters leads to a centre buffer between the macro rows, and the centre drives
 # one leaf buffer beside each SRAM's clock pin. The centre's place keeps the ways to the
 # seven pins alike; the tap and the feed's length set the arrival. The SRAMs and the
@@ -233,10 +233,11 @@ proc branch_arrivals {} {
   return [list [mean $ff] [expr {[tcl::mathfunc::max {*}$ff] - [tcl::mathfunc::min {*}$ff]}] $reg_ff \
                [mean $ss] [expr {[tcl::mathfunc::max {*}$ss] - [tcl::mathfunc::min {*}$ss]}] $reg_ss]
 }
-# Taps: the clock port's net and the nets of the free clock's tree within two buffers of it.
+# Taps: the clock port's net and the root buffer's net. A tap deeper in the tree would load
+# one subtree and move its registers against the others.
 set candidates [list $clock_net]
 set level [list $clock_net]
-for {set depth 1} {$depth <= 2} {incr depth} {
+for {set depth 1} {$depth <= 1} {incr depth} {
   set next {}
   foreach net $level {
     foreach iterm [$net getITerms] {
@@ -250,9 +251,11 @@ for {set depth 1} {$depth <= 2} {incr depth} {
   lappend candidates {*}$next
   set level $next
 }
+# The SRAMs cannot come as early as the offset asks (architecture note), so the branch that
+# arrives earliest without passing the offset is kept.
 set best {}
 foreach net $candidates {
-  foreach extra {-2 -1 0 1 2 3} {
+  foreach extra {-4 -3 -2 -1 0 1 2} {
     begin_trial
     set length [build_feed $net 0]
     set repeaters [expr {int(ceil($length / ($sram_feed_step * $dbu))) - 1 + $extra}]
@@ -263,7 +266,7 @@ foreach net $candidates {
     lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
     end_trial -undo
     set offset_ff [expr {$reg_ff - $ff}]
-    set miss [expr {abs($offset_ff - $sram_clock_offset_ff)}]
+    set miss [expr {$offset_ff <= $sram_clock_offset_ff ? $sram_clock_offset_ff - $offset_ff : 1e6 + $offset_ff}]
     puts [format "SRAM clock branch: tap %s, %.0f um, %d repeaters: FF %.1f ps (%.1f apart), %.1f before the registers' %.1f;\
  SS %.1f ps (%.1f apart), %.1f before the registers' %.1f" [$net getName] [um $length] $repeaters $ff $ff_spread \
       $offset_ff $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]

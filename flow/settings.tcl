@@ -83,13 +83,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
-# The SRAMs' branch is tapped so that their clock pins arrive this much before the
-# registers' mean at FF (late arrivals), derived in the architecture note from the
-# SRAM's 50 ps hold, the 8 ps hold uncertainty, the spread among the SRAMs and a
-# register's clock to output at FF. The feed's buffers (tap, repeaters, centre) drive some
-# 50 um of wire each, the centre's net about 400 um; each leaf drives its SRAM pin alone.
-# The feed has a repeater about every sram_feed_step um.
-set sram_clock_offset_ff 35
+# The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
+# derived in the architecture note for a bare register-to-pin write path. The feed has a
+# repeater about every sram_feed_step um, and shorter and longer feeds are tried too.
+set sram_clock_offset_ff 60
 set sram_branch_buffers {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sram_feed_step 50
 set cts_setup_margin 10

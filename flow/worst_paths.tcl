@@ -179,6 +179,14 @@ foreach split $splits {
     error "[dict get $split endpoint]: path not found again without derates"
   }
   dict set split derate [expr {[get_property [lindex $again 0] slack] - [dict get $split slack]}]
+  # Nominal skew: the clock arrivals of both ends with the derates off.
+  set nominal -
+  if {![dict get $split port]} {
+    set capture_pin [get_property [lindex $again 0] endpoint_clock_pin]
+    set nominal [expr {[get_property [get_pins [dict get $split startpoint]] arrival_max_rise] \
+      - [get_property $capture_pin arrival_max_rise]}]
+  }
+  dict set split nominal $nominal
   lappend derated $split
 }
 set splits $derated
@@ -193,28 +201,34 @@ puts $report ""
 puts $report "Times in ps. Each path is the worst to its endpoint."
 puts $report "  arrival  = launch + logic + wire, or input + logic + wire from a port"
 puts $report "  required = edge + capture - uncert + crpr - setup"
-puts $report "  skew     = launch - capture"
+puts $report "  skew     = launch - capture, late launch against early capture"
+puts $report "  net      = skew - crpr, what the clock costs the path"
+puts $report "  nominal  = launch - capture with every derate removed"
 puts $report "Logic holds every cell delay from the launch clock pin on, clock to output included,"
 puts $report "and levels counts those cell arcs. Wire is the interconnect delay from driver to load pin;"
 puts $report "the load of a wire acts through its driver and counts under logic. Derate is the slack"
 puts $report "the same path gains with every derate removed; it is spread over the other terms."
 puts $report ""
-set format "%2s %7s %7s %8s %7s %7s %6s %7s %6s %6s %6s %6s %6s %6s %6s  %s"
-puts $report [format $format # slack arrival required launch capture skew logic wire edge setup uncert crpr \
+set format "%2s %7s %7s %8s %7s %7s %6s %6s %7s %7s %6s %6s %6s %6s %6s %6s %6s  %s"
+puts $report [format $format # slack arrival required launch capture skew net nominal logic wire edge setup uncert crpr \
   derate levels "endpoint <- startpoint"]
 proc path_line {rank split} {
   dict with split {
     set start $startpoint
     set launch [format %.1f $launch]
+    set net [format %.1f [expr {$skew - $crpr}]]
     set skew [format %.1f $skew]
     # A port has no launch latency of its own; its input delay is shown with its name.
     if {$port} {
       set start "$startpoint (input [format %.1f $input])"
       set launch -
       set skew -
+      set net -
+    } else {
+      set nominal [format %.1f $nominal]
     }
-    return [format "%2d %7.1f %7.1f %8.1f %7s %7.1f %6s %7.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6d  %s <- %s" \
-      $rank $slack $arrival $required $launch $capture $skew $logic $wire $edge $setup $uncertainty $crpr \
+    return [format "%2d %7.1f %7.1f %8.1f %7s %7.1f %6s %6s %7s %7.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6d  %s <- %s" \
+      $rank $slack $arrival $required $launch $capture $skew $net $nominal $logic $wire $edge $setup $uncertainty $crpr \
       $derate $levels $endpoint $start]
   }
 }
