@@ -12,7 +12,8 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
-  worst-paths worst-paths-selftest hold-drift hold-gap hold-gap-selftest
+  handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
+  hold-gap-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -74,10 +75,11 @@ $(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa
 	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/xsa_final.def -rd gds_file=$@ \
 	  > $(PNR_DIR)/stream.log 2>&1 || { tail -n 20 $(PNR_DIR)/stream.log; rm -f $@; exit 1; }
 
-# Each Liberty view is written in a session with its corner alone, and the corner-free
-# views in one of their own.
+# Each Liberty view and hand-off SDC is written in a session with its corner alone, and the
+# corner-free views in one of their own.
+HANDOFF_SDCS := $(VIEWS_DIR)/xsa_ss.sdc $(VIEWS_DIR)/xsa_ff.sdc
 VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt \
-  $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef
+  $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef $(HANDOFF_SDCS)
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
@@ -98,6 +100,18 @@ $(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_sca
 	XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_DIR)/views_abstract.log flow/views_abstract.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_abstract.log; rm -f $@; exit 1; }
 	@grep '^abstract\|^scan view' $(VIEWS_DIR)/views_abstract.log
+
+# The hand-off SDC names the block's ports alone, with the corner's mean insertion delay
+# taken into the port delays.
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(VIEWS_DIR)/xsa_%.sdc: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/views_handoff.tcl \
+  $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(VIEWS_DIR)
+	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
+	  -log $(VIEWS_DIR)/handoff_$*.log flow/views_handoff.tcl > /dev/null \
+	  || { tail -n 40 $(VIEWS_DIR)/handoff_$*.log; rm -f $@; exit 1; }
+	@grep '^handoff' $(VIEWS_DIR)/handoff_$*.log
 
 # WORST PATHS
 # The worst setup endpoints of the final layout at SS in func mode, each split into
@@ -145,8 +159,8 @@ VIEWS_LEF_CHECK = XSA_DEF=$(PNR_DIR)/xsa_final.def XSA_THREADS=$(PNR_WIDE_THREAD
   taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 VIEWS_TOLERANCE_PS := 5
 
-check-views: check-lef check-pins check-liberty
-check-views-selftest: check-lef-selftest check-pins-selftest check-liberty-selftest
+check-views: check-lef check-pins check-liberty check-handoff-sdc
+check-views-selftest: check-lef-selftest check-pins-selftest check-liberty-selftest check-handoff-sdc-selftest
 
 check-lef: $(VIEWS_DIR)/xsa.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
 	XSA_VIEW_LEF=$(VIEWS_DIR)/xsa.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef.log checks/views_lef.tcl > /dev/null \
@@ -205,6 +219,44 @@ check-liberty-selftest: $(VIEWS_CHECK_DIR)/layout_ss.tsv $(VIEWS_CHECK_DIR)/mode
 	$(PYTHON) checks/test_views_compare.py --corner ss --layout $(VIEWS_CHECK_DIR)/layout_ss.tsv \
 	  --model $(VIEWS_CHECK_DIR)/model_ss.tsv --other-model $(VIEWS_CHECK_DIR)/model_ff.tsv \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
+
+# Port slacks of the block's own constraints on its final layout, and of each hand-off SDC
+# read back on the macro's Liberty view alone, one corner a session.
+$(VIEWS_CHECK_DIR)/handoff_block_%.tsv: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef \
+  checks/handoff_sdc.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_HANDOFF_SOURCE=block XSA_HANDOFF_FIGURES=$@ \
+	  XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_block_$*.log checks/handoff_sdc.tcl \
+	  > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_block_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_DIR)/handoff_view_%.tsv: $(call content,$(VIEWS_DIR)/xsa_%.sdc $(VIEWS_DIR)/xsa_%.lib $(VIEWS_DIR)/xsa.lef \
+  checks/handoff_sdc.tcl $(PNR_COMMON))
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_HANDOFF_SOURCE=view XSA_HANDOFF_SDC=$(VIEWS_DIR)/xsa_$*.sdc \
+	  XSA_HANDOFF_FIGURES=$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_view_$*.log \
+	  checks/handoff_sdc.tcl > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_view_$*.log; rm -f $@; exit 1; }
+
+check-handoff-sdc: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/handoff_block_$(tag).tsv $(VIEWS_CHECK_DIR)/handoff_view_$(tag).tsv) \
+  checks/handoff_compare.py
+	for tag in ss ff; do \
+	  grep '^read-back' $(VIEWS_CHECK_DIR)/handoff_view_$$tag.log || failed=1; \
+	  $(PYTHON) checks/handoff_compare.py --corner $$tag --view $(VIEWS_CHECK_DIR)/handoff_view_$$tag.tsv \
+	    --block $(VIEWS_CHECK_DIR)/handoff_block_$$tag.tsv --tolerance $(VIEWS_TOLERANCE_PS) \
+	    > $(VIEWS_CHECK_DIR)/handoff_compare_$$tag.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/handoff_compare_$$tag.txt; \
+	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
+
+# The fast corner's file on the slow view, files without the delays of one input or one
+# output, the block's own SDC with its inner reference pin, a missing file and an unreadable
+# figure must be refused, and the slow file must pass.
+HANDOFF_SELFTEST_TOOL = taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
+
+check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_ss.tsv $(HANDOFF_SDCS) $(VIEWS_DIR)/xsa.sdc \
+  $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa.lef
+	$(PYTHON) checks/test_handoff_sdc.py --corner ss --block $(VIEWS_CHECK_DIR)/handoff_block_ss.tsv \
+	  --sdc $(VIEWS_DIR)/xsa_ss.sdc --other-sdc $(VIEWS_DIR)/xsa_ff.sdc --inner-sdc $(VIEWS_DIR)/xsa.sdc \
+	  --views-dir $(VIEWS_DIR) --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest/handoff \
+	  --tool "$(HANDOFF_SELFTEST_TOOL)"
+
 # HOLD DRIFT
 # Every hold end on the global-route estimate and on the final extracted wires, to
 # compare end by end when the hold margin is set.
