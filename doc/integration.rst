@@ -133,7 +133,7 @@ corner) agreed with the block's own timing on the final layout within 5 ps
 The port budgets of the specification count from the mean clock arrival at
 the macro's registers. The chip's clock tree must therefore balance the
 macro's ``clk`` pin against the insertion delay below, or use the Liberty
-figures, which already contain it.
+figures or the hand-off SDC of the corner, which already contain it.
 
 =======================  ===========  ===========
 clock at the registers   SS           FF
@@ -159,9 +159,64 @@ Points to note:
   the views. In shift it is a static signal.
 - The view leaves out the false path from shift to ``scan_out`` in func mode,
   so the chip times ``scan_out`` at the functional clock, which is pessimistic.
-- The hand-off SDC (``xsa.sdc``) is the block's own constraint file, whose
-  input and output delays refer to clock pins inside the block. The chip
-  should time the macro through the Liberty views, not by reading that file.
+- ``xsa.sdc`` is the block's own constraint file, whose input and output
+  delays refer to a register clock pin inside the block, so it cannot be read
+  against the macro alone. The chip times the macro's ports with
+  ``xsa_ss.sdc`` and ``xsa_ff.sdc`` (see Hand-off constraints).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``xsa_ss.sdc`` and ``xsa_ff.sdc`` name the macro's ports and nothing inside
+it. Each holds the functional clock on ``clk`` (propagated, with its
+uncertainty and derates), ``scan_en`` held at 0, the port loads, the
+exceptions on ``rst_n`` and the scan pins with their comments, and the port
+budgets of the specification with that corner's mean insertion delay added as
+a number. An input budget counts from the external launch edge, which lies at
+the mean register clock, so the insertion delay is added to it. An output
+budget counts back from the external capture edge, so it is taken off. The
+late mean goes with input ``-max`` and output ``-min``, and the early mean with
+input ``-min`` and output ``-max``, as the block's own constraints use their
+reference register.
+
+=========================  ===========  ===========
+mean register clock        SS           FF
+=========================  ===========  ===========
+late                       242.6 ps     162.6 ps
+early                      206.2 ps     139.2 ps
+ingress input ``-max``     687.6 ps     607.6 ps
+egress output ``-max``     348.8 ps     415.8 ps
+=========================  ===========  ===========
+
+The means are taken over the 9,922 registers (the SRAMs left out) on the final
+layout with its extracted parasitics, one corner a session, from an ideal edge
+at ``clk`` as the Liberty views are written. The clock-skew figures above
+include the BUFx4 that the block's own constraints put on ``clk``, which adds
+20.0 ps at SS and 9.2 ps at FF. A single late figure for all four delays would
+leave input hold and output setup 35.8 ps optimistic at SS.
+
+``make check-handoff-sdc`` reads each file in a fresh session on a top that
+holds only the macro's Liberty view of the corner. Every query matched,
+``check_setup`` was clean, and every port but ``clk`` and the constant
+``scan_en`` gave its setup and hold slack. These slacks are compared with those
+of the block's own constraints on the final layout, with the reference
+register chosen on the extracted clock tree and without the reconvergence
+credit that it shares with the port registers (9 to 17 ps on the outputs),
+which no register outside the macro can have.
+
+======  =====  =======  ==============================================
+corner  ports  figures  largest difference (hand-off less block)
+======  =====  =======  ==============================================
+SS      223    856      -4.12 ps, ``s_axis_tready`` hold
+FF      223    856      -2.56 ps, ``s_axis_tready`` hold
+======  =====  =======  ==============================================
+
+Every figure agreed within 5 ps, the hand-off side being the smaller slack
+throughout. The setup of ``rst_n`` is not compared, for the reason given above
+for the Liberty views. The self-test refuses the FF file on the SS view (856 of
+856 figures off), files without the delays of ``m_axis_tready`` or
+``s_axis_tready``, ``xsa.sdc`` (its reference pin matches nothing), a missing
+file and an unreadable figure.
 
 Reset
 -----
@@ -272,13 +327,16 @@ view                       contents
 ``xsa_scan_chains.txt``    the chains in order, with the polarity at every stage
 ``xsa_ss.spef``,           parasitics at each corner
 ``xsa_ff.spef``
-``xsa.sdc``                the block's functional constraints
+``xsa_ss.sdc``,            the hand-off constraints at each corner, on the
+``xsa_ff.sdc``             macro's ports alone
+``xsa.sdc``                the block's own functional constraints, which refer
+                           to a register clock pin inside the block
 ``xsa_power.rpt``          power at TT of the sustained, quarter-rate and idle runs
 =========================  ==========================================================
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from constraints without the driving-cell lines, so that the fast view keeps
-the fast clock-to-output delays.
+Each Liberty view and hand-off SDC is written in a session of its own with one
+corner loaded, from constraints without the driving-cell lines, so that the
+fast view keeps the fast clock-to-output delays.
 
 Estimates
 ---------
