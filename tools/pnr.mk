@@ -13,7 +13,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
-  hold-gap-selftest
+  hold-gap-selftest sram-clocks
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -272,6 +272,15 @@ hold-drift: $(HOLD_END_REPORTS)
 	for corner in ss ff; do \
 	  $(PYTHON) checks/hold_drift.py --estimate $(PNR_DIR)/reports/global_route_$${corner}_hold_all_ends.rpt \
 	    --extracted $(PNR_DIR)/reports/final_$${corner}_hold_all_ends.rpt || exit 1; done
+
+# Each SRAM clock pin's late arrival on the final layout, one corner a session.
+sram-clocks: $(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef
+	for corner in SS FF; do \
+	  XSA_DB=$(PNR_DIR)/xsa_final.odb XSA_CORNER=$$corner XSA_SPEF=$(PNR_DIR)/xsa_final.spef \
+	    taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit \
+	    -log $(PNR_DIR)/sram_clocks_$$corner.log flow/sram_clocks.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/sram_clocks_$$corner.log; exit 1; }; \
+	  grep '^sram clocks' $(PNR_DIR)/sram_clocks_$$corner.log; done
 
 # The gap between the flow's final extraction and the whole sign-off's timer (its
 # SIGNOFF_DIR, both modes), end by end at FF, which the ECO's hold margin covers.
