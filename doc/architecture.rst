@@ -306,8 +306,8 @@ before the tree is built and get a branch of their own afterwards:
 - one leaf buffer beside each SRAM's clock pin, all driven by the centre.
 
 The centre's place keeps the ways to the seven pins alike, so the pins arrive
-within a few picoseconds of each other. The design allows 20 ps, a third of
-the SRAM's hold time. The tap and the number of repeaters set the arrival. A
+within a few picoseconds of each other, well inside the 20 ps that release
+1.1 allows. The tap and the number of repeaters set the arrival. A
 tap deeper in the tree would load one subtree and move its registers against
 the rest, so only the port and the root are tried, each with feeds of
 several lengths.

@@ -8,6 +8,9 @@ or run that covers it. Rows D14 to D16 come from a second reading of the plan
 and were settled in the interface note before the RTL was written. Rows D17 to
 D20 were found after the RTL freeze by working cases through the interface as
 changed, and each was fixed in the interface note, the model and the RTL.
+Rows D21 to D25 come from a reading of the release 1.1 clock-tree plan, and
+rows D26 to D32 from a reading of the new clock tree section of the
+architecture note against the requirements, before the layout was rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +206,107 @@ changed, and each was fixed in the interface note, the model and the RTL.
        queries).
      - cases ``lost`` and ``malformed`` in bench run ``malformed``, model
        tests
+   * - D21
+     - The SRAM clock offset was to be set at SS, but the SRAM's 50 ps hold
+       binds at FF, where the tree is about 35% shorter. An offset of 40 ps
+       at SS shrinks to about 26 ps at FF and leaves nearly every write bit
+       short of hold.
+     - serious
+     - The offset is derived at FF (architecture note, "SRAM clock offset")
+       and the branch is chosen by its FF arrival. SS only bounds it from
+       above through the SRAM input setup.
+     - SRAM clock arrivals at both corners after the tree and on the final
+       layout, and the SRAM-input hold buffers, run r13
+   * - D22
+     - The worst paths' skew was put down to two clock gates in series on the
+       launch side, with the inferred gates to be dropped. The capture
+       registers sit behind gates too, and dropping the inferred gates would
+       put a feedback multiplexer on every enabled register, inside the
+       accumulator and maximum loops, and add thousands of cells.
+     - moderate
+     - The inferred gates stay. The ten worst paths are balanced within 5 ps
+       with the derates off, and their loss is the early and late reading of
+       the tree that their ends do not share (architecture note, "Skew on
+       the worst paths").
+     - ``make worst-paths`` (net and nominal skew) and the placed-cell count,
+       run r13
+   * - D23
+     - The ECO repaired hold to 2 ps, while the sign-off read up to 3.5 ps
+       below the flow on the worst end, so an end left at +2 ps would sign
+       off below zero.
+     - moderate
+     - The gap is measured end by end (``make hold-gap``). The ECO margin is
+       the +5 ps target plus the gap, and the tree and global-route margin
+       lies 2.9 ps (the global-route drift) above it.
+     - FF hold at sign-off and the gap on the final layout, run r13
+   * - D24
+     - The targets disagreed: the placed cells of r11 less the hold buffers
+       saved, plus the 2,600 hold buffers allowed, came to 59,670 against a
+       cap of 59,500.
+     - minor
+     - Hold buffers at most 2,600 and placed cells without taps at most
+       59,900, which leaves about 230 cells for the new branch and repair.
+     - cell breakdown of the final layout, run r13
+   * - D25
+     - A hand-off SDC on the ports with one insertion delay is wrong by some
+       80 to 90 ps at the other corner, and a read-back that only counts
+       constrained ports cannot see it.
+     - moderate
+     - One hand-off SDC a corner, each read back on that corner's Liberty
+       view and compared port by port with the block's own timing.
+     - ``make check-handoff-sdc`` and its self-test (the FF file read at SS
+       is refused), run r13
+   * - D26
+     - The note, the script and the built branch gave three different SRAM
+       offsets (45, 35 and 27 ps), and the script took whichever branch came
+       nearest to 35 ps, so the result followed the registers' latency.
+     - moderate
+     - The script takes the earliest branch that does not pass the derived
+       offset, and the note says that the branch cannot reach it.
+     - SRAM clock arrivals and SRAM-input hold buffers, run r13
+   * - D27
+     - The offset's terms were optimistic: the shortest clock to output at FF
+       is that of an SLVT scan flip-flop (22 ps early), and the timer's early
+       arrival on the tree lies about 12% below its late one, not 10%.
+     - moderate
+     - The derivation uses both, giving 60 ps for a bare path.
+     - architecture note table, SRAM-input hold buffers in run r13
+   * - D28
+     - The read path's figures were wrong: the SRAM's read delay is 218 ps
+       before the derate (240 ps late at SS), and the offset takes hold slack
+       from the read path rather than giving it. The SS bound was argued from
+       write data only, while address and enables lose the same setup.
+     - minor
+     - The note gives the read path's FF hold as about 140 ps and the setup
+       slack of every SRAM input class at SS is recorded.
+     - setup slack at SS by SRAM input class, run r13
+   * - D29
+     - The skew explanation did not add up: two 5% derates on the unshared
+       tree give 15 to 25 ps, not the 35 to 45 ps of the skew column, part
+       of which the reconvergence credit returns.
+     - minor
+     - The worst-path report gives the net loss (skew less the credit) and
+       the nominal skew with the derates off, and the note explains the
+       column from them.
+     - ``make worst-paths``, run r13
+   * - D30
+     - The hold margins rested on a gap measured on the old SRAM clocking, and
+       the SRAM pins' 7.6 ps gap was left out of the ECO margin.
+     - moderate
+     - The gap is measured again on the rebuilt layout, by class, before the
+       margins are judged.
+     - ``make hold-gap`` on the final layout, run r13
+   * - D31
+     - A tap inside the tree would load one subtree and move its registers,
+       which the selection did not look at.
+     - minor
+     - Only the clock port's net and the root buffer's net are tried as taps.
+     - clock-skew check (register spread and port-register window), run r13
+   * - D32
+     - The branch's cells are kept from repair, so their clock slew is not
+       repaired either, and the 20 ps spread allowed among the SRAM pins had
+       no stated source.
+     - minor
+     - The sign-off's clock slew limit covers the branch's pins. The 20 ps is
+       the limit of release 1.1, reported by ``make sram-clocks``.
+     - sign-off check ``clocks``, ``make sram-clocks``, run r13
