@@ -354,7 +354,7 @@ address and enables alike. The run record gives their setup slack at SS with
 the branch in place. The read path (218 ps from the clock, 240 ps with the
 10% late derate at SS, to the select registers) starts earlier by the offset
 and gains it at SS. At FF its hold slack is the SRAM's early read delay
-(196 ps) less the offset, the derates and the uncertainty, about 140 ps, so
+(196 ps) less the offset, the derates and the uncertainty, about 120 ps, so
 it cannot bind.
 
 Skew on the worst paths

@@ -277,7 +277,7 @@ architecture note against the requirements, before the layout was rebuilt.
        from the read path rather than giving it. The SS bound was argued from
        write data only, while address and enables lose the same setup.
      - minor
-     - The note gives the read path's FF hold as about 140 ps and the setup
+     - The note gives the read path's FF hold as about 120 ps and the setup
        slack of every SRAM input class at SS is recorded.
      - setup slack at SS by SRAM input class, run r13
    * - D29
