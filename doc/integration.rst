@@ -113,16 +113,16 @@ inside. The worst figure of each group, in ps from the rising edge at the pin:
 ============================  ===============  ===============
 figure                        SS               FF
 ============================  ===============  ===============
-``s_axis_tdata`` setup        -1.4             -34.4
-``s_axis_tdata`` hold         134.3            111.1
-``s_axis_tvalid`` setup       93.5             15.5
-``m_axis_tready`` setup       127.9            27.9
-``m_axis_tready`` hold        116.9            104.0
-``m_axis_tdata`` out, late    433.4            260.5
-``m_axis_tdata`` out, early   306.3            196.2
-``s_axis_tready`` out, late   389.4            243.6
-``scan_out`` out, late        476.3            303.2
-``scan_in`` hold              154.3            108.0
+``s_axis_tdata`` setup        -5.8             -36.0
+``s_axis_tdata`` hold         134.4            113.5
+``s_axis_tvalid`` setup       91.1             15.9
+``m_axis_tready`` setup       114.5            21.7
+``m_axis_tready`` hold        124.4            107.4
+``m_axis_tdata`` out, late    430.4            258.6
+``m_axis_tdata`` out, early   303.9            194.8
+``s_axis_tready`` out, late   374.3            235.3
+``scan_out`` out, late        457.2            289.0
+``scan_in`` hold              152.0            109.2
 ============================  ===============  ===============
 
 Each view was read in a fresh timing session with the hand-off SDC and a top
@@ -138,10 +138,10 @@ figures or the hand-off SDC of the corner, which already contain it.
 =======================  ===========  ===========
 clock at the registers   SS           FF
 =======================  ===========  ===========
-mean insertion delay     262.7 ps     171.8 ps
-port registers, mean     265.5 ps     178.3 ps
-spread, all registers    34.6 ps      31.3 ps
-spread, port registers   15.7 ps      12.0 ps
+mean insertion delay     264.9 ps     172.2 ps
+port registers, mean     264.1 ps     175.8 ps
+spread, all registers    29.9 ps      27.2 ps
+spread, port registers   8.6 ps       5.8 ps
 =======================  ===========  ===========
 
 The figures come from ``make clock-skew`` on the final layout with its
@@ -182,18 +182,18 @@ reference register.
 =========================  ===========  ===========
 mean register clock        SS           FF
 =========================  ===========  ===========
-late                       242.6 ps     162.6 ps
-early                      206.2 ps     139.2 ps
-ingress input ``-max``     687.6 ps     607.6 ps
-egress output ``-max``     348.8 ps     415.8 ps
+late                       239.1 ps     160.2 ps
+early                      203.1 ps     137.0 ps
+ingress input ``-max``     684.1 ps     605.2 ps
+egress output ``-max``     351.9 ps     418.0 ps
 =========================  ===========  ===========
 
 The means are taken over the 9,922 registers (the SRAMs left out) on the final
 layout with its extracted parasitics, one corner a session, from an ideal edge
 at ``clk`` as the Liberty views are written. The clock-skew figures above
 include the BUFx4 that the block's own constraints put on ``clk``, which adds
-20.0 ps at SS and 9.2 ps at FF. A single late figure for all four delays would
-leave input hold and output setup 35.8 ps optimistic at SS.
+25.8 ps at SS and 12.0 ps at FF. A single late figure for all four delays would
+leave input hold and output setup 36.0 ps optimistic at SS.
 
 ``make check-handoff-sdc`` reads each file in a fresh session on a top that
 holds only the macro's Liberty view of the corner. Every query matched,
@@ -207,8 +207,8 @@ which no register outside the macro can have.
 ======  =====  =======  ==============================================
 corner  ports  figures  largest difference (hand-off less block)
 ======  =====  =======  ==============================================
-SS      223    856      -4.12 ps, ``s_axis_tready`` hold
-FF      223    856      -2.56 ps, ``s_axis_tready`` hold
+SS      223    856      -3.63 ps, ``s_axis_tready`` hold
+FF      223    856      -2.25 ps, ``s_axis_tready`` hold
 ======  =====  =======  ==============================================
 
 Every figure agreed within 5 ps, the hand-off side being the smaller slack
@@ -246,7 +246,7 @@ Every flip-flop is a scan flip-flop on one of eight chains from ``scan_in[c]``
 to ``scan_out[c]``. With ``scan_en`` high every clock gate is open, and each
 chain shifts by one stage at each rising edge of ``clk``, at up to 100 MHz.
 ``scan_en`` must be low in functional operation. The shift mode is timed by
-the sign-off at SS with +791 ps of setup slack at 100 MHz.
+the sign-off at SS with +788 ps of setup slack at 100 MHz.
 
 ========  ======  ========================================
 chains    length  ``scan_out`` after ``length`` shifts
@@ -294,18 +294,21 @@ differ, and the chip must scale them for its own corners.
 run                 standard cells   of which clock  SRAMs         share of sustained
                                                      (estimate)    (standard cells)
 ==================  ===============  ==============  ============  ==================
-sustained           30.40 mW         6.31 mW         18.06 mW      100%
-quarter rate        8.24 mW          2.02 mW         17.90 mW      27.1% (limit 40%)
-idle                0.71 mW          0.55 mW         17.85 mW      2.3% (limit 15%)
+sustained           30.36 mW         6.42 mW         18.05 mW      100%
+quarter rate        8.29 mW          2.13 mW         17.90 mW      27.3% (limit 40%)
+idle                0.79 mW          0.65 mW         17.85 mW      2.6% (limit 15%)
 ==================  ===============  ==============  ============  ==================
 
 Each run's activity covers its measurement window as printed by the bench on
 the RTL, and every pin of the netlist is annotated from it. Leakage of the
-standard cells is 0.12 mW. The SRAM figures rest on the kit's SRAM view, whose
+standard cells is 0.10 mW. The SRAM figures rest on the kit's SRAM view, whose
 clock pin draws the same energy at every edge, so the SRAMs seem to draw
 nearly the same power at every load. The ratios are therefore taken over the
-standard cells. The sign-off's own power figure for the sustained workload,
-with its own activity, is 53.2 mW, of which the SRAMs take 28.5 mW.
+standard cells. The sign-off's own power figure for its workload is 53.2 mW,
+of which the SRAMs take 28.5 mW. Of these, 18.0 mW is what the SRAM view
+charges, as in the power report, and 10.5 mW is the 1.5 mW for each SRAM that
+the specification budgets and the sign-off adds on top. The chip's power
+budget should take the 28.5 mW until a real SRAM's figures replace both.
 
 Hand-off views
 --------------
@@ -354,10 +357,11 @@ layout. Every figure that rests on it is an estimate:
 Known weaknesses
 ----------------
 
-- Hold at FF is thin: +3.5 ps at sign-off on the worst end.
-- The SRAM inputs carry 3,116 hold buffers, because the kit's SRAM view asks
-  50 ps of hold at every corner and the SRAM clocks arrive up to 58 ps after
-  the registers' mean.
+- The SRAM inputs still carry 223 hold buffers. The SRAM branch arrives 29 to
+  39 ps before the registers' mean at FF, less than the 60 ps that a bare
+  register-to-pin path needs against the view's 50 ps of hold.
+- The worst setup paths lose 8 to 28 ps net to the clock, the early and late
+  reading of the tree that their ends do not share.
 - Two control mutants survive the bench (a clock-gate enable term in the
   softmax and the load enable of ``query_scale_q`` in the sequencer). Neither
   was shown at the pins.

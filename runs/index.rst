@@ -118,11 +118,21 @@ stage does not give the figure.
      - as r11
      - 0
      - 20,476
+   * - r13 SRAM clock branch, release 1.1
+     - 825feb5
+     - GDS, SIGNOFF PASS
+     - +51.2
+     - 0
+     - +9.2 (FF)
+     - 68 edges over derated capacity, none over real tracks
+     - 0
+     - 20,232
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
 ``r04_first_signoff.rst``, ``r05_second_signoff.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
-``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``. The sign-off's own
-figures of r11 are in ``signoff.csv``.
+``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``,
+``r13_clock_tree.rst``. The sign-off's own figures of r13 are in
+``signoff.csv``.
