@@ -216,3 +216,42 @@ taps               3,685       3,685
 
 The clock tree of r13 holds the ten cells of the SRAM branch. In r11 the seven
 SRAM clock buffers were counted under logic.
+
+Own checks and power
+--------------------
+
+All own checks pass on the final layout: ``scan-shift`` (8 chains of 1,240 or
+1,241 flip-flops), ``reset-x`` (RTL and netlist known from edge 4), ``slvt``
+(4.68%, 2,763 of 59,028 cells), ``clock-skew`` (343 port registers within
+8.6 ps at SS and 5.8 ps at FF, window 30 ps) and ``power-ratios``. The power
+report (``make power-report``, TT, extracted parasitics, activity of the bench
+runs on the final netlist):
+
+==================  ===============  ==============  ============  ===========
+run                 standard cells   of which clock  SRAMs         share
+==================  ===============  ==============  ============  ===========
+sustained, r11      30.40 mW         6.31 mW         18.06 mW      100%
+sustained, r13      30.36 mW         6.42 mW         18.05 mW      100%
+quarter rate, r13   8.29 mW          2.13 mW         17.90 mW      27.3%
+idle, r13           0.79 mW          0.65 mW         17.85 mW      2.6%
+==================  ===============  ==============  ============  ===========
+
+The branch's ten free-running buffers add about 0.1 mW of clock power, and the
+2,900 fewer hold buffers take about as much from the data paths. The
+sign-off's figure for its workload is 53.2 mW, as in r11: 24.7 mW of standard
+cells, 18.0 mW that the SRAM view charges and 10.5 mW that the sign-off adds
+for the specification's 1.5 mW per SRAM.
+
+Hand-off constraints
+--------------------
+
+``make views`` now also writes ``xsa_ss.sdc`` and ``xsa_ff.sdc``, which name
+the ports alone and carry each corner's mean insertion delay from an ideal
+edge at ``clk`` (239.1 ps late and 203.1 ps early at SS, 160.2 and 137.0 ps at
+FF). ``make check-views`` passes: the LEF read-back, the pin comparison, 872
+Liberty figures a corner within 5 ps of the layout, and both hand-off files
+read back on their Liberty view alone, 223 ports and 856 figures a corner,
+the largest difference -3.63 ps at SS and -2.25 ps at FF (``s_axis_tready``
+hold). The self-test refuses the FF file read at SS, files without the delays
+of ``m_axis_tready`` or ``s_axis_tready``, the block's own ``xsa.sdc``, a
+missing file and an unreadable figure line.
