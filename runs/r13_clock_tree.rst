@@ -255,3 +255,57 @@ the largest difference -3.63 ps at SS and -2.25 ps at FF (``s_axis_tready``
 hold). The self-test refuses the FF file read at SS, files without the delays
 of ``m_axis_tready`` or ``s_axis_tready``, the block's own ``xsa.sdc``, a
 missing file and an unreadable figure line.
+
+DRC by seed
+-----------
+
+The sign-off's DRC judges 72 of the die's 360 windows a run. On the release
+1.1 GDS it ran ten more times,
+``signoff run signoff/xsa.toml --only drc --seed N --out build/signoff/drc_N``
+for N from 1 to 10, four cores each, two runs side by side. The report does
+not name its windows, so their centres were read from each run's clipped GDS
+files by ``checks/drc_windows.py`` into ``r13_drc_windows.txt``. The ten
+draws cover about 226 of the 360 windows.
+
+====  =======  ===============  ==============================  ==========
+seed  result   markers judged   markers in rules not judged     time
+====  =======  ===============  ==============================  ==========
+1     PASS     0                38,112                          23 min
+2     PASS     0                37,475                          23 min
+3     PASS     0                37,218                          24 min
+4     PASS     0                37,870                          24 min
+5     PASS     0                38,718                          20 min
+6     PASS     0                39,001                          28 min
+7     PASS     0                39,223                          28 min
+8     PASS     0                38,658                          20 min
+9     PASS     0                37,704                          24 min
+10    PASS     0                37,984                          25 min
+====  =======  ===============  ==============================  ==========
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean clone of commit 857207c, with the locked limits
+beside it, rebuilt the layout (its DEF byte-identical to this run's) and gave::
+
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check passing and the same power report. An earlier clean
+clone, of commit a9bead4, failed only the ``record`` check, because the
+figures of this run were committed after it (cell area 9,232.3 against the
+recorded 9,475.3 um2).
+
+Not judged or open
+------------------
+
+- The SRAM branch arrives 29 to 39 ps before the register mean at FF, short
+  of the 60 ps derived for a bare path, and 223 hold buffers remain on SRAM
+  inputs.
+- Five of the ten worst setup paths lose more than 20 ps net to the clock.
+  Balancing cannot remove this term (see Worst setup paths).
+- The tree trials ran with the flow's own extraction only.
+- Two control mutants survive, as in r07.
+- The sign-off's equivalence rests on random simulation for 935 of 31,674
+  compare points, and each DRC run on 72 of 360 windows.
+- The sign-off's power figure equals that of r11 to 0.002 mW although the
+  layout changed. Its parts were read from this run's report only.
