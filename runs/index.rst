@@ -119,8 +119,8 @@ stage does not give the figure.
      - 0
      - 20,476
    * - r13 SRAM clock branch, release 1.1
-     - 825feb5
-     - GDS, SIGNOFF PASS
+     - 825feb5 (layout), 857207c (make signoff), 804e193 (--release)
+     - GDS, SIGNOFF PASS three times
      - +51.2
      - 0
      - +9.2 (FF)

@@ -290,7 +290,13 @@ beside it, rebuilt the layout (its DEF byte-identical to this run's) and gave::
 
     SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with every own check passing and the same power report. An earlier clean
+with every own check passing and the same power report. On that build, at
+commit 804e193 (documents and a report script changed since 857207c),
+``signoff run signoff/xsa.toml -j 8 --release`` gave::
+
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier clean
 clone, of commit a9bead4, failed only the ``record`` check, because the
 figures of this run were committed after it (cell area 9,232.3 against the
 recorded 9,475.3 um2).
