@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD  := build/xsa
 CONFIG := signoff/xsa.toml
 
-.PHONY: all cases model-test bench function early check ci signoff clean
+.PHONY: all cases model-test bench function lock early check ci signoff clean
 
 all: signoff
 
@@ -23,6 +23,24 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 .PRECIOUS: $(STAMPS)/%.sum
 
+# FUNCTIONAL PERIOD
+# The layout closes at the 1 GHz grade, and the sign-off of each grade judges that one
+# build. The constraints read the period from FUNC_PERIOD (ps). Stages that read them
+# depend on the period stamp, which changes only with the value.
+FLOW_PERIOD := 1000
+export FUNC_PERIOD := $(FLOW_PERIOD)
+PERIOD_STAMP := $(STAMPS)/flow_period
+
+$(PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(FLOW_PERIOD) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# GRADES
+# Each grade is a sign-off configuration with its period in ps.
+GRADES := xsa xsa_1ghz
+GRADE_PERIOD_xsa := 1111
+GRADE_PERIOD_xsa_1ghz := 1000
+
 include tools/synth.mk tools/pnr.mk tools/checks.mk
 
 # MODEL AND CASES
@@ -33,14 +51,20 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # SIGN-OFF
+# Both grades share the RTL and the bench, so the function group runs once.
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+lock:
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --only lock --out build/signoff/lock_$$grade || exit 1; done
+
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$grade || exit 1; done
 
 check: check-floorplan check-floorplan-selftest
 
@@ -63,13 +87,17 @@ doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_p
 signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
-ci: tools-check model-test function place equiv early check
+ci: tools-check model-test lock function place equiv early check
 
-# The whole sign-off, then the own checks and the power report on the final layout; both always run.
+# The whole sign-off of each grade, one after the other, then the own checks and the power
+# report of each grade on the final layout; all of them always run.
 signoff: gds views signoff/xsa_power.toml
-	signoff run $(CONFIG) -j 8; verdict=$$?; \
-	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks power-report; checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	failed=0; \
+	for grade in $(GRADES); do signoff run signoff/$$grade.toml -j 8 || failed=1; done; \
+	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/xsa build/signoff $(STAMPS)

@@ -14,7 +14,7 @@ if {[info exists ::env(XSA_POWER_FIGURES)]} { set figures_file $::env(XSA_POWER_
 load_parasitics
 
 # FIGURES
-set figures [list "corner $corner" "layout $db_file"]
+set figures [list "corner $corner" "layout $db_file" "period [get_property [get_clocks clk] period]"]
 if {$spef_file ne ""} {
   lappend figures "parasitics extracted $spef_file"
 } else {

@@ -40,6 +40,10 @@ def read_figures(path):
                 figures["libraries"].append(words[1])
             else:
                 figures[kind] = words[1]
+        elif kind == "period" and len(words) == 2:
+            figures["period"] = number(words[1], where)
+            if figures["period"] <= 0:
+                raise ReportError(f"{where}: clock period {words[1]} ps")
         elif kind == "parasitics" and words[1:2] == ["extracted"] and len(words) == 3:
             figures["parasitics"] = words[2]
         elif kind == "parasitics" and words[1:] == ["estimated"]:
@@ -54,7 +58,7 @@ def read_figures(path):
         else:
             raise ReportError(f"{where}: line cannot be read: {line}")
 
-    for key in ("corner", "layout", "parasitics"):
+    for key in ("corner", "layout", "period", "parasitics"):
         if key not in figures:
             raise ReportError(f"{path}: no {key}")
     if not figures["libraries"]:
@@ -132,10 +136,11 @@ def report(figures, windows, voltage, temperature):
         f"layout       {figures['layout']}",
         f"parasitics   {figures['parasitics']} (extracted)",
         f"corner       {corner}, {voltage:.2f} V, {temperature:g} C, from {len(figures['libraries'])} Liberty files",
+        f"clock        clk at {figures['period']:g} ps ({1e6 / figures['period']:.0f} MHz), in the bench and the constraints",
         "",
         f"The figures are at {corner}. The budgets of the architecture note (Budgets) give the idle and",
         "quarter-rate loads as shares of full load and name no corner. The sign-off's power check",
-        "works at the typical corner, and signoff/xsa.limits.toml sets no other, so the shares are",
+        "works at the typical corner, and the limits of neither grade set another, so the shares are",
         "taken at the same operating point as the sign-off's power figure.",
         "",
         "The SRAM rows are estimates. fakeram7_64x256 is an abstract with one typical view, whose",

@@ -54,6 +54,7 @@ def main():
         ("estimated_parasitics", edit_line(text, r"^parasitics extracted \S+$", "parasitics estimated"), None,
          "parasitics were estimated"),
         ("no_ratio", drop_line(text, r"ratio quarter .*"), None, "no ratio of the run quarter"),
+        ("no_period", drop_line(text, r"period \S+"), None, "no period"),
         ("wrong_verdict", edit_line(text, r"^(ratio idle \S+ \S+) PASS$", r"\1 FAIL"), None,
          "does not follow from"),
         ("no_window", text, "idle", "idle.window"),

@@ -1,5 +1,7 @@
 # CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
+# FUNC_PERIOD is the grade's period in ps (1111 at 900 MHz, 1000 at 1 GHz).
+set func_period $::env(FUNC_PERIOD)
+create_clock -name clk -period $func_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

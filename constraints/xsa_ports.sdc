@@ -11,6 +11,6 @@ set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asynchronous at the pin and goes only to the first flop of u_reset_sync.
 # Its setup check is replaced by a bound of one functional clock on that wire, so that
 # a reset edge reaches the synchronizer within one edge of the latencies given for reset.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 # The two-flop synchronizer takes rst_n at either capture edge, so the pin has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,9 @@
 # CLOCK
-create_clock -name clk -period 10000 [get_ports clk]
+# The reset bound in the port constraints is one functional clock, so this mode reads the
+# grade's FUNC_PERIOD too.
+set func_period $::env(FUNC_PERIOD)
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -32,9 +36,9 @@ set_input_delay {*}$outside 0 $stream_inputs
 set_output_delay {*}$outside 0 $stream_outputs
 # While the chains shift, the stream ports carry nothing that is captured, and the
 # specification gives them no budget in this mode. One shift cycle bounds their paths.
-set_max_delay 10000 -from $stream_inputs
+set_max_delay $shift_period -from $stream_inputs
 # As above, for the stream outputs.
-set_max_delay 10000 -to $stream_outputs
+set_max_delay $shift_period -to $stream_outputs
 
 # SCAN
 set scan_inputs [get_ports {scan_in[*]}]
@@ -43,6 +47,6 @@ set_input_delay {*}$outside 0 $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
 # The tester shifts at 100 MHz and takes 2 ns of each cycle on either side, for which the
 # specification gives no port budget. The scan pins are bounded at the remaining 8 ns.
-set_max_delay 8000 -from $scan_inputs
+set_max_delay [expr {$shift_period - 2000}] -from $scan_inputs
 # As above, for the chain ends.
-set_max_delay 8000 -to $scan_outputs
+set_max_delay [expr {$shift_period - 2000}] -to $scan_outputs

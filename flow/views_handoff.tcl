@@ -9,6 +9,7 @@ set tag [string tolower $corner]
 set odb_file $pnr_dir/${design}_final.odb
 set spef_file $pnr_dir/${design}_final.spef
 set handoff_file $views_dir/${design}_$tag.sdc
+if {[info exists ::env(XSA_HANDOFF_FILE)]} { set handoff_file $::env(XSA_HANDOFF_FILE) }
 file mkdir $views_dir
 
 # FINAL LAYOUT
@@ -132,9 +133,20 @@ set header [format {# PORT CLOCK
 # The clock tree is inside the macro, so the clock is propagated.
 set_propagated_clock [get_clocks %s]} $late $early $clock $corner $clock]
 
+# PERIOD
+# The block's constraints take the grade's period from the environment. The hand-off
+# file carries the number instead, so the chip needs no such variable.
+set period $::env(FUNC_PERIOD)
+set period_lines [list {set func_period $::env(FUNC_PERIOD)}]
+
 set output {}
 set delay_count 0
 foreach paragraph $paragraphs {
+  set paragraph [lmap line $paragraph {
+    set text [string trim $line]
+    if {$text in $period_lines || [string match #*FUNC_PERIOD* $text]} { continue }
+    string map [list {$func_period} $period] $line
+  }]
   set commands [commands_of $paragraph]
   if {[lsearch -regexp $commands {at_mean_arrival|^source }] >= 0} {
     if {[lsearch -regexp $commands {^(?!source /opt/signoff/sdc\.tcl$|set \w+ \[at_mean_arrival \w+\]$)}] >= 0} {
@@ -161,6 +173,9 @@ foreach paragraph $paragraphs {
   lappend output [join $lines \n]
 }
 if {$delay_count == 0} { error "$views_sdc: no port delay to rewrite" }
+if {[string first {$func_period} [join $output]] >= 0 || [string first {::env} [join $output]] >= 0} {
+  error "$views_sdc: a period variable is left in the hand-off file"
+}
 
 set file [open $handoff_file w]
 puts $file [join $output \n\n]

@@ -9,10 +9,12 @@ gds = "build/xsa/pnr/xsa_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/xsa_func.sdc"]
+vars = { FUNC_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/xsa_shift.sdc"]
+vars = { FUNC_PERIOD = "1111" }
 
 [[macro]]
 name = "fakeram7_64x256"
