@@ -135,13 +135,20 @@ clock-skew-selftest: $(call content,$(CHECKS_CLOCK_DB) checks/clock_skew.tcl che
 # The netlist starts with every flop and latch at 1: from X the closed egress
 # gate holds m_axis_tvalid unknown past the bench's third-edge check, and a
 # random start can offer a beat before the first edge.
-CHECKS_POWER_DIR := $(CHECKS_RUN_DIR)/power
+# Each grade's runs are made at its own period, in the bench and in the constraints.
+GRADE ?= xsa_1ghz
+CHECKS_POWER_PERIOD := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CHECKS_POWER_PERIOD),)
+$(error GRADE $(GRADE) has no period; the grades are $(GRADES))
+endif
+CHECKS_POWER_NS := $(shell awk 'BEGIN { printf "%.3f", $(CHECKS_POWER_PERIOD) / 1000 }')
+CHECKS_POWER_DIR := $(CHECKS_RUN_DIR)/power_$(GRADE)
 CHECKS_POWER_RUNS := sustained idle quarter
 CHECKS_POWER_WINDOWS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.window)
 CHECKS_POWER_VCDS := $(CHECKS_POWER_RUNS:%=$(CHECKS_POWER_DIR)/%.vcd)
 CHECKS_POWER_SCOPE := xsa_power_tb/bench/dut
 CHECKS_POWER_ENV = XSA_DB=$(CHECKS_DB) XSA_SPEF=$(CHECKS_SPEF) XSA_CORNER=$(CHECKS_POWER_CORNER) \
-  XSA_VCD_SCOPE=$(CHECKS_POWER_SCOPE)
+  XSA_VCD_SCOPE=$(CHECKS_POWER_SCOPE) FUNC_PERIOD=$(CHECKS_POWER_PERIOD)
 
 # The dumps take several GB, so they go once the report is written.
 ifneq ($(CHECKS_KEEP_VCD),1)
@@ -151,7 +158,7 @@ endif
 $(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/xsa_tb.sv \
   checks/power_window.py)
 	@mkdir -p $(CHECKS_POWER_DIR)
-	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/xsa_tb.sv +test=$* \
+	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/xsa_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) \
 	  > $(CHECKS_POWER_DIR)/$*_rtl.log 2>&1 || { tail -n 5 $(CHECKS_POWER_DIR)/$*_rtl.log; exit 1; }
 	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_rtl.log > $@.tmp
 	mv $@.tmp $@
@@ -160,7 +167,7 @@ $(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(call content,$(CHECKS_POWER_D
   $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv tb/xsa_tb.sv tb/xsa_power_tb.sv checks/power_window.py)
 	read start end < $(CHECKS_POWER_DIR)/$*.window; \
 	$(CHECKS_NETLIST_SIM) --threads 1 -initreg 1 --top xsa_power_tb $(CHECKS_NETLIST) tb/xsa_tb.sv \
-	  tb/xsa_power_tb.sv +test=$* +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
+	  tb/xsa_power_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
 	  > $(CHECKS_POWER_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_POWER_DIR)/$*_netlist.log; rm -f $@; exit 1; }
 	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_netlist.log \
@@ -205,7 +212,7 @@ hold-buffers-selftest: $(CHECKS_DEF)
 # POWER REPORT
 # The report is made from the final layout's power figures, which power-ratios
 # also judges, so the runs are simulated once for both.
-CHECKS_POWER_REPORT := $(VIEWS_DIR)/xsa_power.rpt
+CHECKS_POWER_REPORT := $(VIEWS_DIR)/$(GRADE)_power.rpt
 
 .PHONY: power-report power-report-selftest
 power-report: $(CHECKS_POWER_REPORT)

@@ -2,7 +2,7 @@
 PNR_DIR := build/xsa/pnr
 PNR_NETLIST ?= build/xsa/synth/xsa.v
 PNR_SDC ?= constraints/xsa_flow.sdc
-PNR_SDC_FILES := $(PNR_SDC) constraints/xsa_ports.sdc constraints/xsa_drivers.sdc
+PNR_SDC_FILES := $(PNR_SDC) constraints/xsa_ports.sdc constraints/xsa_drivers.sdc $(PERIOD_STAMP)
 PNR_THREADS ?= 4
 PNR_COMMON := flow/settings.tcl flow/load.tcl
 LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
@@ -77,7 +77,7 @@ $(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa
 
 # Each Liberty view and hand-off SDC is written in a session with its corner alone, and the
 # corner-free views in one of their own.
-HANDOFF_SDCS := $(VIEWS_DIR)/xsa_ss.sdc $(VIEWS_DIR)/xsa_ff.sdc
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_ss.sdc $(VIEWS_DIR)/$(grade)_ff.sdc)
 VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt \
   $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef $(HANDOFF_SDCS)
 views: $(VIEW_FILES)
@@ -102,16 +102,20 @@ $(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_sca
 	@grep '^abstract\|^scan view' $(VIEWS_DIR)/views_abstract.log
 
 # The hand-off SDC names the block's ports alone, with the corner's mean insertion delay
-# taken into the port delays.
+# taken into the port delays. Each grade has one a corner, at its own period.
 handoff-sdc: $(HANDOFF_SDCS)
 
-$(VIEWS_DIR)/xsa_%.sdc: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/views_handoff.tcl \
+define handoff_sdc
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/views_handoff.tcl \
   $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
-	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
-	  -log $(VIEWS_DIR)/handoff_$*.log flow/views_handoff.tcl > /dev/null \
-	  || { tail -n 40 $(VIEWS_DIR)/handoff_$*.log; rm -f $@; exit 1; }
-	@grep '^handoff' $(VIEWS_DIR)/handoff_$*.log
+	FUNC_PERIOD=$(GRADE_PERIOD_$(1)) XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) \
+	  XSA_HANDOFF_FILE=$$@ $(LAYPNR_WIDE) -log $(VIEWS_DIR)/handoff_$(1)_$(2).log flow/views_handoff.tcl > /dev/null \
+	  || { tail -n 40 $(VIEWS_DIR)/handoff_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@grep '^handoff' $(VIEWS_DIR)/handoff_$(1)_$(2).log
+endef
+
+$(foreach grade,$(GRADES),$(foreach tag,ss ff,$(eval $(call handoff_sdc,$(grade),$(tag)))))
 
 # WORST PATHS
 # The worst setup endpoints of the final layout at SS in func mode, each split into
@@ -221,28 +225,34 @@ check-liberty-selftest: $(VIEWS_CHECK_DIR)/layout_ss.tsv $(VIEWS_CHECK_DIR)/mode
 	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
 
 # Port slacks of the block's own constraints on its final layout, and of each hand-off SDC
-# read back on the macro's Liberty view alone, one corner a session.
-$(VIEWS_CHECK_DIR)/handoff_block_%.tsv: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef \
+# read back on the macro's Liberty view alone, one grade and corner a session.
+define handoff_check
+$(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).tsv: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef \
   checks/handoff_sdc.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_HANDOFF_SOURCE=block XSA_HANDOFF_FIGURES=$@ \
-	  XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_block_$*.log checks/handoff_sdc.tcl \
-	  > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_block_$*.log; rm -f $@; exit 1; }
+	FUNC_PERIOD=$(GRADE_PERIOD_$(1)) XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_HANDOFF_SOURCE=block \
+	  XSA_HANDOFF_FIGURES=$$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).log \
+	  checks/handoff_sdc.tcl > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(VIEWS_CHECK_DIR)/handoff_view_%.tsv: $(call content,$(VIEWS_DIR)/xsa_%.sdc $(VIEWS_DIR)/xsa_%.lib $(VIEWS_DIR)/xsa.lef \
-  checks/handoff_sdc.tcl $(PNR_COMMON))
+$(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).tsv: $(call content,$(VIEWS_DIR)/$(1)_$(2).sdc $(VIEWS_DIR)/xsa_$(2).lib \
+  $(VIEWS_DIR)/xsa.lef checks/handoff_sdc.tcl $(PNR_COMMON))
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_HANDOFF_SOURCE=view XSA_HANDOFF_SDC=$(VIEWS_DIR)/xsa_$*.sdc \
-	  XSA_HANDOFF_FIGURES=$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_view_$*.log \
-	  checks/handoff_sdc.tcl > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_view_$*.log; rm -f $@; exit 1; }
+	XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_HANDOFF_SOURCE=view XSA_HANDOFF_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
+	  XSA_HANDOFF_FIGURES=$$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).log \
+	  checks/handoff_sdc.tcl > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
 
-check-handoff-sdc: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/handoff_block_$(tag).tsv $(VIEWS_CHECK_DIR)/handoff_view_$(tag).tsv) \
-  checks/handoff_compare.py
-	for tag in ss ff; do \
-	  grep '^read-back' $(VIEWS_CHECK_DIR)/handoff_view_$$tag.log || failed=1; \
-	  $(PYTHON) checks/handoff_compare.py --corner $$tag --view $(VIEWS_CHECK_DIR)/handoff_view_$$tag.tsv \
-	    --block $(VIEWS_CHECK_DIR)/handoff_block_$$tag.tsv --tolerance $(VIEWS_TOLERANCE_PS) \
-	    > $(VIEWS_CHECK_DIR)/handoff_compare_$$tag.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/handoff_compare_$$tag.txt; \
+HANDOFF_CASES := $(foreach grade,$(GRADES),$(foreach tag,ss ff,$(grade)_$(tag)))
+$(foreach grade,$(GRADES),$(foreach tag,ss ff,$(eval $(call handoff_check,$(grade),$(tag)))))
+
+check-handoff-sdc: $(foreach case,$(HANDOFF_CASES),$(VIEWS_CHECK_DIR)/handoff_block_$(case).tsv \
+  $(VIEWS_CHECK_DIR)/handoff_view_$(case).tsv) checks/handoff_compare.py
+	for case in $(HANDOFF_CASES); do \
+	  grep '^read-back' $(VIEWS_CHECK_DIR)/handoff_view_$$case.log || failed=1; \
+	  $(PYTHON) checks/handoff_compare.py --corner $${case##*_} --view $(VIEWS_CHECK_DIR)/handoff_view_$$case.tsv \
+	    --block $(VIEWS_CHECK_DIR)/handoff_block_$$case.tsv --tolerance $(VIEWS_TOLERANCE_PS) \
+	    > $(VIEWS_CHECK_DIR)/handoff_compare_$$case.txt; status=$$?; \
+	  echo "$$case:"; cat $(VIEWS_CHECK_DIR)/handoff_compare_$$case.txt; \
 	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
 
 # The fast corner's file on the slow view, files without the delays of one input or one
@@ -250,10 +260,10 @@ check-handoff-sdc: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/handoff_block_$(tag).t
 # figure must be refused, and the slow file must pass.
 HANDOFF_SELFTEST_TOOL = taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 
-check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_ss.tsv $(HANDOFF_SDCS) $(VIEWS_DIR)/xsa.sdc \
+check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_xsa_1ghz_ss.tsv $(HANDOFF_SDCS) $(VIEWS_DIR)/xsa.sdc \
   $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa.lef
-	$(PYTHON) checks/test_handoff_sdc.py --corner ss --block $(VIEWS_CHECK_DIR)/handoff_block_ss.tsv \
-	  --sdc $(VIEWS_DIR)/xsa_ss.sdc --other-sdc $(VIEWS_DIR)/xsa_ff.sdc --inner-sdc $(VIEWS_DIR)/xsa.sdc \
+	$(PYTHON) checks/test_handoff_sdc.py --corner ss --block $(VIEWS_CHECK_DIR)/handoff_block_xsa_1ghz_ss.tsv \
+	  --sdc $(VIEWS_DIR)/xsa_1ghz_ss.sdc --other-sdc $(VIEWS_DIR)/xsa_1ghz_ff.sdc --inner-sdc $(VIEWS_DIR)/xsa.sdc \
 	  --views-dir $(VIEWS_DIR) --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest/handoff \
 	  --tool "$(HANDOFF_SELFTEST_TOOL)"
 
