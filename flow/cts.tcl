@@ -61,6 +61,17 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
+set clock_net [[$block findBTerm clk] getNet]
+set root_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend root_pins $iterm }
+}
+if {[llength $root_pins] != 1 || ![string match BUF* [[[[lindex $root_pins 0] getInst] getMaster] getName]]} {
+  error "the clock port drives [llength $root_pins] pins, not the tree's root buffer alone"
+}
+set root_inst [[lindex $root_pins 0] getInst]
+set root_pin [get_pins [$root_inst getName]/[[[lindex $root_pins 0] getMTerm] getName]]
+
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,
 # "Clock tree"): a buffer beside a net of the free clock's tree taps it, a
@@ -128,7 +139,6 @@ puts [format "SRAM clock branch: %d leaves, centre at %.2f %.2f um" [llength $le
 
 # Every SRAM pin goes first on the clock root's net; the centre and the leaves are then
 # put in. The feed from the tap to the centre comes last.
-set clock_net [[$block findBTerm clk] getNet]
 foreach inst $srams { [$inst findITerm clk] connect $clock_net }
 set all_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
 # The centre may not stand on the keep-out, whose rows are cut: it goes just above it. The
@@ -279,8 +289,52 @@ lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
 puts [format "SRAM clock branch: tap %s with %d repeaters; SRAM pins at FF %.1f ps mean, %.1f apart, %.1f before the\
  registers' mean %.1f; at SS %.1f ps mean, %.1f apart, %.1f before the registers' mean %.1f" [$tap_net getName] $repeaters \
   $ff $ff_spread [expr {$reg_ff - $ff}] $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]
+# INSERTION DELAY
+# The chip balances its clock to the registers' mean arrival of release 1.1, so the
+# tree's root is trimmed to it with the SRAM branch in place. The pair that brings both
+# corners' means nearest those of release 1.1 at this stage is kept.
+lassign $clock_register_mean mean_ff mean_ss
+proc mean_miss {reg_ff reg_ss} {
+  global mean_ff mean_ss
+  return [expr {max(abs($reg_ff - $mean_ff), abs($reg_ss - $mean_ss))}]
+}
+# The root buffer's size and a buffer ahead of it, beside the clock pin, are tried
+# together. A smaller root moves the mean in steps of a few ps, either way, and a buffer
+# ahead of the root adds 9 ps or more at FF.
+lassign [pin_centre_bterm [$block findBTerm clk]] port_x port_y
+set core [$block getCoreArea]
+set port_y [expr {min(max($port_y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+set root_master [[$root_inst getMaster] getName]
+set trim_best {}
+foreach root_cell [concat $root_master $clock_root_trims] {
+  foreach cell [concat none $clock_trim_buffers] {
+    begin_trial
+    if {$root_cell ne $root_master} { replace_cell $root_inst $root_cell }
+    if {$cell ne "none"} {
+      insert_buffer -buffer_cell $cell -load_pins $root_pin -location [list [um $port_x] [um $port_y]] \
+        -buffer_name clock_trim -net_name clock_trim
+    }
+    lassign [branch_arrivals] - - reg_ff - - reg_ss
+    end_trial -undo
+    puts [format "insertion delay: root %s, %s ahead, register mean at FF %.1f ps, at SS %.1f ps" $root_cell $cell \
+      $reg_ff $reg_ss]
+    if {$trim_best eq {} || [mean_miss $reg_ff $reg_ss] < [lindex $trim_best 4]} {
+      set trim_best [list $root_cell $cell $reg_ff $reg_ss [mean_miss $reg_ff $reg_ss]]
+    }
+  }
+}
+lassign $trim_best root_cell trim_cell reg_ff reg_ss
+if {$root_cell ne $root_master} { replace_cell $root_inst $root_cell }
+if {$trim_cell ne "none"} {
+  insert_buffer -buffer_cell $trim_cell -load_pins $root_pin -location [list [um $port_x] [um $port_y]] \
+    -buffer_name clock_trim -net_name clock_trim
+}
+$root_inst setDoNotTouch 1
+puts [format "insertion delay: root %s, %s ahead kept, register mean at FF %.1f ps, at SS %.1f ps (release 1.1 %.1f, %.1f)" \
+  $root_cell $trim_cell $reg_ff $reg_ss $mean_ff $mean_ss]
+
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[regexp {^(sram_clock_|clock_trim)} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 detailed_placement
 

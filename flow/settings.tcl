@@ -83,6 +83,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
+# The chip balances its clock to the registers' mean late arrival of release 1.1 (run r13),
+# 172.2 ps at FF and 264.9 ps at SS on the extracted layout. At the tree stage, with wires
+# estimated from placement, the same tree gave these. The buffers may stand ahead of the
+# tree's root to keep them.
+set clock_register_mean {173.0 279.2}
+set clock_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_trims {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 # The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
 # derived in the architecture note for a bare register-to-pin write path. The feed has a
 # repeater about every sram_feed_step um, and shorter and longer feeds are tried too.
