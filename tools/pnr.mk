@@ -13,7 +13,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
-  hold-gap-selftest sram-clocks
+  hold-gap-selftest sram-clocks release11-lef lef-dropin lef-dropin-selftest
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -302,3 +302,43 @@ hold-gap: $(PNR_DIR)/reports/final_ff_hold_all_ends.rpt
 
 hold-gap-selftest: $(PNR_DIR)/reports/final_ff_hold_all_ends.rpt
 	$(PYTHON) checks/test_hold_gap.py --flow $< --signoff $(HOLD_GAP_SIGNOFF) --work $(PNR_DIR)/selftest/hold_gap
+
+# RELEASE 1.1 ABSTRACT
+# The abstract of release 1.1 is rebuilt from its commit in a folder of its own, and the next
+# release's abstract must match it. The stamp holds the full commit id, so only a new commit
+# rebuilds it.
+RELEASE11_COMMIT ?= 857207c
+RELEASE11_DIR := build/release11
+RELEASE11_LEF := $(RELEASE11_DIR)/xsa.lef
+RELEASE11_STAMP := $(STAMPS)/release11.commit
+DROPIN_LEF ?= $(VIEWS_DIR)/xsa.lef
+
+release11-lef: $(RELEASE11_LEF)
+
+$(RELEASE11_STAMP): FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify --quiet $(RELEASE11_COMMIT)^{commit} > $@.new \
+	  || { echo "release11-lef: no commit $(RELEASE11_COMMIT)"; rm -f $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The command line's variables are taken out of MAKEFLAGS for the copy's make, so that a
+# setting for the comparison (VIEWS_DIR, say) cannot move the copy's build. They still reach
+# it in the environment, which fills only its ?= defaults. The copy runs on the wide cores
+# alone, synthesis included.
+$(RELEASE11_LEF): $(RELEASE11_STAMP)
+	rm -rf $(RELEASE11_DIR)/src
+	mkdir -p $(RELEASE11_DIR)/src $(RELEASE11_DIR)/build
+	git archive $$(cat $<) | tar -x -C $(RELEASE11_DIR)/src
+	ln -sfn ../build $(RELEASE11_DIR)/src/build
+	MAKEFLAGS="$${MAKEFLAGS%%-- *}" taskset -c $(PNR_WIDE_CORES) $(MAKE) -C $(RELEASE11_DIR)/src build/xsa/views/xsa.lef \
+	  PNR_THREADS=$(PNR_THREADS) PNR_WIDE_THREADS=$(PNR_WIDE_THREADS) PNR_WIDE_CORES=$(PNR_WIDE_CORES)
+	cp $(RELEASE11_DIR)/build/xsa/views/xsa.lef $@
+
+# The abstract under test is not a prerequisite: make views writes it. Were it one, a
+# VIEWS_DIR given on the command line would turn the view rules to that folder and rewrite
+# another checkout's abstract. A missing file fails the check.
+lef-dropin: $(RELEASE11_LEF)
+	$(PYTHON) checks/lef_dropin.py --reference $(RELEASE11_LEF) --lef $(DROPIN_LEF)
+
+lef-dropin-selftest: $(RELEASE11_LEF)
+	$(PYTHON) checks/test_lef_dropin.py --lef $(RELEASE11_LEF) --work $(RELEASE11_DIR)/selftest
