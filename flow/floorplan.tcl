@@ -284,13 +284,6 @@ if {$untapped > 0} { error "$untapped row wells lack a tap within $tap_rule um" 
 
 # PINS
 # Vertical edges take the horizontal layers (M4, M6) and the south edge a vertical one (M5).
-set ingress [get_ports {s_axis_*}]
-set egress [get_ports {m_axis_*}]
-set pin_floor [expr {$sram_height + $macro_halo}]
-set pin_ceiling [expr {$core_height - $sram_height - $macro_halo}]
-set_io_pin_constraint -pin_names $ingress -region left:$pin_floor-$pin_ceiling
-set_io_pin_constraint -pin_names $egress -region right:*
-
 set south_pins {}
 for {set bit 7} {$bit >= 0} {incr bit -1} { lappend south_pins "scan_in\[$bit\]" }
 lappend south_pins scan_en clk rst_n
@@ -305,19 +298,24 @@ foreach pin $south_pins {
     -location [list [expr {$first_x + $index * $south_pin_pitch}] 0] -force_to_die_boundary
   incr index
 }
-# The M6 straps of the grid run out to the west and east edges, and a pin under one
-# would short to it, so the side pins keep clear of each strap pair. The grid's offset
-# is that of the first strap's centre line.
-set strap [dict create {*}$m6_strap]
-set strap_width [dict get $strap -width]
-set pair [expr {2 * $strap_width + [dict get $strap -spacing]}]
-set strap_bands {}
-for {set y [dict get $strap -offset]} {$y < $core_height} {set y [expr {$y + [dict get $strap -pitch]}]} {
-  set low [format %.3f [expr {max(0.0, $y - $strap_width / 2 - $strap_pin_clearance)}]]
-  set high [format %.3f [expr {min($core_height, $y - $strap_width / 2 + $pair + $strap_pin_clearance)}]]
-  lappend strap_bands -exclude left:$low-$high -exclude right:$low-$high
+# The stream pins keep the places of release 1.1, so that the macro stays a drop-in for
+# it. The pin placer chose them there, ingress on the west edge between the SRAM rows and
+# egress on the east, each clear of the M6 strap pairs of the grid.
+proc plan_pin {name layer x1 y1 x2 y2} {
+  global block tech dbu
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pin plan: no port $name" }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  $bpin setPlacementStatus PLACED
 }
-place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -corner_avoidance 2 {*}$strap_bands
+source [file join [file dirname [info script]] pin_plan.tcl]
+foreach port [$block getBTerms] {
+  if {[[lindex [$port getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    error "pin [$port getName] has no place"
+  }
+}
 
 foreach pin {scan_in[7] clk scan_out[7]} {
   set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]

@@ -45,7 +45,6 @@ set edge_margins {M1 0.031 M2 0.031 M3 0.031 M4 0.072 M5 0.072 M6 0.072 M7 0.072
 set pin_layers_side {M4 M6}
 set pin_layers_south {M5}
 set south_pin_pitch 1.0
-set strap_pin_clearance 0.1
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_rule 30.0
