@@ -6,8 +6,13 @@ set ::env(SDC_NO_DRIVERS) 1
 set sdc_file $views_sdc
 file mkdir $views_dir
 
+# The final layout's parasitics are read ahead of the constraints, so that the written
+# constraints name the reference register that the extracted clock tree gives.
 set ::clock_tree_built 1
-open_stage final
+read_libraries
+read_db $pnr_dir/${design}_final.odb
+read_spef $pnr_dir/${design}_final.spef
+read_constraints
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -99,7 +99,10 @@ if {$source eq "layout"} {
   set ::env(SDC_NO_DRIVERS) 1
   set sdc_file $views_sdc
   set ::clock_tree_built 1
-  open_stage final
+  read_libraries
+  read_db $pnr_dir/${design}_final.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_constraints
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   report_worst_slack -max
   report_worst_slack -min
