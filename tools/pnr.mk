@@ -13,7 +13,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
-  hold-gap-selftest sram-clocks release11-lef lef-dropin lef-dropin-selftest
+  hold-gap-selftest sram-clocks release11-lef lef-dropin lef-dropin-selftest pin-plan
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -94,7 +94,7 @@ $(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $
 $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt $(VIEWS_CHECK_DIR)/xsa_uncut.lef: \
   $(VIEWS_DIR)/xsa.lef
 
-$(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_scan_chains.txt flow/views_abstract.tcl \
+$(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef $(PNR_DIR)/xsa_scan_chains.txt flow/views_abstract.tcl \
   $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_DIR)/views_abstract.log flow/views_abstract.tcl > /dev/null \
@@ -339,6 +339,10 @@ $(RELEASE11_LEF): $(RELEASE11_STAMP)
 # another checkout's abstract. A missing file fails the check.
 lef-dropin: $(RELEASE11_LEF)
 	$(PYTHON) checks/lef_dropin.py --reference $(RELEASE11_LEF) --lef $(DROPIN_LEF)
+
+# The stream pins' plan is generated from the release 1.1 abstract and committed.
+pin-plan: $(RELEASE11_LEF) flow/pin_plan.py
+	$(PYTHON) flow/pin_plan.py --lef $(RELEASE11_LEF) --commit $(RELEASE11_COMMIT) --out flow/pin_plan.tcl
 
 lef-dropin-selftest: $(RELEASE11_LEF)
 	$(PYTHON) checks/test_lef_dropin.py --lef $(RELEASE11_LEF) --work $(RELEASE11_DIR)/selftest
