@@ -74,11 +74,11 @@ set root_pin [get_pins [$root_inst getName]/[[[lindex $root_pins 0] getMTerm] ge
 
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,
-# "Clock tree"): a buffer beside a net of the free clock's tree taps it, a
-# feed of repeaters leads to a centre buffer between the macro rows, and the centre drives
-# one leaf buffer beside each SRAM's clock pin. The centre's place keeps the ways to the
-# seven pins alike; the tap and the feed's length set the arrival. The SRAMs and the
-# tree's nets are found by query.
+# "Clock tree"): a buffer beside a net of the free clock's tree taps it, a feed of
+# repeaters leads to the middle between the macro rows, and there its last stage drives
+# one centre buffer for each row, which drives one leaf buffer beside each of that row's
+# SRAM clock pins. The tap and the feed's length set the arrival. The SRAMs and the tree's
+# nets are found by query.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -116,9 +116,9 @@ proc um {value} {
 }
 
 # Each SRAM pin gets a leaf buffer of its own beside it, 2 um into the core from the pin,
-# so that the pin's large load hangs on no wire. The centre buffer drives all leaves:
-# it stands between the two channels' x and halfway between the rows' heights, so that
-# the ways to the leaves differ only by the channel's width.
+# so that the pin's large load hangs on no wire. Each row's centre stands between the two
+# channels' x. One centre for all seven leaves, in release 1.1, drove some 250 um of wire
+# and clocked the north row last, 8 ps after the south row at FF.
 set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -135,13 +135,19 @@ set leaf_x [lmap leaf $leaves { lindex $leaf 1 }]
 set leaf_y [lmap leaf $leaves { lindex $leaf 2 }]
 set branch_x [expr {([tcl::mathfunc::min {*}$leaf_x] + [tcl::mathfunc::max {*}$leaf_x]) / 2.0}]
 set branch_y [expr {([tcl::mathfunc::min {*}$leaf_y] + [tcl::mathfunc::max {*}$leaf_y]) / 2.0}]
-puts [format "SRAM clock branch: %d leaves, centre at %.2f %.2f um" [llength $leaves] [um $branch_x] [um $branch_y]]
+set south_leaf_y [tcl::mathfunc::max {*}[lmap y $leaf_y { expr {$y < $middle_y ? $y : [continue]} }]]
 
-# Every SRAM pin goes first on the clock root's net; the centre and the leaves are then
-# put in. The feed from the tap to the centre comes last.
+# Every SRAM pin goes first on the clock root's net; the centres and the leaves are then
+# put in. The feed from the tap to the centres comes last.
 foreach inst $srams { [$inst findITerm clk] connect $clock_net }
-set all_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
-# The centre may not stand on the keep-out, whose rows are cut: it goes just above it. The
+set north_pins {}
+set south_pins {}
+foreach leaf $leaves {
+  lassign $leaf name lx ly
+  if {$ly > $middle_y} { lappend north_pins [get_pins $name/clk] } else { lappend south_pins [get_pins $name/clk] }
+}
+# The north centre may not stand on the keep-out, whose rows are cut: it goes just above
+# it, below the north row. The south centre stands just above the south row's leaves. The
 # keep-out is the obstruction on M1.
 set keepout_box {}
 foreach obstruction [$block getObstructions] {
@@ -157,9 +163,14 @@ if {$branch_x > $kx1 && $branch_x < $kx2 && $branch_y > $ky1 && $branch_y < $ky2
 } else {
   set centre_y $branch_y
 }
+set south_centre_y [expr {$south_leaf_y + 4.0 * $dbu}]
 lassign $sram_branch_buffers feed_buffer leaf_buffer
-set centre [insert_buffer -buffer_cell $feed_buffer -load_pins $all_pins \
-  -location [list [um $branch_x] [um $centre_y]] -buffer_name sram_clock_centre -net_name sram_clock]
+set centres {}
+foreach pins [list $north_pins $south_pins] y [list $centre_y $south_centre_y] {
+  lappend centres [insert_buffer -buffer_cell $feed_buffer -load_pins $pins \
+    -location [list [um $branch_x] [um $y]] -buffer_name sram_clock_centre -net_name sram_clock]
+  puts [format "SRAM clock branch: centre at %.2f %.2f um for %d leaves" [um $branch_x] [um $y] [llength $pins]]
+}
 foreach leaf $leaves {
   lassign $leaf name lx ly
   insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins $name/clk] -location [list [um $lx] [um $ly]] \
@@ -169,10 +180,10 @@ foreach leaf $leaves {
 
 # FEED
 # The tap's driver gets a buffer beside it, so that the tap net carries no long wire and
-# the registers' tree keeps its timing; repeaters then lead along the feed to the centre,
-# one about every sram_feed_step. A repeater more or less moves the SRAMs by one stage.
-# The feed runs upright from the tap first, then across to the centre, so that it stays
-# clear of the macro rows.
+# the registers' tree keeps its timing; repeaters then lead along the feed to the middle
+# between the centres, one about every sram_feed_step. A repeater more or less moves the
+# SRAMs by one stage. The feed runs upright from the tap first, then across, so that it
+# stays clear of the macro rows.
 proc feed_point {from to along} {
   lassign $from fx fy
   lassign $to tx ty
@@ -185,7 +196,7 @@ proc feed_point {from to along} {
   return [list [expr {$fx + ($dx < 0 ? -$rest : $rest)}] $ty]
 }
 proc build_feed {tap_net repeaters} {
-  global centre feed_buffer dbu block
+  global centres feed_buffer dbu block
   set driver [net_driver $tap_net]
   if {$driver eq {}} {
     lassign [pin_centre_bterm [lindex [$tap_net getBTerms] 0]] dx dy
@@ -197,12 +208,16 @@ proc build_feed {tap_net repeaters} {
     lassign [[$driver getInst] getLocation] dx dy
   }
   set from [list $dx $dy]
-  set to [$centre getLocation]
+  set places [lmap centre $centres { $centre getLocation }]
+  set to [list [lindex $places 0 0] [expr {([lindex $places 0 1] + [lindex $places 1 1]) / 2}]]
   set length [expr {abs([lindex $to 0] - $dx) + abs([lindex $to 1] - $dy)}]
-  set input [$centre findITerm A]
-  $input disconnect
-  $input connect $tap_net
-  set load [get_pins [$centre getName]/A]
+  set load {}
+  foreach centre $centres {
+    set input [$centre findITerm A]
+    $input disconnect
+    $input connect $tap_net
+    lappend load [get_pins [$centre getName]/A]
+  }
   for {set i $repeaters} {$i >= 0} {incr i -1} {
     set along [expr {$length * $i / double($repeaters + 1)}]
     lassign [feed_point $from $to $along] x y
@@ -293,7 +308,7 @@ puts [format "SRAM clock branch: tap %s with %d repeaters; SRAM pins at FF %.1f 
 # The chip balances its clock to the registers' mean arrival of release 1.1, so the
 # tree's root is trimmed to it with the SRAM branch in place. The pair that brings both
 # corners' means nearest those of release 1.1 at this stage is kept.
-lassign $clock_register_mean mean_ff mean_ss
+lassign $clock_register_mean_tree mean_ff mean_ss
 proc mean_miss {reg_ff reg_ss} {
   global mean_ff mean_ss
   return [expr {max(abs($reg_ff - $mean_ff), abs($reg_ss - $mean_ss))}]

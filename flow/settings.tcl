@@ -83,10 +83,14 @@ set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
 # The chip balances its clock to the registers' mean late arrival of release 1.1 (run r13),
-# 172.2 ps at FF and 264.9 ps at SS on the extracted layout. At the tree stage, with wires
-# estimated from placement, the same tree gave these. The buffers may stand ahead of the
-# tree's root to keep them.
-set clock_register_mean {173.0 279.2}
+# at FF and SS on the extracted layout with one corner loaded. With both loaded the FF late
+# arrival is not given, and the same layout's FF early mean is the third figure. At the
+# tree stage, with wires estimated from placement, the same tree gave the last pair. The
+# tree stage trims the root for that pair, by its size and a buffer ahead of it, and the
+# ECO trims its size again for the first.
+set clock_register_mean {172.2 264.9}
+set clock_register_early_ff 147.1
+set clock_register_mean_tree {173.0 279.2}
 set clock_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_trims {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
