@@ -273,12 +273,15 @@ exit at the fourth, and a minimum length of 8 cycles, which covers the
 synchronizer, the unit reset registers and one clock of every gated unit with
 margin.
 
-============  =========  ================  ============================================
-mode          period     ``scan_en``       use
-============  =========  ================  ============================================
-``func``      1.111 ns   0                 functional operation
-``shift``     10 ns      1                 scan shift through eight chains
-============  =========  ================  ============================================
+============  ==================  ================  ============================================
+mode          period              ``scan_en``       use
+============  ==================  ================  ============================================
+``func``      1.111 or 1.000 ns   0                 functional operation, 900 MHz or 1 GHz grade
+``shift``     10 ns               1                 scan shift through eight chains
+============  ==================  ================  ============================================
+
+The layout is closed at 1.000 ns, and the sign-off of each grade judges that
+one build at its own period (see "Release 2.0: the 1 GHz grade").
 
 The eight chains are balanced and stitched after global placement, the flops
 of one clock gate next to each other and in order of place, and no chain ends
@@ -300,17 +303,47 @@ tree of its own clocked far from the registers. Their clock pins are taken off
 before the tree is built and get a branch of their own afterwards:
 
 - a tap buffer beside the clock port or beside the root buffer of the tree,
-- a feed of repeaters to a centre buffer between the two escape channels, on
-  the line halfway between the two macro rows, or just above the keep-out
-  where that line crosses it,
-- one leaf buffer beside each SRAM's clock pin, all driven by the centre.
+- a feed of repeaters to the middle between the two escape channels, below
+  the keep-out,
+- one centre buffer for each macro row on the feed's last net, the north one
+  just above the keep-out and the south one just above the south row,
+- one leaf buffer beside each SRAM's clock pin, driven by its row's centre.
 
-The centre's place keeps the ways to the seven pins alike, so the pins arrive
-within a few picoseconds of each other, well inside the 20 ps that release
-1.1 allows. The tap and the number of repeaters set the arrival. A
-tap deeper in the tree would load one subtree and move its registers against
-the rest, so only the port and the root are tried, each with feeds of
-several lengths.
+The tap and the number of repeaters set the arrival. A tap deeper in the tree
+would load one subtree and move its registers against the rest, so only the
+port and the root are tried, each with feeds of several lengths. In release
+1.1 one centre drove all seven leaves through some 250 um of wire and the
+north row came last, 8 ps after the south row at FF. With a centre a row the
+north row arrives earlier and the south row much earlier, so the pins now lie
+27 ps apart (run r15), all of them between 29 and 60 ps before the register
+mean at FF. The spread costs nothing: an earlier SRAM clock only adds hold
+slack at the SRAM inputs and read time on the SRAM outputs, and the SRAM input
+setup at SS keeps more than 250 ps.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip balances its clock to the registers' mean arrival of release 1.1
+(264.9 ps at SS and 172.2 ps at FF, run r13), so every later layout must keep
+it within 5 ps. The tree builder does not hold it: on the layout closed at
+1.000 ns it built 218 buffers where release 1.1 had 259, and the mean came out
+7.7 ps early at SS and 5.9 ps early at FF. The root is trimmed twice:
+
+- after the SRAM branch, on wires estimated from placement, the root buffer's
+  size and a buffer ahead of it (none or one of several sizes, beside the
+  clock pin) are tried together, and the pair nearest release 1.1's figures
+  at that stage is kept,
+- in the ECO, on the extracted wires, the root buffer's size is chosen again
+  for release 1.1's final figures.
+
+The second step is needed because the placement estimate misses the final
+means by 0 to 4 ps at FF and 13 to 18 ps at SS from one layout to the next.
+The trims move SS about 1.6 times as far as FF, since they are cells, so they
+can keep both corners within the window only where the tree's own ratio of
+SS to FF is close to release 1.1's. With both corners loaded, as in the ECO,
+the timer gives the FF early arrival but not the FF late one; release 1.1's
+layout has an FF early mean of 147.1 ps, and the ECO scales its early mean by
+172.2 / 147.1.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -527,3 +560,99 @@ The die equals the core. The height is rounded up to a whole number of rows
 and M4 tracks, so the starting utilization is 52.9%. From now on an RTL change
 needs a reason from a report, a review or a failing test, and is recorded in
 the run records, and the outline stays as frozen.
+
+Release 2.0 changes no RTL. The diagnosis at 1.000 ns (run r14) found that
+synthesis and layout at the new period close it, so no line of the 1.000 ns
+report calls for an RTL change (see "Release 2.0: the 1 GHz grade").
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 adds a faster grade of the same macro. The 900 MHz sign-off of
+the specification stays in force, and the macro stays a drop-in for release
+1.1: the outline, the keep-out, the pin names, sides, layers and places, the
+SRAMs and their places, ``LANES`` = 2 and the registers' mean clock arrival.
+
+Grades
+~~~~~~
+
+Each grade is a sign-off configuration of its own, and both judge one build:
+
+=====================  ===========  ================================================
+configuration          ``func``     limits
+=====================  ===========  ================================================
+``signoff/xsa.toml``   1.111 ns     ``signoff/xsa.limits.toml``, the specification's
+``signoff/xsa_1ghz``   1.000 ns     ``signoff/xsa_1ghz.limits.toml``, the same with
+``.toml``                           the ``func`` period at 1.000 ns
+=====================  ===========  ================================================
+
+The constraints take the functional period in ps from ``FUNC_PERIOD``, which
+each configuration sets for both modes, so that the ``rst_n`` bound of one
+functional clock follows the grade in shift mode too. Synthesis and layout
+run at 1.000 ns. The hand-off SDCs are written for each grade and corner, with
+the period as a number, and the power runs pass the bench each grade's period.
+
+Budget at 1.000 ns
+~~~~~~~~~~~~~~~~~~
+
+In the worst-path report's own terms (``make worst-paths``, whose logic column
+holds the clock to output), the worst path of release 1.1, the value line
+into a lane-1 product, has 1,000 - 30 ps of uncertainty - 27.1 ps of net
+clock loss = 942.9 ps for logic, wire and setup. It needs 984.0 + 6.0 + 18.0
+= 1,008.0 ps, so it misses by 65 ps, and the next nine are alike. The port
+budgets are absolute, so a port path loses the whole 111 ps, but none of them
+fails at 1.000 ns (run r14).
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 layout timed at 1.000 ns (run r14) has 1,114 failing
+endpoints by the flow's extraction, all inside the lanes and the normalizer:
+the A1 products behind the value line (634, worst -65.0 ps), the A2 loops
+behind the registered rise and the accumulators themselves (314, -64.4 ps),
+the divider's remainder steps (120, -61.1 ps), the score's final add and
+scale (45, -64.4 ps) and one ingress register (-37.4 ps). No port and no SRAM
+pin fails. Each fix was costed before it was chosen:
+
+=====================================  ============  ==========  ==============
+fix                                    cells         registers   energy a cycle
+=====================================  ============  ==========  ==============
+synthesis and layout at 1.000 ns       +1,468 synth  0           measured, r15
+value line's last register at each     +128          +128        +0.24 mW
+lane
+four copies of the decoded shift       +86           +86         +0.16 mW
+selects a lane (A2 loops)
+radix-4 divider step, three times the  about +530    +130        small (idle
+divisor carried                                                  between rows)
+one more score stage                   about +100    +100        +0.19 mW
+parallel-prefix accumulator adders     about +6,400  0           not estimated
+=====================================  ============  ==========  ==============
+
+Energy a cycle is counted at about 1.9 uW for a register that clocks on every
+key at 1 GHz. The first fix costs no register, is not multiplied by 32, and
+was measured first: synthesis at 1.000 ns chooses faster adders and gives
+SLVT where the paths need it, and the layout closed at +44.9 ps of setup at SS
+and +8.5 ps of hold at FF at sign-off, with the release 1.1 RTL. The others
+are then called for by no failing path and are not built.
+
+Pipeline and lane interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changes. Every stage of the pipeline table, the loops (one key a cycle,
+enables as clock gates), the lane interface table and the 1,536-cycle window
+hold at both periods, so the locked bench and its cases judge both grades
+alike.
+
+Physical changes
+~~~~~~~~~~~~~~~~
+
+- The stream pins keep release 1.1's places from a pin plan
+  (``flow/pin_plan.tcl``, generated by ``make pin-plan`` from the release 1.1
+  abstract built from its commit), since the pin placer would place them
+  anew for the new netlist. ``make lef-dropin`` compares the abstract with
+  release 1.1's.
+- The SRAM branch has a centre buffer for each macro row (see "Clock tree").
+- The root of the tree is trimmed for release 1.1's register means (see
+  "Insertion delay").
+- The view scripts read the extracted parasitics ahead of the constraints, so
+  that their reference register is chosen on the extracted tree.
