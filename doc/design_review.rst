@@ -11,6 +11,8 @@ changed, and each was fixed in the interface note, the model and the RTL.
 Rows D21 to D25 come from a reading of the release 1.1 clock-tree plan, and
 rows D26 to D32 from a reading of the new clock tree section of the
 architecture note against the requirements, before the layout was rebuilt.
+Rows D33 to D38 come from a reading of the release 2.0 plan for the 1 GHz
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +312,64 @@ architecture note against the requirements, before the layout was rebuilt.
      - The sign-off's clock slew limit covers the branch's pins. The 20 ps is
        the limit of release 1.1, reported by ``make sram-clocks``.
      - sign-off check ``clocks``, ``make sram-clocks``, run r13
+   * - D33
+     - A shallower tree was to give 10 to 25 ps at 1.000 ns. The timer reads
+       late and early about 12% apart on the unshared tree, so 37 ps less
+       tree gains about 4 ps, and the cut would move the SRAM branch against
+       its launching registers, the ingress hold at FF (about 15 ps) and the
+       insertion delay that the chip balances to.
+     - serious
+     - The tree is built as in release 1.1 and its root is trimmed for
+       release 1.1's register means. The means within 5 ps at SS and FF and
+       the SRAM pins at least 29 ps before the mean at FF are targets.
+     - ``make clock-skew`` at SS and FF and ``make sram-clocks`` on the
+       release layout, run r15
+   * - D34
+     - The caps left no room for the plan's own fixes: about 900 registers
+       clocked on every key (1.9 uW each at 1 GHz) use up the 1.8 mW above
+       equal energy a cycle, and a parallel-prefix form of the 43-bit
+       accumulator adders costs some 200 cells each, 6,400 for all 32.
+     - moderate
+     - Every fix is costed in cells (times 32 where it is per element),
+       registers and energy a cycle before it is chosen. The caps are 68,000
+       placed cells and 37.8 mW at 1 GHz (12% more energy a cycle).
+     - costed fixes, run r14; cell breakdown and power report, run r15
+   * - D35
+     - The stage-matching rule left out the sum and the lane's operands: with
+       the A1 products split, the accumulators take a pass's last key a cycle
+       after the sum and ``row_done``, so back-to-back passes copy a row
+       without its last key, and a scale multiply moved ahead of S1 would
+       take the previous window's scale for a pass's first key.
+     - serious
+     - Every operand travels with its key, and the sum and the accumulators
+       take a pass's last key on one edge, with ``row_done`` after it. No
+       stage was split in the end, so the pipeline and the lane interface are
+       those of release 1.1.
+     - the locked bench's back-to-back and configuration-change runs, both
+       grades, run r15
+   * - D36
+     - The budget counted the clock to output twice: the worst-path report's
+       logic column holds it already, so the worst path has 943 ps for logic,
+       wire and setup against 1,008 ps.
+     - minor
+     - The budget is given in the report's own terms.
+     - architecture note, "Budget at 1.000 ns"; worst paths, run r14
+   * - D37
+     - The ``rst_n`` bound was a literal 1,111 ps in both modes, so at
+       1.000 ns it no longer stood for one functional clock, and the reset
+       edge counts of the interface note would rest on it.
+     - moderate
+     - Every figure in the constraints that stands for a period follows
+       ``FUNC_PERIOD``, which each configuration sets for both modes.
+     - sign-off checks ``sdc`` and ``constrained`` of both configurations,
+       run r15
+   * - D38
+     - Only the 900 MHz side ran before a full sign-off: CI's bench and early
+       run read ``signoff/xsa.toml`` alone, and the own power runs passed the
+       bench no period, so the 1 GHz power and ratios would have been 900 MHz
+       figures.
+     - moderate
+     - CI runs the lock and the early run of both configurations, and the
+       power runs pass the bench each grade's period.
+     - CI; power report at both periods, run r15
+
