@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD  := build/xsa
 CONFIG := signoff/xsa.toml
 
-.PHONY: all cases model-test bench function lock early check ci signoff clean
+.PHONY: all cases model-test bench function early check ci signoff clean
 
 all: signoff
 
@@ -58,10 +58,7 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-lock:
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml --only lock --out build/signoff/lock_$$grade || exit 1; done
-
+# The early run of each grade also compares its lock.
 early: place
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$grade || exit 1; done
@@ -87,7 +84,7 @@ doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_p
 signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
-ci: tools-check model-test lock function place equiv early check
+ci: tools-check model-test function place equiv early check
 
 # The whole sign-off of each grade, one after the other, then the own checks and the power
 # report of each grade on the final layout; all of them always run.
