@@ -61,16 +61,6 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
-set clock_net [[$block findBTerm clk] getNet]
-set root_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend root_pins $iterm }
-}
-if {[llength $root_pins] != 1 || ![string match BUF* [[[[lindex $root_pins 0] getInst] getMaster] getName]]} {
-  error "the clock port drives [llength $root_pins] pins, not the tree's root buffer alone"
-}
-set root_inst [[lindex $root_pins 0] getInst]
-set root_pin [get_pins [$root_inst getName]/[[[lindex $root_pins 0] getMTerm] getName]]
 
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,
@@ -139,6 +129,7 @@ set south_leaf_y [tcl::mathfunc::max {*}[lmap y $leaf_y { expr {$y < $middle_y ?
 
 # Every SRAM pin goes first on the clock root's net; the centres and the leaves are then
 # put in. The feed from the tap to the centres comes last.
+set clock_net [[$block findBTerm clk] getNet]
 foreach inst $srams { [$inst findITerm clk] connect $clock_net }
 set north_pins {}
 set south_pins {}
@@ -230,12 +221,12 @@ proc build_feed {tap_net repeaters} {
 }
 
 # TAP
-# The branch's arrival is set at FF, where the SRAMs' hold binds: the SRAM pins' late
-# arrival is to lie sram_clock_offset_ff before the registers' mean late arrival. In a
-# session with both corners the timer gives a pin the SS late and the FF early arrival;
-# every clock cell and wire carries the same derates, so the FF late arrival is the FF
-# early one scaled by late_over_early.
-set late_over_early [expr {1.05 / 0.95}]
+# The branch's arrival is set at FF, where the SRAMs' input hold binds: the latest SRAM pin's
+# late arrival is to lie sram_clock_offset_ff before the registers' mean late arrival, and
+# the earliest no more than sram_clock_lead_max_ff, for the read path's hold at SS. In a
+# session with both corners the timer gives a pin the SS late and the FF early arrival,
+# and the FF late arrival is the early one scaled by clock_late_over_early_ff.
+set late_over_early $clock_late_over_early_ff
 proc register_clock_pins {} {
   global sram_master
   set pins {}
@@ -255,8 +246,8 @@ proc branch_arrivals {} {
   set ss [lmap inst $srams { get_property [get_pins [$inst getName]/clk] arrival_max_rise }]
   set reg_ff [expr {$late_over_early * [mean [lmap pin $register_pins { get_property $pin arrival_min_rise }]]}]
   set reg_ss [mean [lmap pin $register_pins { get_property $pin arrival_max_rise }]]
-  return [list [mean $ff] [expr {[tcl::mathfunc::max {*}$ff] - [tcl::mathfunc::min {*}$ff]}] $reg_ff \
-               [mean $ss] [expr {[tcl::mathfunc::max {*}$ss] - [tcl::mathfunc::min {*}$ss]}] $reg_ss]
+  return [list [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff] $reg_ff \
+               [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] $reg_ss]
 }
 # Taps: the clock port's net and the root buffer's net. A tap deeper in the tree would load
 # one subtree and move its registers against the others.
@@ -276,8 +267,9 @@ for {set depth 1} {$depth <= 1} {incr depth} {
   lappend candidates {*}$next
   set level $next
 }
-# The SRAMs cannot come as early as the offset asks (architecture note), so the branch that
-# arrives earliest without passing the offset is kept.
+# The SRAMs cannot come as early as the offset asks (architecture note), so the branch whose
+# latest pin arrives earliest without passing the offset, and whose earliest pin keeps within
+# the lead allowed, is kept.
 set best {}
 foreach net $candidates {
   foreach extra {-4 -3 -2 -1 0 1 2} {
@@ -288,68 +280,29 @@ foreach net $candidates {
     if {$repeaters < 0} { continue }
     begin_trial
     build_feed $net $repeaters
-    lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
+    lassign [branch_arrivals] ff_first ff_last reg_ff ss_first ss_last reg_ss
     end_trial -undo
-    set offset_ff [expr {$reg_ff - $ff}]
-    set miss [expr {$offset_ff <= $sram_clock_offset_ff ? $sram_clock_offset_ff - $offset_ff : 1e6 + $offset_ff}]
-    puts [format "SRAM clock branch: tap %s, %.0f um, %d repeaters: FF %.1f ps (%.1f apart), %.1f before the registers' %.1f;\
- SS %.1f ps (%.1f apart), %.1f before the registers' %.1f" [$net getName] [um $length] $repeaters $ff $ff_spread \
-      $offset_ff $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]
+    set lead [expr {$reg_ff - $ff_last}]
+    set most [expr {$reg_ff - $ff_first}]
+    if {$lead > $sram_clock_offset_ff || $most > $sram_clock_lead_max_ff} {
+      set miss [expr {1e6 + $most}]
+    } else {
+      set miss [expr {$sram_clock_offset_ff - $lead}]
+    }
+    puts [format "SRAM clock branch: tap %s, %.0f um, %d repeaters: FF %.1f to %.1f ps, %.1f to %.1f before the\
+ registers' %.1f; SS %.1f to %.1f ps, registers %.1f" [$net getName] [um $length] $repeaters $ff_first $ff_last \
+      $lead $most $reg_ff $ss_first $ss_last $reg_ss]
     if {$best eq {} || $miss < [lindex $best 2]} { set best [list $net $repeaters $miss] }
   }
 }
 lassign $best tap_net repeaters
 build_feed $tap_net $repeaters
-lassign [branch_arrivals] ff ff_spread reg_ff ss ss_spread reg_ss
-puts [format "SRAM clock branch: tap %s with %d repeaters; SRAM pins at FF %.1f ps mean, %.1f apart, %.1f before the\
- registers' mean %.1f; at SS %.1f ps mean, %.1f apart, %.1f before the registers' mean %.1f" [$tap_net getName] $repeaters \
-  $ff $ff_spread [expr {$reg_ff - $ff}] $reg_ff $ss $ss_spread [expr {$reg_ss - $ss}] $reg_ss]
-# INSERTION DELAY
-# The chip balances its clock to the registers' mean arrival of release 1.1, so the
-# tree's root is trimmed to it with the SRAM branch in place. The pair that brings both
-# corners' means nearest those of release 1.1 at this stage is kept.
-lassign $clock_register_mean_tree mean_ff mean_ss
-proc mean_miss {reg_ff reg_ss} {
-  global mean_ff mean_ss
-  return [expr {max(abs($reg_ff - $mean_ff), abs($reg_ss - $mean_ss))}]
-}
-# The root buffer's size and a buffer ahead of it, beside the clock pin, are tried
-# together. A smaller root moves the mean in steps of a few ps, either way, and a buffer
-# ahead of the root adds 9 ps or more at FF.
-lassign [pin_centre_bterm [$block findBTerm clk]] port_x port_y
-set core [$block getCoreArea]
-set port_y [expr {min(max($port_y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
-set root_master [[$root_inst getMaster] getName]
-set trim_best {}
-foreach root_cell [concat $root_master $clock_root_trims] {
-  foreach cell [concat none $clock_trim_buffers] {
-    begin_trial
-    if {$root_cell ne $root_master} { replace_cell $root_inst $root_cell }
-    if {$cell ne "none"} {
-      insert_buffer -buffer_cell $cell -load_pins $root_pin -location [list [um $port_x] [um $port_y]] \
-        -buffer_name clock_trim -net_name clock_trim
-    }
-    lassign [branch_arrivals] - - reg_ff - - reg_ss
-    end_trial -undo
-    puts [format "insertion delay: root %s, %s ahead, register mean at FF %.1f ps, at SS %.1f ps" $root_cell $cell \
-      $reg_ff $reg_ss]
-    if {$trim_best eq {} || [mean_miss $reg_ff $reg_ss] < [lindex $trim_best 4]} {
-      set trim_best [list $root_cell $cell $reg_ff $reg_ss [mean_miss $reg_ff $reg_ss]]
-    }
-  }
-}
-lassign $trim_best root_cell trim_cell reg_ff reg_ss
-if {$root_cell ne $root_master} { replace_cell $root_inst $root_cell }
-if {$trim_cell ne "none"} {
-  insert_buffer -buffer_cell $trim_cell -load_pins $root_pin -location [list [um $port_x] [um $port_y]] \
-    -buffer_name clock_trim -net_name clock_trim
-}
-$root_inst setDoNotTouch 1
-puts [format "insertion delay: root %s, %s ahead kept, register mean at FF %.1f ps, at SS %.1f ps (release 1.1 %.1f, %.1f)" \
-  $root_cell $trim_cell $reg_ff $reg_ss $mean_ff $mean_ss]
-
+lassign [branch_arrivals] ff_first ff_last reg_ff ss_first ss_last reg_ss
+puts [format "SRAM clock branch: tap %s with %d repeaters; SRAM pins at FF %.1f to %.1f ps, %.1f to %.1f before the\
+ registers' mean %.1f; at SS %.1f to %.1f ps, registers' mean %.1f" [$tap_net getName] $repeaters $ff_first $ff_last \
+  [expr {$reg_ff - $ff_last}] [expr {$reg_ff - $ff_first}] $reg_ff $ss_first $ss_last $reg_ss]
 foreach inst [$block getInsts] {
-  if {[regexp {^(sram_clock_|clock_trim)} [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[string match sram_clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 detailed_placement
 

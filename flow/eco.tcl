@@ -30,62 +30,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# INSERTION DELAY
-# The tree stage trimmed the root on wires estimated from placement. On the extracted
-# wires the root buffer's size is chosen again, for the registers' means of release 1.1
-# at both corners. Both corners are loaded, so a pin's late arrival is the SS one and its
-# early arrival the FF one, which is scaled to the FF late mean as release 1.1's layout
-# relates them (settings).
-proc clock_root {} {
-  set net [[[ord::get_db_block] findBTerm clk] getNet]
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1} { error "the clock net [$net getName] has [llength $loads] loads outside the SRAM branch" }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match clock_trim* [$inst getName]]} { return $inst }
-    set net [[$inst findITerm Y] getNet]
-  }
-}
-proc register_means {} {
-  set late 0.0
-  set early 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} { continue }
-    if {[$inst findITerm CLK] eq "NULL"} { continue }
-    set pin [get_pins [$inst getName]/CLK]
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-    incr count
-  }
-  global clock_register_mean clock_register_early_ff
-  set late_over_early [expr {[lindex $clock_register_mean 0] / $clock_register_early_ff}]
-  return [list [expr {$late_over_early * $early / $count}] [expr {$late / $count}]]
-}
-lassign $clock_register_mean mean_ff mean_ss
-set root [clock_root]
-set root_master [[$root getMaster] getName]
-$root setDoNotTouch 0
-set root_best {}
-foreach cell [lsort -unique [concat $root_master $clock_root_trims]] {
-  begin_trial
-  if {$cell ne $root_master} { replace_cell $root $cell }
-  lassign [register_means] reg_ff reg_ss
-  end_trial -undo
-  set miss [expr {max(abs($reg_ff - $mean_ff), abs($reg_ss - $mean_ss))}]
-  puts [format "eco insertion delay: root %s, register mean at FF %.1f ps, at SS %.1f ps" $cell $reg_ff $reg_ss]
-  if {$root_best eq {} || $miss < [lindex $root_best 3]} { set root_best [list $cell $reg_ff $reg_ss $miss] }
-}
-lassign $root_best root_cell reg_ff reg_ss
-if {$root_cell ne $root_master} { replace_cell $root $root_cell }
-$root setDoNotTouch 1
-puts [format "eco insertion delay: root %s kept, register mean at FF %.1f ps, at SS %.1f ps (release 1.1 %.1f, %.1f)" \
-  $root_cell $reg_ff $reg_ss $mean_ff $mean_ss]
-
 # VIOLATIONS
 set misses 0
 foreach name $timing_corners {

@@ -82,23 +82,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
-# The chip balances its clock to the registers' mean late arrival of release 1.1 (run r13),
-# at FF and SS on the extracted layout with one corner loaded. With both loaded the FF late
-# arrival is not given, and the same layout's FF early mean is the third figure. At the
-# tree stage, with wires estimated from placement, the same tree gave the last pair. The
-# tree stage trims the root for that pair, by its size and a buffer ahead of it, and the
-# ECO trims its size again for the first.
-set clock_register_mean {172.2 264.9}
-set clock_register_early_ff 147.1
-set clock_register_mean_tree {173.0 279.2}
-set clock_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_root_trims {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 # The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
-# derived in the architecture note for a bare register-to-pin write path. The feed has a
-# repeater about every sram_feed_step um, and shorter and longer feeds are tried too.
+# derived in the architecture note for a bare register-to-pin write path, and no pin more
+# than the second figure, which keeps the read path's hold at SS. The feed has a repeater
+# about every sram_feed_step um, and shorter and longer feeds are tried too.
 set sram_clock_offset_ff 60
+set sram_clock_lead_max_ff 75
+# The FF late arrival over the early one at the registers, 172.2 / 147.1 on release 1.1's
+# final layout and 1.163 on release 2.0's.
+set clock_late_over_early_ff 1.17
 set sram_branch_buffers {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sram_feed_step 50
 set cts_setup_margin 10
