@@ -13,7 +13,7 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
-  hold-gap-selftest sram-clocks release11-lef lef-dropin lef-dropin-selftest pin-plan
+  hold-gap-selftest sram-clocks clock-dropin clock-dropin-selftest release11-lef lef-dropin lef-dropin-selftest pin-plan
 
 floorplan: $(PNR_DIR)/xsa_floorplan.odb
 place: $(PNR_DIR)/xsa_placed.odb
@@ -284,13 +284,34 @@ hold-drift: $(HOLD_END_REPORTS)
 	    --extracted $(PNR_DIR)/reports/final_$${corner}_hold_all_ends.rpt || exit 1; done
 
 # Each SRAM clock pin's late arrival on the final layout, one corner a session.
-sram-clocks: $(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef
-	for corner in SS FF; do \
-	  XSA_DB=$(PNR_DIR)/xsa_final.odb XSA_CORNER=$$corner XSA_SPEF=$(PNR_DIR)/xsa_final.spef \
-	    taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit \
-	    -log $(PNR_DIR)/sram_clocks_$$corner.log flow/sram_clocks.tcl > /dev/null \
-	    || { tail -n 20 $(PNR_DIR)/sram_clocks_$$corner.log; exit 1; }; \
-	  grep '^sram clocks' $(PNR_DIR)/sram_clocks_$$corner.log; done
+SRAM_CLOCK_LOGS := $(PNR_DIR)/sram_clocks_SS.log $(PNR_DIR)/sram_clocks_FF.log
+
+sram-clocks: $(SRAM_CLOCK_LOGS)
+	grep -h '^sram clocks' $(SRAM_CLOCK_LOGS)
+
+$(PNR_DIR)/sram_clocks_%.log: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/sram_clocks.tcl \
+  checks/load_design.tcl constraints/xsa_func.sdc)
+	XSA_DB=$(PNR_DIR)/xsa_final.odb XSA_CORNER=$* XSA_SPEF=$(PNR_DIR)/xsa_final.spef \
+	  taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit \
+	  -log $@.tmp flow/sram_clocks.tcl > /dev/null || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# CLOCK DROP-IN
+# The registers' mean clock arrival of release 1.1 (run r13): from an ideal edge at clk, as
+# the hand-off SDCs and Liberty views give it, late and early at SS and FF; and late at SS
+# and FF with the driver that the block's constraints put on clk. Each SRAM clock pin is to
+# lie 29 to 75 ps before the mean at FF (architecture note, "SRAM clock offset").
+CLOCK_DROPIN_ARGS := --ideal 239.1 203.1 160.2 137.0 --driven 264.9 172.2 --tolerance 5 --sram-lead 29 75
+CLOCK_DROPIN_LOGS := --handoff $(VIEWS_DIR)/handoff_xsa_1ghz_ss.log $(VIEWS_DIR)/handoff_xsa_1ghz_ff.log \
+  --sram $(SRAM_CLOCK_LOGS)
+
+clock-dropin: $(SRAM_CLOCK_LOGS) $(VIEWS_DIR)/xsa_1ghz_ss.sdc $(VIEWS_DIR)/xsa_1ghz_ff.sdc checks/clock_dropin.py
+	$(PYTHON) checks/clock_dropin.py $(CLOCK_DROPIN_LOGS) $(CLOCK_DROPIN_ARGS)
+
+clock-dropin-selftest: $(SRAM_CLOCK_LOGS) $(VIEWS_DIR)/xsa_1ghz_ss.sdc $(VIEWS_DIR)/xsa_1ghz_ff.sdc \
+  checks/clock_dropin.py checks/test_clock_dropin.py
+	$(PYTHON) checks/test_clock_dropin.py $(CLOCK_DROPIN_LOGS) --work $(PNR_DIR)/selftest/clock_dropin \
+	  -- $(CLOCK_DROPIN_ARGS)
 
 # The gap between the flow's final extraction and the whole sign-off's timer (its
 # SIGNOFF_DIR, both modes), end by end at FF, which the ECO's hold margin covers.
