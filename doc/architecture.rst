@@ -315,35 +315,36 @@ port and the root are tried, each with feeds of several lengths. In release
 1.1 one centre drove all seven leaves through some 250 um of wire and the
 north row came last, 8 ps after the south row at FF. With a centre a row the
 north row arrives earlier and the south row much earlier, so the pins now lie
-27 ps apart (run r15), all of them between 29 and 60 ps before the register
-mean at FF. The spread costs nothing: an earlier SRAM clock only adds hold
-slack at the SRAM inputs and read time on the SRAM outputs, and the SRAM input
-setup at SS keeps more than 250 ps.
+27 ps apart (run r15), all of them between 29 and 75 ps before the register
+mean at FF. The spread itself costs nothing, since no path runs from one SRAM
+to another. What an earlier pin costs is read hold at SS, which bounds the
+lead (see below).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The chip balances its clock to the registers' mean arrival of release 1.1
-(264.9 ps at SS and 172.2 ps at FF, run r13), so every later layout must keep
-it within 5 ps. The tree builder does not hold it: on the layout closed at
-1.000 ns it built 218 buffers where release 1.1 had 259, and the mean came out
-7.7 ps early at SS and 5.9 ps early at FF. The root is trimmed twice:
+The chip balances its clock to the registers' mean arrival from an ideal edge
+at the macro's ``clk`` pin, as the Liberty views and the hand-off SDCs give it,
+and adds its own driver's delay into that pin. The block's own reports (``make
+clock-skew``) count the BUFx4 that the block's constraints put on ``clk``, 25.7
+ps at SS and 12.0 ps at FF on release 1.1. Every later layout must keep both
+within 5 ps of release 1.1 (``make clock-dropin``):
 
-- after the SRAM branch, on wires estimated from placement, the root buffer's
-  size and a buffer ahead of it (none or one of several sizes, beside the
-  clock pin) are tried together, and the pair nearest release 1.1's figures
-  at that stage is kept,
-- in the ECO, on the extracted wires, the root buffer's size is chosen again
-  for release 1.1's final figures.
+=======================  ========================  ==================
+register mean            ideal edge, late / early  with the driver
+=======================  ========================  ==================
+SS, release 1.1 (r13)    239.1 / 203.1 ps          264.9 ps
+FF, release 1.1 (r13)    160.2 / 137.0 ps          172.2 ps
+=======================  ========================  ==================
 
-The second step is needed because the placement estimate misses the final
-means by 0 to 4 ps at FF and 13 to 18 ps at SS from one layout to the next.
-The trims move SS about 1.6 times as far as FF, since they are cells, so they
-can keep both corners within the window only where the tree's own ratio of
-SS to FF is close to release 1.1's. With both corners loaded, as in the ECO,
-the timer gives the FF early arrival but not the FF late one; release 1.1's
-layout has an FF early mean of 147.1 ps, and the ECO scales its early mean by
-172.2 / 147.1.
+The root buffer (BUFx24, SLVT) and the SRAM branch's tap buffer, the two loads
+of the ``clk`` net, stay as in release 1.1, so the pin's load and the driver's
+delay are unchanged. Trimming the root's size was tried and taken out: it
+changed the pin's load, so the driver's delay moved by 2.8 ps at SS and the
+two frames parted, and the placement estimate of the tree stage missed the
+final means by 0 to 4 ps at FF and 13 to 18 ps at SS from one layout to the
+next. The tree as built lands within 4 ps of release 1.1 in both frames (run
+r15).
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -354,41 +355,45 @@ that much. A register launches them at its own clock arrival plus its clock to
 output, so the SRAM clock must arrive earlier than the launching registers.
 Hold binds at FF, where the whole tree is about 35% shorter than at SS, so the
 offset is derived there. The offset is counted between late arrivals, against
-the registers' mean, as the reports give them. For a bare register-to-pin
-path it comes to:
+the registers' mean, as the reports give them, and applies to each pin, so
+the latest SRAM pin binds. For a bare register-to-pin path it comes to:
 
 ==========================================================  ===========
 term at FF                                                  ps
 ==========================================================  ===========
 SRAM input hold                                             50
 hold uncertainty                                            8
-half the spread among the SRAM pins                         2
 late less early arrival of the launching register           22
 SLVT scan flip-flop clock to output, early                  -22
-offset for a bare register-to-pin path                      60
+offset for a bare register-to-pin path                      58
 ==========================================================  ===========
 
-The early arrival in the third row is the timer's own, which reads about 12%
-below the late one on the tree (more than the two 5% derates, since the early
-side also sees the sharper slews of its faster stages).
+The early arrival in the third row is the timer's own. On the final layouts
+it reads 14 to 15% below the late one at the registers (a late over early
+ratio of 1.171 on release 1.1 and 1.163 on release 2.0), more than the two 5%
+derates, since the early side also sees the sharper slews of its faster
+stages. The tree stage estimates FF late arrivals from early ones with a ratio
+of 1.17. The flow aims the latest pin at 60 ps, 2 ps above the derivation.
 
 The branch cannot come that early. The SRAMs lie at the far corners of the
-die from the clock pin, behind about 200 um of feed, and the earliest branch
-(the clock port with one repeater) arrives about 27 ps before the register
-mean at FF. The script keeps the earliest branch that does not pass the
-offset. Nearly every write-data bit also passes an inverter and a net shared
-by six SRAMs, worth 15 to 50 ps at FF, so only the shortest bits are left to
-hold repair.
+die from the clock pin, behind about 200 um of feed. With a centre a row the
+north row, the latest, arrives about 35 ps before the register mean at FF and
+the south row 58 to 61 ps before it (run r15). The script keeps the branch
+whose latest pin comes earliest without passing the offset. Nearly every
+write-data bit also passes an inverter and a net shared by six SRAMs, worth 15
+to 50 ps at FF, which covers the rest: no SRAM input needs a hold buffer on
+release 2.0.
 
-At SS the same branch arrives about 70 ps before the register mean, because
-its wires do not slow down with the corner as the cells do. SS bounds the
-offset from above through the SRAM input setup (50 ps) on write data,
-address and enables alike. The run record gives their setup slack at SS with
-the branch in place. The read path (218 ps from the clock, 240 ps with the
-10% late derate at SS, to the select registers) starts earlier by the offset
-and gains it at SS. At FF its hold slack is the SRAM's early read delay
-(196 ps) less the offset, the derates and the uncertainty, about 120 ps, so
-it cannot bind.
+The lead is bounded from above by the read path's hold at SS. At SS the
+branch arrives about 100 to 115 ps before the register mean, because its
+wires do not slow down with the corner as the cells do, and the SRAM's early
+read delay is still its one view's 218 ps less the 10% early derate, 196 ps.
+The query SRAM, the earliest pin, keeps 42.7 ps of read hold at SS into the
+ring registers and 103.0 ps at FF (run r15). Each picosecond of lead at FF
+costs about 1.6 ps of that hold at SS, so the earliest pin may lead by at most
+75 ps at FF, which leaves about 20 ps. The script refuses a branch that passes
+it, and ``make clock-dropin`` holds every pin between 29 and 75 ps. The SRAM
+input setup at SS keeps more than 370 ps at 1.000 ns.
 
 Skew on the worst paths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,10 +529,11 @@ without a change of the grid.
 Budgets
 -------
 
-- Timing: 1,111 ps less 30 ps of setup uncertainty, 5% OCV, and the clock to
-  output and setup of a scan flip-flop leave about 900 ps of logic at SS. The
-  SRAM's 218 ps read ends at the select register beside it. The ingress inputs
-  leave 600 ps to their first register, and the egress ready 500 ps.
+- Timing: 1,111 ps at 900 MHz, or 1,000 ps at 1 GHz, less 30 ps of setup
+  uncertainty, 5% OCV, and the clock to output and setup of a scan flip-flop
+  leave about 900 or 790 ps of logic at SS. The SRAM's 218 ps read ends at the
+  select register beside it. The ingress inputs leave about 600 or 490 ps to
+  their first register, and the egress ready about 500 or 390 ps.
 - Area: the first synthesis gave 19,500 cells a lane and 15,100 of shared
   logic, 54,100 standard cells at two lanes, and placement brought the block
   to 60,200 cells with taps and repair buffers. The plan had estimated 48,600
@@ -615,11 +621,12 @@ scale (45, -64.4 ps) and one ingress register (-37.4 ps). No port and no SRAM
 pin fails. Each fix was costed before it was chosen:
 
 =====================================  ============  ==========  ==============
-fix                                    cells         registers   energy a cycle
+fix                                    cells         registers   power at 1 GHz
 =====================================  ============  ==========  ==============
 synthesis and layout at 1.000 ns       +1,468 synth  0           measured, r15
-value line's last register at each     +128          +128        +0.24 mW
-lane
+value line's last register, one copy   +128          +128        +0.24 mW
+at each lane in place of the shared
+one
 four copies of the decoded shift       +86           +86         +0.16 mW
 selects a lane (A2 loops)
 radix-4 divider step, three times the  about +530    +130        small (idle
@@ -628,12 +635,13 @@ one more score stage                   about +100    +100        +0.19 mW
 parallel-prefix accumulator adders     about +6,400  0           not estimated
 =====================================  ============  ==========  ==============
 
-Energy a cycle is counted at about 1.9 uW for a register that clocks on every
-key at 1 GHz. The first fix costs no register, is not multiplied by 32, and
-was measured first: synthesis at 1.000 ns chooses faster adders and gives
-SLVT where the paths need it, and the layout closed at +44.9 ps of setup at SS
-and +8.5 ps of hold at FF at sign-off, with the release 1.1 RTL. The others
-are then called for by no failing path and are not built.
+Power is counted at about 1.9 uW for a register that clocks on every key at
+1 GHz, so 0.24 mW is 0.24 pJ more a cycle. The first fix costs no register,
+is not multiplied by 32, and was measured first: synthesis at 1.000 ns
+chooses faster adders and gives SLVT where the paths need it, and the first
+layout at 1.000 ns closed at +44.9 ps of setup at SS and +8.5 ps of hold at FF
+by the sign-off's slack check, with the release 1.1 RTL. The others are then
+called for by no failing path and are not built.
 
 Pipeline and lane interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,7 +660,8 @@ Physical changes
   anew for the new netlist. ``make lef-dropin`` compares the abstract with
   release 1.1's.
 - The SRAM branch has a centre buffer for each macro row (see "Clock tree").
-- The root of the tree is trimmed for release 1.1's register means (see
-  "Insertion delay").
+- The tree's root and the ``clk`` net stay as in release 1.1, and ``make
+  clock-dropin`` holds the register means and the SRAM leads (see "Insertion
+  delay").
 - The view scripts read the extracted parasitics ahead of the constraints, so
   that their reference register is chosen on the extracted tree.

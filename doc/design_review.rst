@@ -12,7 +12,8 @@ Rows D21 to D25 come from a reading of the release 1.1 clock-tree plan, and
 rows D26 to D32 from a reading of the new clock tree section of the
 architecture note against the requirements, before the layout was rebuilt.
 Rows D33 to D38 come from a reading of the release 2.0 plan for the 1 GHz
-grade.
+grade, and rows D39 to D47 from a reading of the release 2.0 sections of the
+architecture note against the requirements and the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -372,4 +373,74 @@ grade.
      - CI runs the lock and the early run of both configurations, and the
        power runs pass the bench each grade's period.
      - CI; power report at both periods, run r15
+   * - D39
+     - The root trims held the register means with the driver that the
+       block's constraints put on ``clk``, while the chip balances to the
+       means from an ideal edge at the pin. A smaller root cut the pin's load
+       and the driver's delay, so the ideal-edge mean at SS moved +5.8 ps
+       while the driven one moved +2.9 ps.
+     - serious
+     - The trims are taken out: the root and the ``clk`` net's loads stay as
+       in release 1.1, and the means are held in both frames.
+     - ``make clock-dropin`` and its self-test, run r15
+   * - D40
+     - The trim arithmetic did not hold: the trims moved SS between 1.3 and
+       2.5 times as far as FF, with some of opposite sign, and the late over
+       early ratio at FF was taken as 1.105 at the tree stage and 1.171 in
+       the ECO, against 1.163 to 1.171 measured.
+     - moderate
+     - The trims are gone. The tree stage scales FF early arrivals by the
+       measured 1.17, and the note gives the measured ratio.
+     - ``make clock-dropin``, run r15
+   * - D41
+     - The SRAM read path's hold binds at SS, not at FF: the early read delay
+       stays 196 ps while the branch leads the registers by over 100 ps, so
+       the query SRAM kept 42 ps against 117 ps in release 1.1, and a branch
+       at the derived 60 ps on its latest pin would leave none.
+     - moderate
+     - The lead of the earliest pin is bounded at 75 ps at FF from the read
+       hold at SS; the branch selection refuses more and the note derives it.
+     - read hold at SS and FF, ``make clock-dropin``, run r15
+   * - D42
+     - The offset was judged on the mean of the seven pins, and the table
+       counted 2 ps for their spread, while with a centre a row the pins
+       spread 27 ps and the latest binds. The 29 ps floor was not enforced.
+     - moderate
+     - The branch is chosen by its latest and earliest pins, the table
+       applies to each pin, and every pin is held between 29 and 75 ps.
+     - ``make clock-dropin``, run r15
+   * - D43
+     - The release figures stood on records not yet written, and the layout
+       that the note described had no sign-off at either grade.
+     - moderate
+     - Both configurations ran whole on the release layout with their
+       records before any figure was quoted.
+     - runs r14 and r15
+   * - D44
+     - The budgets, the ``clk`` port and the integration tables were written
+       for 900 MHz only.
+     - moderate
+     - The budgets give both periods, the interface note both grades, and
+       the integration notes the insertion delay and port figures of both.
+     - architecture note, interface note, integration notes
+   * - D45
+     - The block's own SDC among the views is written at the flow's period,
+       1.000 ns, so a 900 MHz integrator would read the 1 GHz clock from it.
+     - minor
+     - The integration notes say so; the chip times the macro with the
+       hand-off SDC of its grade.
+     - integration notes, Hand-off views
+   * - D46
+     - The SRAMs' IR figure stays at 1.5 mW each at 1 GHz, the
+       specification's estimate for 900 MHz; scaled by the access rate it
+       would be 1.67 mW.
+     - minor
+     - The 1 GHz IR figure is marked as resting on the unscaled estimate.
+     - IR check, run r15
+   * - D47
+     - The cost table gave power in a column named energy a cycle, and its
+       value-line row did not say that two copies replace one.
+     - minor
+     - The column is power at 1 GHz and the row says what replaces what.
+     - architecture note, run r14
 

@@ -17,7 +17,7 @@ Ports
 ======================  ===  =====  =====  =============================================
 port                    dir  width  edge   description
 ======================  ===  =====  =====  =============================================
-``clk``                 in   1      south  core clock, 900 MHz
+``clk``                 in   1      south  core clock, 900 MHz or 1 GHz by grade
 ``rst_n``               in   1      south  reset, active low, asynchronous at the pin
 ``s_axis_tdata``        in   128    west   query, key, value or configuration word
 ``s_axis_tuser``        in   7      west   bits 2:0 packet type, bits 6:3 window tag
