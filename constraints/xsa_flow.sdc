@@ -22,10 +22,16 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 # PORTS
 source constraints/xsa_ports.sdc
 
+# HOLD ALLOWANCE
+# The chip times the data inputs from ideal launch registers at the block's mean clock and
+# with no driver (the hand-off SDCs), where their hold at FF reads up to 8 ps below the
+# block's own. The layout repairs their hold this much beyond the specification's bound.
+set hold_allowance 10
+
 # INGRESS
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$outside -max 445 $ingress_inputs
-set_input_delay {*}$outside -min 0 $ingress_inputs
+set_input_delay {*}$outside -min -$hold_allowance $ingress_inputs
 set_output_delay {*}$outside -max 445 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
@@ -34,7 +40,7 @@ set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_
 set_output_delay {*}$outside -max 555 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 set_input_delay {*}$outside -max 555 [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min -$hold_allowance [get_ports m_axis_tready]
 
 # SCAN
 # scan_en is left free here, so that layout repairs hold on the shift paths too. It is
@@ -42,7 +48,8 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set_input_delay {*}$outside 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside 0 $scan_inputs
+set_input_delay {*}$outside -max 0 $scan_inputs
+set_input_delay {*}$outside -min -$hold_allowance $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
 # The chains carry tester data only at the 10 ns shift clock, so setup through the
 # scan pins is left to the shift mode and their hold is repaired here.
