@@ -86,16 +86,19 @@ signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sour
 
 ci: tools-check model-test function place equiv early check
 
-# The whole sign-off of each grade, one after the other, then the own checks, the drop-in
-# checks against release 1.1 and the power report of each grade on the final layout; all of
-# them always run.
+# The whole sign-off of each grade, one after the other, and beside them the own checks, the
+# drop-in checks against release 1.1 and the power report of each grade on the final layout;
+# all of them always run.
 signoff: gds views signoff/xsa_power.toml
+	{ failed=0; \
+	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
+	  $(MAKE) clock-dropin lef-dropin || failed=1; \
+	  for grade in $(GRADES); do \
+	    $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
+	  test $$failed -eq 0; } & checks=$$!; \
 	failed=0; \
 	for grade in $(GRADES); do signoff run signoff/$$grade.toml -j 8 || failed=1; done; \
-	$(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
-	$(MAKE) clock-dropin lef-dropin || failed=1; \
-	for grade in $(GRADES); do \
-	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
+	wait $$checks || failed=1; \
 	test $$failed -eq 0
 
 clean:
