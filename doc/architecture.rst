@@ -388,12 +388,12 @@ The lead is bounded from above by the read path's hold at SS. At SS the
 branch arrives about 100 to 115 ps before the register mean, because its
 wires do not slow down with the corner as the cells do, and the SRAM's early
 read delay is still its one view's 218 ps less the 10% early derate, 196 ps.
-The query SRAM, the earliest pin, keeps 42.7 ps of read hold at SS into the
-ring registers and 103.0 ps at FF (run r15). Each picosecond of lead at FF
+The query SRAM, the earliest pin, keeps 43.7 ps of read hold at SS into the
+ring registers and 103.8 ps at FF (run r15). Each picosecond of lead at FF
 costs about 1.6 ps of that hold at SS, so the earliest pin may lead by at most
 75 ps at FF, which leaves about 20 ps. The script refuses a branch that passes
 it, and ``make clock-dropin`` holds every pin between 29 and 75 ps. The SRAM
-input setup at SS keeps more than 370 ps at 1.000 ns.
+input setup at SS keeps more than 360 ps at 1.000 ns.
 
 Skew on the worst paths
 ~~~~~~~~~~~~~~~~~~~~~~~

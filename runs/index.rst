@@ -127,6 +127,25 @@ stage does not give the figure.
      - 68 edges over derated capacity, none over real tracks
      - 0
      - 20,232
+   * - r14 release 1.1 at 1.000 ns
+     - 8c88b92 (layout), 46e5d45 (constraints)
+     - sign-off slack check of the r13 layout at 1.000 ns; first layout at
+       1.000 ns to GDS
+     - -59.8 (r13 layout), +44.9 (first layout)
+     - -19,780 (978 ends), 0
+     - +9.2, +8.5 (FF)
+     - -
+     - -
+     - 20,232
+   * - r15 release 2.0, 1 GHz grade
+     - 3264153 (layout), 0778385 (records)
+     - GDS, SIGNOFF PASS at 1.000 and 1.111 ns
+     - +57.6 (1 GHz), +168.6 (900 MHz)
+     - 0
+     - +8.9 (FF)
+     - 34 edges over derated capacity, none over real tracks
+     - 0
+     - 20,292
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -134,5 +153,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``,
-``r13_clock_tree.rst``. The sign-off's own figures of r13 are in
-``signoff.csv``.
+``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``.
+The sign-off's own figures of r15, for both grades, are in ``signoff.csv``.
