@@ -108,22 +108,27 @@ Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
 The Liberty views time the macro from its ``clk`` pin, with the clock tree
-inside. The worst figure of each group, in ps from the rising edge at the pin:
+inside. They hold no period, so both grades use the same views. The worst
+figure of each group, in ps from the rising edge at the pin:
 
 ============================  ===============  ===============
 figure                        SS               FF
 ============================  ===============  ===============
-``s_axis_tdata`` setup        -5.8             -36.0
-``s_axis_tdata`` hold         134.4            113.5
-``s_axis_tvalid`` setup       91.1             15.9
-``m_axis_tready`` setup       114.5            21.7
-``m_axis_tready`` hold        124.4            107.4
-``m_axis_tdata`` out, late    430.4            258.6
-``m_axis_tdata`` out, early   303.9            194.8
-``s_axis_tready`` out, late   374.3            235.3
-``scan_out`` out, late        457.2            289.0
-``scan_in`` hold              152.0            109.2
+``s_axis_tdata`` setup        6.7              -18.2
+``s_axis_tdata`` hold         143.9            106.0
+``s_axis_tvalid`` setup       94.1             29.8
+``m_axis_tready`` setup       88.3             18.8
+``m_axis_tready`` hold        124.1            101.7
+``m_axis_tdata`` out, late    393.5            231.8
+``m_axis_tdata`` out, early   312.8            191.7
+``s_axis_tready`` out, late   508.4            296.7
+``scan_out`` out, late        468.6            291.4
+``scan_in`` hold              152.7            103.0
 ============================  ===============  ===============
+
+``s_axis_tready`` leaves 134 ps later at SS than in release 1.1, through two
+small inverters that repair placed after its flip-flop. It keeps more than
+220 ps of its 445 ps budget at 1 GHz.
 
 Each view was read in a fresh timing session with the hand-off SDC and a top
 that puts the macro between registers, and every port figure (872 at each
@@ -131,21 +136,37 @@ corner) agreed with the block's own timing on the final layout within 5 ps
 (``make check-liberty``).
 
 The port budgets of the specification count from the mean clock arrival at
-the macro's registers. The chip's clock tree must therefore balance the
-macro's ``clk`` pin against the insertion delay below, or use the Liberty
-figures or the hand-off SDC of the corner, which already contain it.
+the macro's registers. The chip balances its clock to the mean from an ideal
+edge at the macro's ``clk`` pin, which the Liberty views and the hand-off SDCs
+carry, and its own timing adds the delay of its driver into that pin. The
+block's own reports (``make clock-skew``) count instead the BUFx4 that the
+block's constraints put on ``clk``, 25.7 ps more at SS and 12.1 ps at FF.
+
+=========================  ==================  ==================
+mean register clock        release 1.1         release 2.0
+=========================  ==================  ==================
+SS, ideal edge, late       239.1 ps            241.2 ps
+SS, ideal edge, early      203.1 ps            205.3 ps
+FF, ideal edge, late       160.2 ps            158.4 ps
+FF, ideal edge, early      137.0 ps            136.2 ps
+SS, with the BUFx4         264.9 ps            266.9 ps
+FF, with the BUFx4         172.2 ps            170.5 ps
+=========================  ==================  ==================
+
+A chip balanced to release 1.1 needs no change: every mean lies within
+2.1 ps of it (``make clock-dropin``). The ``clk`` pin still drives the same two
+cells (the tree's BUFx24 root and the SRAM branch's tap), so its load is
+unchanged too. On the final layout with its extracted parasitics (``make
+clock-skew``):
 
 =======================  ===========  ===========
 clock at the registers   SS           FF
 =======================  ===========  ===========
-mean insertion delay     264.9 ps     172.2 ps
-port registers, mean     264.1 ps     175.8 ps
-spread, all registers    29.9 ps      27.2 ps
-spread, port registers   8.6 ps       5.8 ps
-=======================  ===========  ===========
-
-The figures come from ``make clock-skew`` on the final layout with its
-extracted parasitics (``CHECKS_CLOCK_CORNER=FF`` for the fast corner). Both
+mean, with the BUFx4     266.9 ps     170.5 ps
+port registers, mean     264.5 ps     169.8 ps
+spread, all registers    29.5 ps      21.6 ps
+spread, port registers   13.5 ps      11.4 ps
+=======================  ===========  =========== Both
 stream ports are register slices, so no path runs through the macro from one
 port to another.
 
@@ -161,14 +182,19 @@ Points to note:
   so the chip times ``scan_out`` at the functional clock, which is pessimistic.
 - ``xsa.sdc`` is the block's own constraint file, whose input and output
   delays refer to a register clock pin inside the block, so it cannot be read
-  against the macro alone. The chip times the macro's ports with
-  ``xsa_ss.sdc`` and ``xsa_ff.sdc`` (see Hand-off constraints).
+  against the macro alone. It is written at the 1 GHz grade's period, at which
+  the layout is closed. The chip times the macro's ports with the hand-off
+  SDCs of its grade (see Hand-off constraints).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``xsa_ss.sdc`` and ``xsa_ff.sdc`` name the macro's ports and nothing inside
-it. Each holds the functional clock on ``clk`` (propagated, with its
+There is one hand-off SDC for each grade and corner: ``xsa_ss.sdc`` and
+``xsa_ff.sdc`` at 900 MHz (1.111 ns), ``xsa_1ghz_ss.sdc`` and
+``xsa_1ghz_ff.sdc`` at 1 GHz (1.000 ns). The two grades' files differ only in
+the clock period and the ``rst_n`` bound of one clock, since the port budgets
+are absolute. They name the macro's ports and nothing inside it. Each holds
+the functional clock on ``clk`` (propagated, with its
 uncertainty and derates), ``scan_en`` held at 0, the port loads, the
 exceptions on ``rst_n`` and the scan pins with their comments, and the port
 budgets of the specification with that corner's mean insertion delay added as
@@ -182,18 +208,18 @@ reference register.
 =========================  ===========  ===========
 mean register clock        SS           FF
 =========================  ===========  ===========
-late                       239.1 ps     160.2 ps
-early                      203.1 ps     137.0 ps
-ingress input ``-max``     684.1 ps     605.2 ps
-egress output ``-max``     351.9 ps     418.0 ps
+late                       241.2 ps     158.4 ps
+early                      205.3 ps     136.2 ps
+ingress input ``-max``     686.2 ps     603.4 ps
+egress output ``-max``     349.7 ps     418.8 ps
 =========================  ===========  ===========
 
 The means are taken over the 9,922 registers (the SRAMs left out) on the final
 layout with its extracted parasitics, one corner a session, from an ideal edge
 at ``clk`` as the Liberty views are written. The clock-skew figures above
 include the BUFx4 that the block's own constraints put on ``clk``, which adds
-25.8 ps at SS and 12.0 ps at FF. A single late figure for all four delays would
-leave input hold and output setup 36.0 ps optimistic at SS.
+25.7 ps at SS and 12.1 ps at FF. A single late figure for all four delays would
+leave input hold and output setup 35.9 ps optimistic at SS.
 
 ``make check-handoff-sdc`` reads each file in a fresh session on a top that
 holds only the macro's Liberty view of the corner. Every query matched,
@@ -204,15 +230,19 @@ register chosen on the extracted clock tree and without the reconvergence
 credit that it shares with the port registers (9 to 17 ps on the outputs),
 which no register outside the macro can have.
 
-======  =====  =======  ==============================================
-corner  ports  figures  largest difference (hand-off less block)
-======  =====  =======  ==============================================
-SS      223    856      -3.63 ps, ``s_axis_tready`` hold
-FF      223    856      -2.25 ps, ``s_axis_tready`` hold
-======  =====  =======  ==============================================
+======  ======  =====  =======  ==============================================
+grade   corner  ports  figures  largest difference (hand-off less block)
+======  ======  =====  =======  ==============================================
+900     SS      223    856      -1.77 ps, ``m_axis_tvalid`` hold
+900     FF      223    856      -1.17 ps, ``m_axis_tvalid`` hold
+1 GHz   SS      223    856      -1.77 ps, ``m_axis_tvalid`` hold
+1 GHz   FF      223    856      -1.17 ps, ``m_axis_tvalid`` hold
+======  ======  =====  =======  ==============================================
 
-Every figure agreed within 5 ps, the hand-off side being the smaller slack
-throughout. The setup of ``rst_n`` is not compared, for the reason given above
+Every figure agreed within 5 ps. At FF the chip keeps at least 16.8 ps of
+hold on ``s_axis_tdata``, 20.5 ps on ``m_axis_tready`` and 18.0 ps on
+``scan_in`` with launch registers at the mean clock and no wire, because the
+layout repairs the data inputs' hold 10 ps beyond the block's own bound. The setup of ``rst_n`` is not compared, for the reason given above
 for the Liberty views. The self-test refuses the FF file on the SS view (856 of
 856 figures off), files without the delays of ``m_axis_tready`` or
 ``s_axis_tready``, ``xsa.sdc`` (its reference pin matches nothing), a missing
@@ -282,33 +312,40 @@ between the chip grid and the macro.
 Power
 -----
 
-``make power-report`` writes ``build/xsa/views/xsa_power.rpt`` from the final
-layout and its extracted parasitics, with the activity of three bench runs on
-the final netlist. The figures are at TT (0.70 V, 25 C). The specification
-gives the idle and quarter-rate loads as shares of full load and names no
-corner for them, and the sign-off's power check works at the typical corner,
-so the report takes the same operating point. At SS or FF the absolute figures
-differ, and the chip must scale them for its own corners.
+``make power-report GRADE=xsa`` and ``GRADE=xsa_1ghz`` write
+``build/xsa/views/xsa_power.rpt`` (900 MHz) and ``xsa_1ghz_power.rpt`` (1 GHz)
+from the final layout and its extracted parasitics, with the activity of three
+bench runs on the final netlist at the grade's period. The figures are at TT
+(0.70 V, 25 C). The specification gives the idle and quarter-rate loads as
+shares of full load and names no corner for them, and the sign-off's power
+check works at the typical corner, so the report takes the same operating
+point. At SS or FF the absolute figures differ, and the chip must scale them
+for its own corners.
 
-==================  ===============  ==============  ============  ==================
-run                 standard cells   of which clock  SRAMs         share of sustained
-                                                     (estimate)    (standard cells)
-==================  ===============  ==============  ============  ==================
-sustained           30.36 mW         6.42 mW         18.05 mW      100%
-quarter rate        8.29 mW          2.13 mW         17.90 mW      27.3% (limit 40%)
-idle                0.79 mW          0.65 mW         17.85 mW      2.6% (limit 15%)
-==================  ===============  ==============  ============  ==================
+============  =====  ===============  ==============  ============  ==================
+run           grade  standard cells   of which clock  SRAMs         share of sustained
+                                                      (estimate)    (standard cells)
+============  =====  ===============  ==============  ============  ==================
+sustained     900    29.87 mW         5.93 mW         18.09 mW      100%
+quarter rate  900    8.17 mW          2.00 mW         17.91 mW      27.4% (limit 40%)
+idle          900    0.80 mW          0.64 mW         17.85 mW      2.7% (limit 15%)
+sustained     1 GHz  33.18 mW         6.59 mW         19.99 mW      100%
+quarter rate  1 GHz  9.07 mW          2.22 mW         19.80 mW      27.3% (limit 40%)
+idle          1 GHz  0.87 mW          0.71 mW         19.73 mW      2.6% (limit 15%)
+============  =====  ===============  ==============  ============  ==================
 
 Each run's activity covers its measurement window as printed by the bench on
 the RTL, and every pin of the netlist is annotated from it. Leakage of the
 standard cells is 0.10 mW. The SRAM figures rest on the kit's SRAM view, whose
 clock pin draws the same energy at every edge, so the SRAMs seem to draw
 nearly the same power at every load. The ratios are therefore taken over the
-standard cells. The sign-off's own power figure for its workload is 53.2 mW,
-of which the SRAMs take 28.5 mW. Of these, 18.0 mW is what the SRAM view
-charges, as in the power report, and 10.5 mW is the 1.5 mW for each SRAM that
-the specification budgets and the sign-off adds on top. The chip's power
-budget should take the 28.5 mW until a real SRAM's figures replace both.
+standard cells. The sign-off's own power figure for its workload is 52.7 mW
+at 900 MHz and 57.3 mW at 1 GHz, of which the SRAMs take 28.5 and 30.4 mW.
+Of these, 18.0 and 19.9 mW are what the SRAM view charges, as in the power
+report, and 10.5 mW is the 1.5 mW for each SRAM that the specification budgets
+and the sign-off adds on top, at both grades. The chip's power budget should
+take these figures until a real SRAM's figures replace both; at 1 GHz the
+1.5 mW is the 900 MHz estimate, not scaled.
 
 Hand-off views
 --------------
@@ -330,11 +367,14 @@ view                       contents
 ``xsa_scan_chains.txt``    the chains in order, with the polarity at every stage
 ``xsa_ss.spef``,           parasitics at each corner
 ``xsa_ff.spef``
-``xsa_ss.sdc``,            the hand-off constraints at each corner, on the
-``xsa_ff.sdc``             macro's ports alone
-``xsa.sdc``                the block's own functional constraints, which refer
-                           to a register clock pin inside the block
-``xsa_power.rpt``          power at TT of the sustained, quarter-rate and idle runs
+``xsa_ss.sdc``,            the hand-off constraints of the 900 MHz grade at each
+``xsa_ff.sdc``             corner, on the macro's ports alone
+``xsa_1ghz_ss.sdc``,       the same for the 1 GHz grade
+``xsa_1ghz_ff.sdc``
+``xsa.sdc``                the block's own functional constraints at 1.000 ns,
+                           which refer to a register clock pin inside the block
+``xsa_power.rpt``,         power at TT of the sustained, quarter-rate and idle
+``xsa_1ghz_power.rpt``     runs, at 900 MHz and 1 GHz
 =========================  ==========================================================
 
 Each Liberty view and hand-off SDC is written in a session of its own with one
@@ -357,11 +397,14 @@ layout. Every figure that rests on it is an estimate:
 Known weaknesses
 ----------------
 
-- The SRAM inputs still carry 223 hold buffers. The SRAM branch arrives 29 to
-  39 ps before the registers' mean at FF, less than the 60 ps that a bare
-  register-to-pin path needs against the view's 50 ps of hold.
-- The worst setup paths lose 8 to 28 ps net to the clock, the early and late
+- The north SRAM row arrives 33 to 34 ps before the registers' mean at FF,
+  less than the 58 ps that a bare register-to-pin path needs against the
+  view's 50 ps of hold; the write paths' own delay covers the rest, and no SRAM
+  input has a hold buffer.
+- The worst setup paths lose 32 to 35 ps net to the clock, the early and late
   reading of the tree that their ends do not share.
+- ``s_axis_tready`` is driven through two small inverters and leaves the
+  block 134 ps later at SS than in release 1.1, well inside its budget.
 - Two control mutants survive the bench (a clock-gate enable term in the
   softmax and the load enable of ``query_scale_q`` in the sequencer). Neither
   was shown at the pins.
