@@ -166,8 +166,9 @@ mean, with the BUFx4     266.9 ps     170.5 ps
 port registers, mean     264.5 ps     169.8 ps
 spread, all registers    29.5 ps      21.6 ps
 spread, port registers   13.5 ps      11.4 ps
-=======================  ===========  =========== Both
-stream ports are register slices, so no path runs through the macro from one
+=======================  ===========  ===========
+
+Both stream ports are register slices, so no path runs through the macro from one
 port to another.
 
 Points to note:
