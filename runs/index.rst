@@ -138,8 +138,8 @@ stage does not give the figure.
      - -
      - 20,232
    * - r15 release 2.0, 1 GHz grade
-     - 3264153 (layout), 0778385 (records)
-     - GDS, SIGNOFF PASS at 1.000 and 1.111 ns
+     - 3264153 (layout), 0778385 (make signoff), 569d75b (--release)
+     - GDS, SIGNOFF PASS at 1.000 and 1.111 ns, three times each
      - +57.6 (1 GHz), +168.6 (900 MHz)
      - 0
      - +8.9 (FF)

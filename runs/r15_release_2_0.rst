@@ -159,6 +159,26 @@ at SS, inside the sign-off's 30 ps window. The SRAM and IR figures at 1 GHz
 rest on the specification's 1.5 mW per SRAM, an estimate for 900 MHz that is
 not scaled to the faster clock (review D46).
 
+Clean clone and release
+-----------------------
+
+``make signoff`` from a clean clone of commit 0778385 (a clone beside the
+locked limits, empty build folder) rebuilt the layout, whose final DEF was
+byte-identical to the one above (sha1 ebbe64bf), and ran both sign-offs with
+the own checks, the drop-in checks and both power reports beside them. It
+exited 0::
+
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_dropin: PASS register means within 5 ps of the reference, SRAM pins 29 to 75 ps ahead at FF
+    LEF DROP-IN PASS: 227 pins, 44 obstruction shapes identical
+
+Its power reports equal those above. ``signoff run --release`` of both
+configurations on that build at commit 569d75b gave::
+
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Worst setup paths at 1.000 ns
 -----------------------------
 
