@@ -595,7 +595,12 @@ def check(args):
                 break
         if chain["flops"] and fnmatch.fnmatchcase(chain["flops"][-1], sync_pattern):
             faults.append(f"chain {chain['index']} ends on the synchronizer flop {chain['flops'][-1]}")
-    scan_flops = {name for name, cell in masters.items() if cell.startswith("SDFH")}
+    # Spare flops stay out of the chains: their clock is tied low until a fix in metal uses them.
+    if "spare_prefix" not in settings:
+        raise KeyError("settings have no spare_prefix")
+    spare_pattern = f"{settings['spare_prefix']}_*"
+    scan_flops = {name for name, cell in masters.items()
+                  if cell.startswith("SDFH") and not fnmatch.fnmatchcase(name, spare_pattern)}
     if scan_flops - seen:
         faults.append(f"{len(scan_flops - seen)} scan flops are in no chain, such as {sorted(scan_flops - seen)[0]}")
 

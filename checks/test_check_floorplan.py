@@ -94,6 +94,15 @@ def chain_ends_on_sync(text, settings_text, chains_text):
     return text, settings_text, "\n".join(lines) + "\n"
 
 
+def flop_left_out(text, settings_text, chains_text):
+    lines = chains_text.splitlines()
+    first = next(i for i, line in enumerate(lines) if line.startswith("chain "))
+    header = lines[first].split()
+    lines[first] = " ".join(header[:-1] + [str(int(header[-1]) - 1)])
+    del lines[first + 1]
+    return text, settings_text, "\n".join(lines) + "\n"
+
+
 def layers_too_high(text, settings_text, chains_text):
     return text, re.sub(r"^set signal_layers \S+", "set signal_layers M2-M8", settings_text, flags=re.M), chains_text
 
@@ -107,6 +116,7 @@ CASES = [
     (route_in_window, "lie in the access window"),
     (chains_unbalanced, "scan chains are unbalanced"),
     (chain_ends_on_sync, "ends on the synchronizer flop"),
+    (flop_left_out, "scan flops are in no chain"),
     (layers_too_high, "signal_layers M2-M8 go above M7"),
 ]
 

@@ -282,6 +282,143 @@ foreach piece $pieces {
 puts "tap rule: [llength $pieces] row pieces, [dict size $taps_at] rows with taps, $untapped wells out of reach"
 if {$untapped > 0} { error "$untapped row wells lack a tap within $tap_rule um" }
 
+# SPARE CELLS
+# Clusters of spare gates sit on a regular grid as fixed cells, so that a later fix can be
+# made in metal alone. A grid point in a macro, its halo, a channel or the keep-out moves to
+# the nearest free stretch of row within spare_reach, or is dropped. Every input is tied low
+# by a tie cell of the cluster, so the spares draw leakage only, and the outputs stay open.
+set spare_masters {}
+set spare_width 0
+foreach {kind name} $spare_cells {
+  set master [[ord::get_db] findMaster ${name}_$spare_flavor]
+  if {$master eq "NULL"} { error "no master ${name}_$spare_flavor for the spare cells" }
+  lappend spare_masters $kind $master
+  incr spare_width [$master getWidth]
+}
+set spare_blocked $channels
+foreach name $sram_names {
+  lassign $sram_box($name) bx1 by1 bx2 by2
+  lappend spare_blocked [list [expr {$bx1 - $macro_halo}] [expr {$by1 - $macro_halo}] \
+    [expr {$bx2 + $macro_halo}] [expr {$by2 + $macro_halo}]]
+}
+lappend spare_blocked $keepout
+
+# Taken stretches of each row (taps and blocked areas) in dbu. Only the taps are placed yet.
+set tap_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} { continue }
+  set box [$inst getBBox]
+  dict lappend tap_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_stretches {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set taken {}
+  foreach area $spare_blocked {
+    if {[boxes_overlap $area [box_microns $box]]} {
+      lappend taken [list [expr {round([lindex $area 0] * $dbu)}] [expr {round([lindex $area 2] * $dbu)}]]
+    }
+  }
+  if {[dict exists $tap_spans [$box yMin]]} {
+    set taken [concat $taken [dict get $tap_spans [$box yMin]]]
+  }
+  lappend row_stretches [list $row $taken]
+}
+
+proc spare_spot {centre_x centre_y} {
+  global row_stretches spare_width spare_reach dbu
+  set step [[[lindex [lindex $row_stretches 0] 0] getSite] getWidth]
+  set want_x [expr {round($centre_x * $dbu) - $spare_width / 2}]
+  set want_y [expr {round($centre_y * $dbu)}]
+  set reach [expr {round($spare_reach * $dbu)}]
+  set best {}
+  foreach entry $row_stretches {
+    lassign $entry row taken
+    set box [$row getBBox]
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($row_y - $want_y) > $reach} { continue }
+    set starts [list $want_x [$box xMin] [expr {[$box xMax] - $spare_width}]]
+    foreach span $taken {
+      lappend starts [lindex $span 1] [expr {[lindex $span 0] - $spare_width}]
+    }
+    foreach start $starts {
+      set start [expr {[$box xMin] + (($start - [$box xMin] + $step - 1) / $step) * $step}]
+      set end [expr {$start + $spare_width}]
+      if {$start < [$box xMin] || $end > [$box xMax]} { continue }
+      set clear 1
+      foreach span $taken {
+        if {$start < [lindex $span 1] && $end > [lindex $span 0]} { set clear 0; break }
+      }
+      if {!$clear} { continue }
+      set cost [expr {abs($start - $want_x) + abs($row_y - $want_y)}]
+      if {$cost <= $reach && ($best eq {} || $cost < [lindex $best 0])} {
+        set best [list $cost $row $start]
+      }
+    }
+  }
+  return $best
+}
+
+lassign $spare_pitch pitch_x pitch_y
+lassign $spare_first first_x first_y
+set spare_count 0
+set spare_dropped 0
+set spare_moved 0.0
+for {set column 0} {$first_x + $column * $pitch_x < $core_width} {incr column} {
+  for {set row_index 0} {$first_y + $row_index * $pitch_y < $core_height} {incr row_index} {
+    set spot [spare_spot [expr {$first_x + $column * $pitch_x}] [expr {$first_y + $row_index * $pitch_y}]]
+    if {$spot eq {}} { incr spare_dropped; continue }
+    lassign $spot cost row x
+    set spare_moved [expr {max($spare_moved, $cost / double($dbu))}]
+    set y [[$row getBBox] yMin]
+    set cluster ${spare_prefix}_${column}_${row_index}
+    set counts [dict create]
+    set members {}
+    foreach {kind master} $spare_masters {
+      dict incr counts $kind
+      set inst [odb::dbInst_create $block $master ${cluster}_$kind[expr {[dict get $counts $kind] - 1}]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend members $inst
+      set x [expr {$x + [$master getWidth]}]
+    }
+    # The row's stretch is now taken.
+    set index [lsearch -exact -index 0 $row_stretches $row]
+    set entry [lindex $row_stretches $index]
+    lset row_stretches $index 1 [concat [lindex $entry 1] [list [list [expr {$x - $spare_width}] $x]]]
+
+    # Each tie cell holds an equal share of the inputs.
+    set ties [lsearch -all -inline -glob [lmap inst $members {$inst getName}] *_tie*]
+    set inputs {}
+    foreach inst $members {
+      if {[string match *_tie* [$inst getName]]} { continue }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend inputs $iterm }
+      }
+    }
+    set share [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
+    set tie_index 0
+    foreach tie $ties {
+      # The repairs would give each input a tie cell of its own outside the cluster.
+      set net [odb::dbNet_create $block ${tie}_low]
+      set tie_inst [$block findInst $tie]
+      foreach iterm [$tie_inst getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+      }
+      foreach iterm [lrange $inputs [expr {$tie_index * $share}] [expr {($tie_index + 1) * $share - 1}]] {
+        $iterm connect $net
+      }
+      $net setDoNotTouch 1
+      incr tie_index
+    }
+    foreach inst $members { $inst setDoNotTouch 1 }
+    incr spare_count
+  }
+}
+puts [format "spare cells: %d clusters of %d cells, %.3f um wide, %d grid points dropped, moved %.2f um at most" \
+  $spare_count [expr {[llength $spare_masters] / 2}] [microns $spare_width] $spare_dropped $spare_moved]
+
 # PINS
 # Vertical edges take the horizontal layers (M4, M6) and the south edge a vertical one (M5).
 set south_pins {}

@@ -59,8 +59,36 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# The spare flip-flops have their clock tied low and are left out of the count, since
+# they join the design only by a fix in metal. Any other pin that check_setup lists fails.
 proc require_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]} {
+  global pnr_dir spare_prefix
+  file mkdir $pnr_dir/reports
+  set report $pnr_dir/reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set faults 0
+  set spares 0
+  set message {}
+  set listed 0
+  foreach line [concat $lines [list {}]] {
+    if {[regexp {^\s+(\S+)} $line -> object]} {
+      incr listed
+      if {[string match ${spare_prefix}_* $object]} { incr spares } else { incr faults }
+      continue
+    }
+    if {$message ne {} && $listed == 0} {
+      puts "check_setup: $message (no pins listed)"
+      incr faults
+    }
+    set message [string trim $line]
+    set listed 0
+  }
+  puts "check_setup: $spares spare flip-flop pins left out, $faults other findings"
+  if {$faults > 0} {
+    puts [join $lines "\n"]
     error "check_setup: the constraints leave endpoints untimed"
   }
 }

@@ -45,16 +45,35 @@ proc serpentine {x y} {
   return [expr {$row * 2 * $die_width + ($row % 2 ? $die_width - int($x) : int($x))}]
 }
 
+# SELF-TEST
+# One functional flop takes a spare tie cell on its clock pin, and the stitch must refuse it.
+set selftest [info exists ::env(XSA_STITCH_SELFTEST)]
+if {$selftest} {
+  set victim [$block findInst {u_ingress.pending_q$_DFFE_PP_}]
+  set tie_name [lindex [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
+    ${spare_prefix}_*_tie0]] 0]
+  set tie_net [[[$block findInst $tie_name] findITerm L] getNet]
+  set clock_pin [$victim findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $tie_net
+  puts "self-test: [$victim getName] now clocked by [$tie_net getName]"
+}
+
+# Spare flops stay out of the chains. Their clock is tied low, and they join the design
+# only by a fix in metal.
 set flops {}
 set branch_sums [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} { continue }
+  if {[string match ${spare_prefix}_* [$inst getName]]} { incr spare_flops; continue }
   lassign [$inst getLocation] x y
   lassign [gate_path $inst] branch group
   lappend flops [list $inst $branch $group [serpentine $x $y]]
   dict lappend branch_sums $branch [list $x $y]
 }
 set count [llength $flops]
+puts "scan stitch: $spare_flops spare flops left out"
 if {$count < $scan_chain_count} { error "only $count scan flops" }
 
 # FLOPS BY GATE
@@ -213,4 +232,5 @@ foreach members $chains {
 
 global_connect
 require_constrained
+if {$selftest} { error "self-test: the stitch took a flop whose clock is tied low" }
 save_stage scan_stitch

@@ -49,6 +49,19 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_rule 30.0
 
+# SPARE CELLS
+# One cluster a grid point, in one row, kind and master in order. The first column's west
+# edge meets the east edge of the south escape channel (139.75 um).
+set spare_prefix u_spare
+set spare_cells {inv INVx1 inv INVx2 buf BUFx2 buf BUFx2 nand NAND2x1 nand NAND2x2 nor NOR2x1 nor NOR2x2 ao AO21x1 oa OA21x2 sel AO22x1 xor XOR2x1 flop SDFHx1 tie TIELOx1 tie TIELOx1}
+set spare_flavor ASAP7_75t_L
+set spare_pitch {26.0 18.9}
+set spare_first {13.15 9.45}  ;# centre of cluster 0_0
+set spare_reach 10.0
+set spare_register_reach 25.0
+set spare_share_min 0.5  ;# percent of the standard-cell area
+set spare_share_max 2.0
+
 # POWER
 set macro_pin_layer M4
 set block_pin_layer M7
