@@ -14,6 +14,7 @@ set sram_pins {}
 set clock_pin [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
+  if {[string match $spare_pattern [get_full_name $cell]]} { continue }
   dict set clock_pin [get_full_name $cell] $pin
   if {[string match fakeram7_* [get_property $cell ref_name]]} {
     lappend sram_pins $pin

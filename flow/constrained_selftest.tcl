@@ -16,6 +16,7 @@ set tie_name [lindex [lsort [lsearch -all -inline -glob [lmap inst [$block getIn
 set tie_net [[[$block findInst $tie_name] findITerm L] getNet]
 set clock_pin [$victim findITerm CLK]
 $clock_pin disconnect
+$tie_net setDoNotTouch 0
 $clock_pin connect $tie_net
 if {![catch {require_constrained} message]} {
   error "self-test: [$victim getName] with its clock tied low passed"

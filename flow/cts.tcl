@@ -228,11 +228,12 @@ proc build_feed {tap_net repeaters} {
 # and the FF late arrival is the early one scaled by clock_late_over_early_ff.
 set late_over_early $clock_late_over_early_ff
 proc register_clock_pins {} {
-  global sram_master
+  global sram_master spare_prefix
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getName] eq $sram_master} { continue }
+    if {[string match ${spare_prefix}_* [$inst getName]]} { continue }
     if {[$inst findITerm CLK] eq "NULL"} { continue }
     lappend pins [get_pins [$inst getName]/CLK]
   }

@@ -176,7 +176,7 @@ proc report_stage {stage} {
 # The timer gives one late and one early arrival a pin, the slow corner's with the late
 # derate and the fast corner's with the early one.
 proc report_register_clocks {stage} {
-  global sram_master
+  global sram_master spare_prefix
   set late {}
   set early {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -188,6 +188,7 @@ proc report_register_clocks {stage} {
       continue
     }
     if {![$master isSequential] || [string match ICG* [$master getName]]} { continue }
+    if {[string match ${spare_prefix}_* [$inst getName]]} { continue }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} { continue }
     set pin [get_pins [$inst getName]/CLK]

@@ -55,6 +55,7 @@ if {$selftest} {
   set tie_net [[[$block findInst $tie_name] findITerm L] getNet]
   set clock_pin [$victim findITerm CLK]
   $clock_pin disconnect
+  $tie_net setDoNotTouch 0
   $clock_pin connect $tie_net
   puts "self-test: [$victim getName] now clocked by [$tie_net getName]"
 }

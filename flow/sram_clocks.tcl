@@ -9,6 +9,7 @@ set registers {}
 set srams {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
+  if {[string match $spare_pattern [get_full_name $cell]]} { continue }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} { error "no clock arrival at [get_full_name $pin]" }
   if {[string match fakeram7_* [get_property $cell ref_name]]} {

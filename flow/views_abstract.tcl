@@ -163,9 +163,13 @@ proc trace_back {net} {
   }
 }
 
+# Spare flops are in no chain, since their clock is tied low until a fix in metal.
 set flop_by_name [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} { dict set flop_by_name [string map {\\ {}} [$inst getName]] $inst }
+  if {[$inst findITerm SI] eq "NULL"} { continue }
+  if {[string match ${spare_prefix}_* [$inst getName]]} { incr spare_flops; continue }
+  dict set flop_by_name [string map {\\ {}} [$inst getName]] $inst
 }
 set file [open $pnr_dir/${design}_scan_chains.txt]
 set chain_lines [split [string trim [read $file]] \n]
@@ -220,5 +224,6 @@ foreach entry $chains {
   puts "scan view: chain $chain, $length flops, scan_out [expr {$inversions % 2 ? "inverted" : "true"}]"
 }
 close $file
-puts "scan view: $chained flops, $scan_buffers buffers and $scan_inverters inverters between them"
+puts "scan view: $chained flops, $scan_buffers buffers and $scan_inverters inverters between them,\
+  $spare_flops spare flops left out"
 if {$chained != [dict size $flop_by_name]} { error "$chained flops in chains, [dict size $flop_by_name] scan flops" }

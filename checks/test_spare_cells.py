@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CHECK = Path(__file__).with_name("spare_cells.py")
+
+
+def run_check(def_file, settings):
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--settings", str(settings)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def first_cluster(text):
+    return re.search(r"^\s*- (u_spare_\d+_\d+)_inv0 ", text, re.M).group(1)
+
+
+# BAD INPUTS
+def kind_missing(text, settings_text):
+    cluster = first_cluster(text)
+    return re.sub(rf"^\s*- {cluster}_xor0 .*\n", "", text, count=1, flags=re.M), settings_text
+
+
+def input_untied(text, settings_text):
+    cluster = first_cluster(text)
+    return text.replace(f"( {cluster}_nand0 A ) ", "", 1), settings_text
+
+
+def output_used(text, settings_text):
+    cluster = first_cluster(text)
+    return text.replace(f"( {cluster}_tie0 L )", f"( {cluster}_tie0 L ) ( {cluster}_inv0 Y )", 1), settings_text
+
+
+def spare_not_fixed(text, settings_text):
+    cluster = first_cluster(text)
+    return re.sub(rf"^(\s*- {cluster}_buf0 \S+ \+ )FIXED", r"\g<1>PLACED", text, count=1, flags=re.M), settings_text
+
+
+def spare_in_halo(text, settings_text):
+    sram = re.search(r"^\s*- \S+ fakeram7_64x256 \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    cluster = first_cluster(text)
+    return re.sub(rf"^(\s*- {cluster}_inv1 \S+ \+ FIXED \( )-?\d+ -?\d+", rf"\g<1>{sram.group(1)} {sram.group(2)}",
+                  text, count=1, flags=re.M), settings_text
+
+
+def wrong_name(text, settings_text):
+    cluster = first_cluster(text)
+    return text.replace(f"{cluster}_oa0", f"{cluster}_spareoa", 2), settings_text
+
+
+def registers_out_of_reach(text, settings_text):
+    return text, re.sub(r"^set spare_register_reach \S+", "set spare_register_reach 5.0", settings_text, flags=re.M)
+
+
+def share_too_small(text, settings_text):
+    return text, re.sub(r"^set spare_share_min \S+", "set spare_share_min 1.5", settings_text, flags=re.M)
+
+
+CASES = [
+    (kind_missing, "not the set in the settings"),
+    (input_untied, "not on a tie of its cluster"),
+    (output_used, "drives"),
+    (spare_not_fixed, "is not a fixed cell"),
+    (spare_in_halo, "lies in the halo of"),
+    (wrong_name, "does not follow"),
+    (registers_out_of_reach, "from the nearest complete cluster"),
+    (share_too_small, "of the standard-cell area, outside"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    code, output = run_check(args.def_file, args.settings)
+    if code != 0:
+        print(output)
+        print("selftest: FAIL, the check does not pass the layout, so bad inputs prove nothing")
+        return 1
+    print("selftest: the layout passes")
+
+    text = Path(args.def_file).read_text()
+    settings_text = Path(args.settings).read_text()
+    failures = 0
+    for make_bad, expected in CASES:
+        bad_def, bad_settings = make_bad(text, settings_text)
+        if (bad_def, bad_settings) == (text, settings_text):
+            print(f"selftest: FAIL {make_bad.__name__} changed nothing")
+            failures += 1
+            continue
+        def_path = work / f"spares_{make_bad.__name__}.def"
+        settings_path = work / f"spares_{make_bad.__name__}.settings.tcl"
+        def_path.write_text(bad_def)
+        settings_path.write_text(bad_settings)
+        code, output = run_check(def_path, settings_path)
+        if code != 0 and expected in output:
+            print(f"selftest: {make_bad.__name__} is refused ({expected})")
+        else:
+            print(output)
+            print(f"selftest: FAIL {make_bad.__name__} exit {code}, wanted a fault with '{expected}'")
+            failures += 1
+        def_path.unlink()
+    print(f"selftest: {'FAIL' if failures else 'PASS'} ({len(CASES) - failures} of {len(CASES)} bad inputs refused)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
