@@ -10,7 +10,8 @@ LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
 PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
-.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest cts route final gds views \
+.PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest check-spares check-spares-selftest \
+  scan-stitch-selftest constrained-selftest cts route final gds views \
   check-views check-views-selftest check-lef check-lef-selftest check-pins check-pins-selftest check-liberty check-liberty-selftest \
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
   hold-gap-selftest sram-clocks clock-dropin clock-dropin-selftest release11-lef lef-dropin lef-dropin-selftest pin-plan
@@ -78,9 +79,16 @@ $(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa
 # Each Liberty view and hand-off SDC is written in a session with its corner alone, and the
 # corner-free views in one of their own.
 HANDOFF_SDCS := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_ss.sdc $(VIEWS_DIR)/$(grade)_ff.sdc)
-VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt \
+VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt $(VIEWS_DIR)/xsa_spares.txt \
   $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef $(HANDOFF_SDCS)
 views: $(VIEW_FILES)
+
+# The spare list (instance, cell, place, cluster) is taken from the final DEF, which the
+# check also holds to the clusters' rules.
+$(VIEWS_DIR)/xsa_spares.txt: $(call content,$(PNR_DIR)/xsa_final.def checks/spare_cells.py flow/settings.tcl)
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_final.def --settings flow/settings.tcl --list $@ \
+	  || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
 $(VIEWS_DIR)/xsa_ff.spef: $(VIEWS_DIR)/xsa_ff.lib
@@ -156,6 +164,29 @@ check-floorplan: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
 check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
 	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
 	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
+
+# SPARE CELLS
+check-spares: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl
+
+check-spares-selftest: $(PNR_DIR)/xsa_placed.def
+	$(PYTHON) checks/test_spare_cells.py --def $(PNR_DIR)/xsa_placed.def --settings flow/settings.tcl \
+	  --work $(PNR_SELFTEST_DIR)
+
+# The stitch and the endpoint check leave the spare flops out, and must still refuse a
+# functional flop whose clock is tied low. The stitch's self-test writes no database.
+scan-stitch-selftest: $(PNR_DIR)/xsa_global_place.odb
+	@mkdir -p $(PNR_SELFTEST_DIR)
+	! XSA_STITCH_SELFTEST=1 $(LAYPNR) -log $(PNR_SELFTEST_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
+	@grep -q 'clock of .* comes from TIELO' $(PNR_SELFTEST_DIR)/scan_stitch.log \
+	  || { tail -n 20 $(PNR_SELFTEST_DIR)/scan_stitch.log; echo "scan stitch self-test: FAIL"; exit 1; }
+	@echo "scan stitch self-test: passed, a functional flop clocked by a tie cell is refused"
+
+constrained-selftest: $(PNR_DIR)/xsa_placed.odb
+	@mkdir -p $(PNR_SELFTEST_DIR)
+	$(LAYPNR) -log $(PNR_SELFTEST_DIR)/constrained.log flow/constrained_selftest.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_SELFTEST_DIR)/constrained.log; exit 1; }
+	@grep '^self-test: passed' $(PNR_SELFTEST_DIR)/constrained.log
 
 # VIEW CHECKS
 # The abstract is read back beside the technology LEF, and the keep-out taken from the final DEF.
