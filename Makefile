@@ -63,7 +63,7 @@ early: place
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$grade || exit 1; done
 
-check: check-floorplan check-floorplan-selftest
+check: check-floorplan check-floorplan-selftest check-spares check-spares-selftest scan-stitch-selftest constrained-selftest
 
 # README PICTURE
 # Generated from the final layout by make picture-final, reduced for the README.
