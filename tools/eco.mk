@@ -1,0 +1,91 @@
+# METAL-ONLY ECO
+# The start folder is no prerequisite, because its rules would rebuild the main layout.
+# The record of its DEF's sha1 stands for it, and the stage stops on a start that no
+# longer matches.
+METAL_ECO_START ?= $(PNR_DIR)
+METAL_ECO_NAME ?= trial
+METAL_ECO_LIST ?= eco/$(METAL_ECO_NAME).conn
+METAL_ECO_RECORD ?= eco/$(METAL_ECO_NAME).sha1
+METAL_ECO_DIR ?= build/xsa/eco/$(METAL_ECO_NAME)
+METAL_ECO_THREADS ?= 3
+METAL_ECO_CORES ?= 8-10
+LAYPNR_METAL_ECO = taskset -c $(METAL_ECO_CORES) laypnr -threads $(METAL_ECO_THREADS) -no_splash -exit
+
+.PHONY: metal-eco metal-eco-selftest
+
+# Arguments: target, start folder, connection list, start record, output folder.
+# A failed run leaves no database behind, so nothing later is made from an older one.
+define metal_eco
+.PHONY: $(1) $(1)-gds $(1)-views
+$(1): $(1)-gds $(1)-views
+$(1)-gds: $(5)/xsa_final.gds
+
+$(5)/xsa_final.odb: $(call content,$(3) $(4) flow/metal_eco.tcl $(PNR_LATE_COMMON))
+	@mkdir -p $(5)
+	rm -f $(5)/xsa_final.*
+	XSA_ECO_START=$(2) XSA_ECO_LIST=$(3) XSA_ECO_RECORD=$(4) XSA_PNR_DIR=$(5) XSA_THREADS=$(METAL_ECO_THREADS) \
+	  $(LAYPNR_METAL_ECO) -log $(5)/metal_eco.log flow/metal_eco.tcl > /dev/null \
+	  || { tail -n 30 $(5)/metal_eco.log; rm -f $$@; exit 1; }
+	@grep '^metal eco\|^metal_eco\|^check_drc' $(5)/metal_eco.log
+
+$(5)/xsa_final.def $(5)/xsa_final.spef $(5)/xsa_final.v $(5)/xsa_scan_chains.txt: $(5)/xsa_final.odb
+
+$(5)/xsa_final.gds: $(call content,$(5)/xsa_final.odb $(5)/xsa_final.def flow/stream.py)
+	taskset -c $(METAL_ECO_CORES) klayout -zz -r flow/stream.py \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(5)/xsa_final.def -rd gds_file=$$@ \
+	  > $(5)/stream.log 2>&1 || { tail -n 20 $(5)/stream.log; rm -f $$@; exit 1; }
+
+$(1)-views: $(addprefix $(5)/views/,xsa.lef xsa.v xsa.sdc xsa_scan_chains.txt xsa_ss.lib xsa_ff.lib \
+  $(foreach grade,$(GRADES),$(grade)_ss.sdc $(grade)_ff.sdc))
+
+$(5)/views/xsa_%.lib: $(call content,$(5)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(5)/views
+	XSA_VIEW_CORNER=$$(shell echo $$* | tr a-z A-Z) XSA_PNR_DIR=$(5) XSA_VIEWS_DIR=$(5)/views XSA_THREADS=$(METAL_ECO_THREADS) \
+	  $(LAYPNR_METAL_ECO) -log $(5)/views/views_$$*.log flow/views.tcl > /dev/null \
+	  || { tail -n 30 $(5)/views/views_$$*.log; rm -f $$@; exit 1; }
+
+$(5)/views/xsa.v $(5)/views/xsa.sdc $(5)/views/xsa_scan_chains.txt: $(5)/views/xsa.lef
+
+$(5)/views/xsa.lef: $(call content,$(5)/xsa_final.odb $(5)/xsa_final.spef $(5)/xsa_scan_chains.txt \
+  flow/views_abstract.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(5)/views
+	XSA_PNR_DIR=$(5) XSA_VIEWS_DIR=$(5)/views XSA_THREADS=$(METAL_ECO_THREADS) \
+	  $(LAYPNR_METAL_ECO) -log $(5)/views/views_abstract.log flow/views_abstract.tcl > /dev/null \
+	  || { tail -n 30 $(5)/views/views_abstract.log; rm -f $$@; exit 1; }
+	@grep '^abstract: [0-9]\|^scan view: [0-9]' $(5)/views/views_abstract.log
+
+$(foreach tag,ss ff,$(eval $(call metal_eco_handoff,$(5),$(tag))))
+endef
+
+# Arguments: output folder, corner tag. The stem is the grade.
+define metal_eco_handoff
+$(1)/views/%_$(2).sdc: $(call content,$(1)/xsa_final.odb $(1)/xsa_final.spef flow/views_handoff.tcl \
+  $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+	@mkdir -p $(1)/views
+	FUNC_PERIOD=$$(GRADE_PERIOD_$$*) XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_PNR_DIR=$(1) \
+	  XSA_VIEWS_DIR=$(1)/views XSA_HANDOFF_FILE=$$@ XSA_THREADS=$(METAL_ECO_THREADS) \
+	  $(LAYPNR_METAL_ECO) -log $(1)/views/handoff_$$*_$(2).log flow/views_handoff.tcl > /dev/null \
+	  || { tail -n 30 $(1)/views/handoff_$$*_$(2).log; rm -f $$@; exit 1; }
+	@grep '^handoff' $(1)/views/handoff_$$*_$(2).log
+endef
+
+$(eval $(call metal_eco,metal-eco,$(METAL_ECO_START),$(METAL_ECO_LIST),$(METAL_ECO_RECORD),$(METAL_ECO_DIR)))
+
+# SELF-TEST
+# A register's clock pin moved from its leaf net onto the clk port's net rewires two clock
+# nets, and the stage must stop on exactly that.
+METAL_ECO_SELFTEST_DIR ?= $(METAL_ECO_DIR)/selftest
+METAL_ECO_SELFTEST_PIN ?= u_ingress.s_axis_tready$$_DFF_P_ CLK
+
+metal-eco-selftest: $(METAL_ECO_RECORD) flow/metal_eco.tcl
+	@mkdir -p $(METAL_ECO_SELFTEST_DIR)
+	rm -f $(METAL_ECO_SELFTEST_DIR)/xsa_final.*
+	printf '%s\n' '# clock pin onto the port net' 'connect $(METAL_ECO_SELFTEST_PIN) clk' > $(METAL_ECO_SELFTEST_DIR)/clock.conn
+	! XSA_ECO_START=$(METAL_ECO_START) XSA_ECO_LIST=$(METAL_ECO_SELFTEST_DIR)/clock.conn XSA_ECO_RECORD=$(METAL_ECO_RECORD) \
+	  XSA_PNR_DIR=$(METAL_ECO_SELFTEST_DIR) XSA_THREADS=$(METAL_ECO_THREADS) \
+	  $(LAYPNR_METAL_ECO) -log $(METAL_ECO_SELFTEST_DIR)/metal_eco.log flow/metal_eco.tcl > /dev/null
+	@grep '^metal eco: .* nets rewired' $(METAL_ECO_SELFTEST_DIR)/metal_eco.log
+	@grep -q 'clock nets rewired: ' $(METAL_ECO_SELFTEST_DIR)/metal_eco.log \
+	  || { tail -n 20 $(METAL_ECO_SELFTEST_DIR)/metal_eco.log; echo "metal-eco-selftest: the stage failed for another reason"; exit 1; }
+	@test ! -e $(METAL_ECO_SELFTEST_DIR)/xsa_final.odb
+	@echo "metal-eco-selftest: the stage refuses a list that rewires clock nets"
