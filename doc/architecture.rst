@@ -665,3 +665,88 @@ Physical changes
   delay").
 - The view scripts read the extracted parasitics ahead of the constraints, so
   that their reference register is chosen on the extracted tree.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 puts clusters of spare gates into the base layers, so that a fix
+found after the chip's base masks are made can be built in metal alone. The
+drop-in of release 2.0 holds: outline, keep-out, pins, SRAMs and their places,
+``LANES`` = 2 and the registers' mean clock arrival. The RTL does not change.
+
+Clusters
+~~~~~~~~
+
+Each cluster is one stretch of row, 6.156 um wide and 1.662 um2, with these
+cells in this order:
+
+======  ==========================  =====  ================================
+kind    cell                        count  use
+======  ==========================  =====  ================================
+inv     ``INVx1``, ``INVx2``        2      inversion, small repair
+buf     ``BUFx2``                   2      delay, fanout
+nand    ``NAND2x1``, ``NAND2x2``    2      product terms
+nor     ``NOR2x1``, ``NOR2x2``      2      sum terms
+ao      ``AO21x1``                  1      a term joined to a sum
+oa      ``OA21x2``                  1      a sum joined to a term
+sel     ``AO22x1``                  1      2:1 select with an inverter
+xor     ``XOR2x1``                  1      compare, toggle
+flop    ``SDFHx1``                  1      one register
+tie     ``TIELOx1``                 2      hold the 28 inputs low, 14 each
+======  ==========================  =====  ================================
+
+All are LVT (``_ASAP7_75t_L``). The instances are named
+``u_spare_<column>_<row>_<kind><n>`` and the tie nets
+``u_spare_<column>_<row>_tie<n>_low``. Every input, the flip-flop's clock
+included, is on a tie net of its own cluster, so the spares draw leakage only,
+and every output is open. The cells and tie nets are marked dont-touch, since
+the repairs would otherwise give each input a tie cell of its own away from
+the cluster.
+
+Grid
+~~~~
+
+The clusters are placed by ``flow/floorplan.tcl``, after the taps and before
+global placement, as fixed cells, so the logic places around them. The grid
+has a pitch of 26.0 um in x and 18.9 um (70 rows) in y, with the first centre
+at (13.15, 9.45) um, which puts the west edge of the sixth column just east of
+the south-east escape channel. A grid point whose cluster would fall in an
+SRAM, its 2 um halo, an escape channel or the keep-out moves to the nearest
+free stretch of row within 10 um, or is dropped.
+
+- Reach. In open rows the farthest point from a cluster's box is
+  (26.0 - 6.156) / 2 + 18.9 / 2 = 19.4 um along the routing axes, which
+  leaves 5.6 um of the 25 um target for the moves around obstacles. Registers
+  that the placer puts into an escape channel are up to 20 um across it from
+  the nearest cluster, so the target is held on the final placement by
+  ``checks/spare_cells.py``, not by the grid alone.
+- Count. Of 9 columns and 8 rows, 22 points fall in the SRAM rows, the
+  channels or the keep-out and are dropped, which leaves 50 clusters of 15
+  cells, 750 cells and 83.1 um2.
+- Share. The spares take 0.9% of the standard-cell area (9,137 um2 at
+  placement), inside the target of 0.5 to 2%.
+
+Scan and the flow's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops are in no scan chain, since their clock is tied low until
+a fix uses them; the interface note's scan section covers every functional
+flip-flop. The flow's scripts that meet every flip-flop leave the spare name
+pattern out and say so in their logs: the scan stitch (which traces each clock
+pin to ``clk``), the constrained-endpoint check (``check_setup -no_clock``,
+which lists the 50 spare clock pins), the floorplan check (scan flip-flops in
+no chain), the scan view, and the register clock means of the tree stage,
+the final report, the SRAM clock logs and the skew check. ``make
+scan-stitch-selftest``, ``make constrained-selftest`` and ``make
+check-floorplan-selftest`` show that a functional flip-flop clocked by a tie
+cell, or left out of the chains, still fails.
+
+Drop-in
+~~~~~~~
+
+The pin plan, the SRAM branch with a centre a row, the tree's root and the
+repair settings stay those of release 2.0, and timing, hold and the insertion
+delay are closed again on the new placement. Had the registers' mean arrival
+moved by more than 5 ps, it would be set below the root, by the sizes of the
+first level or a delay ahead of the register branch, never by the root's load
+on ``clk`` (D39).

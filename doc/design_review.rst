@@ -13,7 +13,10 @@ rows D26 to D32 from a reading of the new clock tree section of the
 architecture note against the requirements, before the layout was rebuilt.
 Rows D33 to D38 come from a reading of the release 2.0 plan for the 1 GHz
 grade, and rows D39 to D47 from a reading of the release 2.0 sections of the
-architecture note against the requirements and the interface note.
+architecture note against the requirements and the interface note. Rows D48 to
+D51 come from a reading of the plan for spare cells and a fix in metal alone
+(releases 2.1 and 2.2), with the flow's scripts and the sign-off's frozen
+check at hand.
 
 .. list-table::
    :header-rows: 1
@@ -443,4 +446,49 @@ architecture note against the requirements and the interface note.
      - minor
      - The column is power at 1 GHz and the row says what replaces what.
      - architecture note, run r14
-
+   * - D48
+     - The plan's "ECO stage" and "routed database" are the flow's post-route
+       repair (``flow/eco.tcl``, which adds, resizes and moves cells and
+       gives the FF hold margin) and the database before it and before fill.
+       A metal fix in place of that stage loses the repair, and one started
+       from the routed database, or passed through the finish stage again,
+       changes the base layers.
+     - serious
+     - The metal fix is a stage of its own after the finish stage. It reads
+       the final database after fill, which is also the start of the frozen
+       check, checks the start's DEF hash against the release's record, and
+       leaves ``flow/eco.tcl`` and the finish stage as they are.
+     - frozen check of the release 2.1 trial, run r16
+   * - D49
+     - A spare scan flip-flop with its clock tied low stops the flow at
+       placement: the scan stitch traces every clock pin to ``clk`` and
+       errors on a tie cell, the constrained-endpoint check flags the
+       unclocked register, and the floorplan check fails a scan flip-flop in
+       no chain.
+     - serious
+     - The three scripts, and the scan view and the register clock means,
+       leave the spare name pattern out with the reason, and self-tests show
+       that a functional flip-flop clocked by a tie cell or left out of the
+       chains still fails.
+     - CI's flow through placement, ``make scan-stitch-selftest``,
+       ``constrained-selftest``, ``check-floorplan-selftest``
+   * - D50
+     - The router may move neighbouring wires, the clock's among them, while
+       the frozen check compares the tree's cells, places and sinks but not
+       its wires, and the margins are thin (FF hold +8.9 ps against +5, the
+       north SRAM row 33.0 ps ahead against 29).
+     - moderate
+     - The metal fix reroutes only the nets that it touched, with the other
+       wires held, lists every net whose wiring differs from the start, and
+       fails on a clock net among them. Timing and the clock drop-in check
+       run again on its layout.
+     - the stage's net list and its self-test, clock drop-in of the release
+       2.1 trial, run r16
+   * - D51
+     - Fixed spares change the placement while the root, the SRAM branch and
+       the root's load stay, so a move of the registers' mean arrival by more
+       than 5 ps would have no remedy within the plan.
+     - minor
+     - Such a move is set below the root (first-level sizes, or a delay ahead
+       of the register branch), never by the root's load on ``clk``.
+     - ``make clock-dropin`` of release 2.1, run r16
