@@ -158,6 +158,11 @@ foreach line $lines {
   if {[$net getSigType] in {POWER GROUND}} { error "connection list line $line_number: $net_name is a supply" }
   set old [$iterm getNet]
   if {$old eq $net} { error "connection list line $line_number: $inst_name/$pin_name is on $net_name already" }
+
+  # The spares and their tie nets are dont-touch against the repairs, which the fix lifts.
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} { $object setDoNotTouch 0 }
+  }
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
     $iterm disconnect
