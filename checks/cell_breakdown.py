@@ -10,6 +10,8 @@ KINDS = [
     ("SRAMs", "master", r"^fakeram7_"),
     ("fill", "master", r"^(FILLER|DECAP)"),
     ("taps", "master", r"^TAPCELL"),
+    ("spare ties", "name", r"^u_spare_\d+_\d+_tie\d+$"),
+    ("spares", "name", r"^u_spare_\d+_\d+_[a-z]+\d+$"),
     ("registers", "master", r"^(SDF|DFF|DHL|DLL)"),
     ("clock gates", "master", r"^ICG"),
     ("clock tree", "name", r"^(clk(buf|inv|load)_|sram_clock_)"),
