@@ -41,7 +41,7 @@ GRADES := xsa xsa_1ghz
 GRADE_PERIOD_xsa := 1111
 GRADE_PERIOD_xsa_1ghz := 1000
 
-include tools/synth.mk tools/pnr.mk tools/checks.mk tools/eco.mk
+include tools/synth.mk tools/pnr.mk tools/checks.mk tools/eco.mk tools/eco_logic.mk
 
 # MODEL AND CASES
 cases:
