@@ -55,6 +55,18 @@ $(5)/views/xsa.lef: $(call content,$(5)/xsa_final.odb $(5)/xsa_final.spef $(5)/x
 	@grep '^abstract: [0-9]\|^scan view: [0-9]' $(5)/views/views_abstract.log
 
 $(foreach tag,ss ff,$(eval $(call metal_eco_handoff,$(5),$(tag))))
+
+# The clock drop-in check against release 1.1, on the mended layout.
+.PHONY: $(1)-clock-dropin
+$(1)-clock-dropin: $(5)/sram_clocks_SS.log $(5)/sram_clocks_FF.log $(5)/views/xsa_1ghz_ss.sdc $(5)/views/xsa_1ghz_ff.sdc
+	$(PYTHON) checks/clock_dropin.py --handoff $(5)/views/handoff_xsa_1ghz_ss.log $(5)/views/handoff_xsa_1ghz_ff.log \
+	  --sram $(5)/sram_clocks_SS.log $(5)/sram_clocks_FF.log $(CLOCK_DROPIN_ARGS)
+
+$(5)/sram_clocks_%.log: $(call content,$(5)/xsa_final.odb $(5)/xsa_final.spef flow/sram_clocks.tcl \
+  checks/load_design.tcl constraints/xsa_func.sdc)
+	XSA_DB=$(5)/xsa_final.odb XSA_CORNER=$$* XSA_SPEF=$(5)/xsa_final.spef $(LAYPNR_METAL_ECO) \
+	  -log $$@.tmp flow/sram_clocks.tcl > /dev/null || { tail -n 20 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
 endef
 
 # Arguments: output folder, corner tag. The stem is the grade.
@@ -70,6 +82,19 @@ $(1)/views/%_$(2).sdc: $(call content,$(1)/xsa_final.odb $(1)/xsa_final.spef flo
 endef
 
 $(eval $(call metal_eco,metal-eco,$(METAL_ECO_START),$(METAL_ECO_LIST),$(METAL_ECO_RECORD),$(METAL_ECO_DIR)))
+
+# TRIAL
+# The fix of release 2.2 on the release 2.1 layout, judged against it by the frozen check and
+# timed at both periods; it is not released. The record holds the release 2.1 final DEF.
+ECO_TRIAL_DIR := build/xsa/eco/trial
+$(eval $(call metal_eco,eco-trial,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO_TRIAL_DIR)))
+
+.PHONY: eco-trial-signoff
+eco-trial-signoff: eco-trial eco-trial-clock-dropin
+	@test -f $(ECO_SYNTH_DIR)/xsa.v || { echo "eco-trial-signoff: run make eco-synth first"; exit 1; }
+	for grade in $(GRADES); do \
+	  signoff run signoff/$${grade}_trial.toml --only frozen,equiv,timing -j 3 --out build/signoff/trial_$$grade \
+	  || exit 1; done
 
 # SELF-TEST
 # A register's clock pin moved from its leaf net onto the clk port's net rewires two clock

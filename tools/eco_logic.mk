@@ -11,8 +11,8 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_HEAD_SYNTH_DIR := $(ECO_HEAD)/synth
 ECO_CORES ?= 11-12
 ECO_THREADS ?= 2
-ECO_START_NETLIST ?= /var/cache/xsa-eco-dev/start/views/xsa.v
-ECO_CLUSTER ?= C_R
+ECO_START_NETLIST ?= build/xsa/views/xsa.v
+ECO_CLUSTER ?= 4_3
 ECO_EDITED_NETLIST := $(ECO_DIR)/xsa_edited.v
 ECO_PROVE_DIR := $(ECO_DIR)/eqcheck
 
