@@ -750,3 +750,37 @@ delay are closed again on the new placement. Had the registers' mean arrival
 moved by more than 5 ps, it would be set below the root, by the sizes of the
 first level or a delay ahead of the register branch, never by the root's load
 on ``clk`` (D39).
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix after the base masks is a stage of its own, ``flow/metal_eco.tcl``
+(``make metal-eco``), after the finish stage. ``flow/eco.tcl`` stays the
+post-route repair, which adds, resizes and moves cells and gives the FF hold
+margin (D48). The stage:
+
+- reads the final database of the layout that it mends, after fill, with its
+  SPEF, and first compares the sha1 of that layout's final DEF with the
+  release's record;
+- applies a committed list of pin connections (``net NAME`` creates a net,
+  ``connect INSTANCE PIN NET`` moves a pin onto a net), lifting the
+  dont-touch mark of the spares and tie nets that it rewires, and refuses a
+  net with two drivers or with loads and no driver;
+- compares every cell's master, place and orientation before and after, and
+  fails on any change;
+- reroutes the nets that it touched (incremental global route, the touched
+  nets' wires destroyed, detailed route) with every other wire in place;
+- compares the wires and vias of every net with the start, lists every net
+  whose wiring differs, and fails when one of them is on the clock network
+  (D50); ``make metal-eco-selftest`` shows that failure on a list that moves
+  a register's clock pin;
+- runs the finish stage's checks (antennas, placement, supplies, wiring,
+  the router's DRC and ``check_drc``) and writes the database, DEF, netlist
+  and SPEF in a build folder of its own, from which the GDS, the views and
+  the clock drop-in check are made by the main layout's scripts.
+
+A spare flip-flop can serve only a fix that joins its clock pin to a leaf of
+the tree, which rewires a clock net and is refused by the stage. The spares
+therefore serve fixes in combinational logic. A fix that needs a register
+would take the clock check of this stage and the tree's skew and hold figures
+anew.
