@@ -59,6 +59,19 @@ proc captured {command} {
 # A dump that spans no time (STA-1450) annotates nothing and leaves the
 # activity of the run read before it in place, so each read must itself
 # annotate every pin.
+proc open_outputs {} {
+  global open_output_count
+  if {![info exists open_output_count]} {
+    set open_output_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" && [$iterm isOutputSignal]} { incr open_output_count }
+      }
+    }
+  }
+  return $open_output_count
+}
+
 proc read_activity {run file scope} {
   if {[catch {captured {read_vcd -scope $scope $file}} reading]} {
     error "$run: no activity read from $file under $scope ($reading)"
@@ -78,8 +91,12 @@ proc read_activity {run file scope} {
   }
   if {$unannotated > 0} { error "$run: $unannotated pins have no activity from $file" }
   set pins [expr {$annotated + $unannotated}]
-  if {$read_pins != $pins} { error "$run: $file gave activity to $read_pins of $pins pins" }
-  return [list $read_pins $pins]
+  # The dump also holds the output pins on no net (the spares' outputs), which the
+  # annotation report leaves out.
+  if {$read_pins != $pins + [open_outputs]} {
+    error "$run: $file gave activity to $read_pins of $pins pins and [open_outputs] open outputs"
+  }
+  return [list $annotated $pins]
 }
 
 # The JSON is flat and read by pattern, because tcllib is not on every tool's path.

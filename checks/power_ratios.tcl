@@ -38,6 +38,25 @@ foreach run $runs {
   puts [format "%-10s standard cells %.3f mW, SRAMs %.3f mW (left out)" $run [expr {$cells * 1e3}] \
     [expr {$macro * 1e3}]]
   lappend figures "activity $run $file $annotated $pins"
+
+  # The spare cells are tied low, so the power report holds them to leakage alone.
+  set spares [get_cells -quiet $spare_pattern]
+  if {[llength $spares] == 0} { error "$run: no spare cells match $spare_pattern" }
+  set rows 0
+  set spare_dynamic 0.0
+  set spare_leakage 0.0
+  foreach line [split [captured {report_power -instances $spares -digits 12}] \n] {
+    if {![regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+\S+$} $line -> internal switching leakage]} {
+      continue
+    }
+    incr rows
+    set spare_dynamic [expr {$spare_dynamic + $internal + $switching}]
+    set spare_leakage [expr {$spare_leakage + $leakage}]
+  }
+  if {$rows != [llength $spares]} { error "$run: report_power gave $rows rows for [llength $spares] spare cells" }
+  puts [format "%-10s spare cells %d, leakage %.4f uW, dynamic %.4f uW" $run $rows \
+    [expr {$spare_leakage * 1e6}] [expr {$spare_dynamic * 1e6}]]
+  lappend figures [format "spares %s %d %.6e %.6e" $run $rows $spare_dynamic $spare_leakage]
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     foreach part {internal switching leakage total} {
       lappend figures "power $run $group $part [dict get $groups $group $part]"

@@ -28,7 +28,7 @@ def number(text, what):
 
 # FIGURES
 def read_figures(path):
-    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}}
+    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}, "spares": {}}
     for index, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         where = f"{path}:{index}"
@@ -53,6 +53,8 @@ def read_figures(path):
             figures["activity"][words[1]] = (words[2], annotated, pins)
         elif kind == "power" and len(words) == 5 and words[1] in RUNS and words[3] in PARTS:
             figures["power"][(words[1], words[2], words[3])] = number(words[4], where)
+        elif kind == "spares" and len(words) == 5 and words[1] in RUNS:
+            figures["spares"][words[1]] = (int(words[2]), number(words[3], where), number(words[4], where))
         elif kind == "ratio" and len(words) == 5 and words[1] in RATIO_RUNS and words[4] in ("PASS", "FAIL"):
             figures["ratio"][words[1]] = (number(words[2], where), number(words[3], where), words[4])
         else:
@@ -73,6 +75,13 @@ def read_figures(path):
             for part in PARTS:
                 if (run, group, part) not in figures["power"]:
                     raise ReportError(f"{path}: no {part} power of {group} in the run {run}")
+        if run not in figures["spares"]:
+            raise ReportError(f"{path}: no spare cells in the run {run}")
+        count, dynamic, leakage = figures["spares"][run]
+        if count <= 0 or leakage <= 0:
+            raise ReportError(f"{path}: {count} spare cells with {leakage} W of leakage in the run {run}")
+        if dynamic != 0:
+            raise ReportError(f"{path}: the spare cells draw {dynamic} W of dynamic power in the run {run}")
     for run in RATIO_RUNS:
         if run not in figures["ratio"]:
             raise ReportError(f"{path}: no ratio of the run {run}")
@@ -160,6 +169,12 @@ def report(figures, windows, voltage, temperature):
             "",
         ]
         lines += table
+
+    lines += ["", "SPARE CELLS (inputs tied low, counted in the standard cells above)",
+              f"{'run':12s}{'cells':>8s}{'leakage (uW)':>14s}{'dynamic (uW)':>14s}"]
+    for run in RUNS:
+        count, dynamic, leakage = figures["spares"][run]
+        lines.append(f"{run:12s}{count:8d}{leakage * 1e6:14.3f}{dynamic * 1e6:14.3f}")
 
     if cell_power["sustained"] <= 0:
         raise ReportError(f"sustained standard-cell power is {cell_power['sustained']} W")

@@ -57,6 +57,9 @@ def main():
         ("no_period", drop_line(text, r"period \S+"), None, "no period"),
         ("wrong_verdict", edit_line(text, r"^(ratio idle \S+ \S+) PASS$", r"\1 FAIL"), None,
          "does not follow from"),
+        ("no_spares", drop_line(text, r"spares idle .*"), None, "no spare cells in the run idle"),
+        ("spares_switching", edit_line(text, r"^(spares sustained \S+) \S+ (\S+)$", r"\1 1.0e-06 \2"), None,
+         "draw 1e-06 W of dynamic power"),
         ("no_window", text, "idle", "idle.window"),
     ]
 
