@@ -3,7 +3,7 @@
 # The record of its DEF's sha1 stands for it, and the stage stops on a start that no
 # longer matches.
 METAL_ECO_START ?= $(PNR_DIR)
-METAL_ECO_NAME ?= trial
+METAL_ECO_NAME ?= dev
 METAL_ECO_LIST ?= eco/$(METAL_ECO_NAME).conn
 METAL_ECO_RECORD ?= eco/$(METAL_ECO_NAME).sha1
 METAL_ECO_DIR ?= build/xsa/eco/$(METAL_ECO_NAME)
