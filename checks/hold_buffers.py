@@ -257,12 +257,16 @@ def gates_above(layout, inst, cache):
     return cache[inst]
 
 
+SPARE = re.compile(r"^u_spare_\d+_\d+_[a-z]+\d+$")
+
+
 def scan_hops(layout, holds):
     hops = Counter()
     buffered = Counter()
     cache = {}
     for inst, master in layout.components.items():
-        if not master.startswith("SDF"):
+        # Spare flops are in no chain: their SI is tied low until a fix in metal uses them.
+        if not master.startswith("SDF") or SPARE.match(inst):
             continue
         net = layout.net_of.get((inst, "SI"))
         held = False
