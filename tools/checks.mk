@@ -231,3 +231,20 @@ else
 $(CHECKS_POWER_REPORT) power-report-selftest: FORCE
 	$(MAKE) CHECKS_STAGE=final $@
 endif
+
+# MASK COMPARE
+# The layouts are no prerequisites, so that the compare never rebuilds one.
+# A missing GDS fails the check.
+MASK_BASE ?= $(CHECKS_PNR_DIR)/xsa_final.gds
+MASK_FIXED ?= build/xsa/eco/trial/xsa_final.gds
+CHECKS_MASK_DIR := $(CHECKS_DIR)/mask
+
+.PHONY: mask-compare mask-compare-selftest
+mask-compare: $(call content,checks/mask_compare.py)
+	@mkdir -p $(CHECKS_MASK_DIR)
+	$(PYTHON) checks/mask_compare.py --base $(MASK_BASE) --fixed $(MASK_FIXED) --platform $(PLATFORM_DIR) \
+	  > $(CHECKS_MASK_DIR)/mask_compare.log 2>&1; status=$$?; cat $(CHECKS_MASK_DIR)/mask_compare.log; exit $$status
+
+mask-compare-selftest: $(call content,checks/mask_compare.py checks/test_mask_compare.py)
+	$(PYTHON) checks/test_mask_compare.py --base $(MASK_BASE) --fixed $(MASK_FIXED) --platform $(PLATFORM_DIR) \
+	  --work $(CHECKS_MASK_DIR)/selftest
