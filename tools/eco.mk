@@ -14,7 +14,8 @@ LAYPNR_METAL_ECO = taskset -c $(METAL_ECO_CORES) laypnr -threads $(METAL_ECO_THR
 .PHONY: metal-eco metal-eco-selftest
 
 # Arguments: target, start folder, connection list, start record, output folder.
-# A failed run leaves no database behind, so nothing later is made from an older one.
+# A failed run leaves no database behind, so nothing later is made from an older one. The GDS
+# is kept, because make has already looked for it; its stamps redo it when the database changes.
 define metal_eco
 .PHONY: $(1) $(1)-gds $(1)-views
 $(1): $(1)-gds $(1)-views
@@ -22,7 +23,7 @@ $(1)-gds: $(5)/xsa_final.gds
 
 $(5)/xsa_final.odb: $(call content,$(3) $(4) flow/metal_eco.tcl $(PNR_LATE_COMMON))
 	@mkdir -p $(5)
-	rm -f $(5)/xsa_final.*
+	rm -f $(5)/xsa_final.odb $(5)/xsa_final.def $(5)/xsa_final.spef $(5)/xsa_final.v
 	XSA_ECO_START=$(2) XSA_ECO_LIST=$(3) XSA_ECO_RECORD=$(4) XSA_PNR_DIR=$(5) XSA_THREADS=$(METAL_ECO_THREADS) \
 	  $(LAYPNR_METAL_ECO) -log $(5)/metal_eco.log flow/metal_eco.tcl > /dev/null \
 	  || { tail -n 30 $(5)/metal_eco.log; rm -f $$@; exit 1; }
