@@ -114,21 +114,21 @@ figure of each group, in ps from the rising edge at the pin:
 ============================  ===============  ===============
 figure                        SS               FF
 ============================  ===============  ===============
-``s_axis_tdata`` setup        6.7              -18.2
-``s_axis_tdata`` hold         143.9            106.0
-``s_axis_tvalid`` setup       94.1             29.8
-``m_axis_tready`` setup       88.3             18.8
-``m_axis_tready`` hold        124.1            101.7
-``m_axis_tdata`` out, late    393.5            231.8
-``m_axis_tdata`` out, early   312.8            191.7
-``s_axis_tready`` out, late   508.4            296.7
-``scan_out`` out, late        468.6            291.4
-``scan_in`` hold              152.7            103.0
+``s_axis_tdata`` setup        -2.3             -22.2
+``s_axis_tdata`` hold         149.3            103.5
+``s_axis_tvalid`` setup       127.2            51.8
+``m_axis_tready`` setup       50.4             -3.5
+``m_axis_tready`` hold        128.3            105.8
+``m_axis_tdata`` out, late    396.3            234.4
+``m_axis_tdata`` out, early   308.0            190.3
+``s_axis_tready`` out, late   542.2            310.8
+``scan_out`` out, late        468.1            298.0
+``scan_in`` hold              149.6            107.8
 ============================  ===============  ===============
 
-``s_axis_tready`` leaves 134 ps later at SS than in release 1.1, through two
-small inverters that repair placed after its flip-flop. It keeps more than
-220 ps of its 445 ps budget at 1 GHz.
+``s_axis_tready`` leaves about 170 ps later at SS than in release 1.1, through
+small inverters that repair placed after its flip-flop. Its port budget is
+still met at both grades by the sign-off's timing (run r16).
 
 Each view was read in a fresh timing session with the hand-off SDC and a top
 that puts the macro between registers, and every port figure (872 at each
@@ -142,19 +142,19 @@ carry, and its own timing adds the delay of its driver into that pin. The
 block's own reports (``make clock-skew``) count instead the BUFx4 that the
 block's constraints put on ``clk``, 25.7 ps more at SS and 12.1 ps at FF.
 
-=========================  ==================  ==================
-mean register clock        release 1.1         release 2.0
-=========================  ==================  ==================
-SS, ideal edge, late       239.1 ps            241.2 ps
-SS, ideal edge, early      203.1 ps            205.3 ps
-FF, ideal edge, late       160.2 ps            158.4 ps
-FF, ideal edge, early      137.0 ps            136.2 ps
-SS, with the BUFx4         264.9 ps            266.9 ps
-FF, with the BUFx4         172.2 ps            170.5 ps
-=========================  ==================  ==================
+=========================  ==================  ==================  ==================
+mean register clock        release 1.1         release 2.0         release 2.1
+=========================  ==================  ==================  ==================
+SS, ideal edge, late       239.1 ps            241.2 ps            242.3 ps
+SS, ideal edge, early      203.1 ps            205.3 ps            206.4 ps
+FF, ideal edge, late       160.2 ps            158.4 ps            158.9 ps
+FF, ideal edge, early      137.0 ps            136.2 ps            136.6 ps
+SS, with the BUFx4         264.9 ps            266.9 ps            267.4 ps
+FF, with the BUFx4         172.2 ps            170.5 ps            170.7 ps
+=========================  ==================  ==================  ==================
 
-A chip balanced to release 1.1 needs no change: every mean lies within
-2.1 ps of it (``make clock-dropin``). The ``clk`` pin still drives the same two
+A chip balanced to release 1.1 needs no change: every mean of release 2.1
+lies within 3.3 ps of it (``make clock-dropin``). The ``clk`` pin still drives the same two
 cells (the tree's BUFx24 root and the SRAM branch's tap), so its load is
 unchanged too. On the final layout with its extracted parasitics (``make
 clock-skew``):
@@ -162,10 +162,10 @@ clock-skew``):
 =======================  ===========  ===========
 clock at the registers   SS           FF
 =======================  ===========  ===========
-mean, with the BUFx4     266.9 ps     170.5 ps
-port registers, mean     264.5 ps     169.8 ps
-spread, all registers    29.5 ps      21.6 ps
-spread, port registers   13.5 ps      11.4 ps
+mean, with the BUFx4     267.4 ps     170.7 ps
+port registers, mean     265.7 ps     169.8 ps
+spread, all registers    22.1 ps      20.2 ps
+spread, port registers   14.0 ps      5.9 ps
 =======================  ===========  ===========
 
 Both stream ports are register slices, so no path runs through the macro from one
@@ -209,10 +209,10 @@ reference register.
 =========================  ===========  ===========
 mean register clock        SS           FF
 =========================  ===========  ===========
-late                       241.2 ps     158.4 ps
-early                      205.3 ps     136.2 ps
-ingress input ``-max``     686.2 ps     603.4 ps
-egress output ``-max``     349.7 ps     418.8 ps
+late                       242.3 ps     158.9 ps
+early                      206.4 ps     136.6 ps
+ingress input ``-max``     687.3 ps     603.9 ps
+egress output ``-max``     348.6 ps     418.4 ps
 =========================  ===========  ===========
 
 The means are taken over the 9,922 registers (the SRAMs left out) on the final
@@ -234,14 +234,14 @@ which no register outside the macro can have.
 ======  ======  =====  =======  ==============================================
 grade   corner  ports  figures  largest difference (hand-off less block)
 ======  ======  =====  =======  ==============================================
-900     SS      223    856      -1.77 ps, ``m_axis_tvalid`` hold
-900     FF      223    856      -1.17 ps, ``m_axis_tvalid`` hold
-1 GHz   SS      223    856      -1.77 ps, ``m_axis_tvalid`` hold
-1 GHz   FF      223    856      -1.17 ps, ``m_axis_tvalid`` hold
+900     SS      223    856      -2.43 ps, ``m_axis_tvalid`` hold
+900     FF      223    856      -1.60 ps, ``m_axis_tvalid`` hold
+1 GHz   SS      223    856      -2.43 ps, ``m_axis_tvalid`` hold
+1 GHz   FF      223    856      -1.60 ps, ``m_axis_tvalid`` hold
 ======  ======  =====  =======  ==============================================
 
-Every figure agreed within 5 ps. At FF the chip keeps at least 16.8 ps of
-hold on ``s_axis_tdata``, 20.5 ps on ``m_axis_tready`` and 18.0 ps on
+Every figure agreed within 5 ps. At FF the chip keeps at least 18.0 ps of
+hold on ``s_axis_tdata``, 16.8 ps on ``m_axis_tready`` and 15.5 ps on
 ``scan_in`` with launch registers at the mean clock and no wire, because the
 layout repairs the data inputs' hold 10 ps beyond the block's own bound. The setup of ``rst_n`` is not compared, for the reason given above
 for the Liberty views. The self-test refuses the FF file on the SS view (856 of
@@ -273,11 +273,12 @@ the final netlist (own check ``reset-x``).
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains from ``scan_in[c]``
-to ``scan_out[c]``. With ``scan_en`` high every clock gate is open, and each
+Every functional flip-flop is a scan flip-flop on one of eight chains from
+``scan_in[c]`` to ``scan_out[c]``. The 50 spare flip-flops have their clock
+tied low and are in no chain. With ``scan_en`` high every clock gate is open, and each
 chain shifts by one stage at each rising edge of ``clk``, at up to 100 MHz.
 ``scan_en`` must be low in functional operation. The shift mode is timed by
-the sign-off at SS with +788 ps of setup slack at 100 MHz.
+the sign-off at SS with +642.9 ps of setup slack at 100 MHz (run r16).
 
 ========  ======  ========================================
 chains    length  ``scan_out`` after ``length`` shifts
@@ -327,26 +328,54 @@ for its own corners.
 run           grade  standard cells   of which clock  SRAMs         share of sustained
                                                       (estimate)    (standard cells)
 ============  =====  ===============  ==============  ============  ==================
-sustained     900    29.87 mW         5.93 mW         18.09 mW      100%
-quarter rate  900    8.17 mW          2.00 mW         17.91 mW      27.4% (limit 40%)
-idle          900    0.80 mW          0.64 mW         17.85 mW      2.7% (limit 15%)
-sustained     1 GHz  33.18 mW         6.59 mW         19.99 mW      100%
-quarter rate  1 GHz  9.07 mW          2.22 mW         19.80 mW      27.3% (limit 40%)
-idle          1 GHz  0.87 mW          0.71 mW         19.73 mW      2.6% (limit 15%)
+sustained     900    29.97 mW         6.03 mW         18.06 mW      100%
+quarter rate  900    8.16 mW          1.99 mW         17.90 mW      27.2% (limit 40%)
+idle          900    0.75 mW          0.59 mW         17.85 mW      2.5% (limit 15%)
+sustained     1 GHz  33.28 mW         6.70 mW         19.96 mW      100%
+quarter rate  1 GHz  9.05 mW          2.20 mW         19.79 mW      27.2% (limit 40%)
+idle          1 GHz  0.81 mW          0.65 mW         19.73 mW      2.4% (limit 15%)
 ============  =====  ===============  ==============  ============  ==================
 
 Each run's activity covers its measurement window as printed by the bench on
 the RTL, and every pin of the netlist is annotated from it. Leakage of the
-standard cells is 0.10 mW. The SRAM figures rest on the kit's SRAM view, whose
-clock pin draws the same energy at every edge, so the SRAMs seem to draw
-nearly the same power at every load. The ratios are therefore taken over the
-standard cells. The sign-off's own power figure for its workload is 52.7 mW
-at 900 MHz and 57.3 mW at 1 GHz, of which the SRAMs take 28.5 and 30.4 mW.
-Of these, 18.0 and 19.9 mW are what the SRAM view charges, as in the power
-report, and 10.5 mW is the 1.5 mW for each SRAM that the specification budgets
-and the sign-off adds on top, at both grades. The chip's power budget should
-take these figures until a real SRAM's figures replace both; at 1 GHz the
-1.5 mW is the 900 MHz estimate, not scaled.
+standard cells is 0.12 mW, of which the spare cells take 0.81 uW. The SRAM
+figures rest on the kit's SRAM view, whose clock pin draws the same energy at
+every edge, so the SRAMs seem to draw nearly the same power at every load.
+The ratios are therefore taken over the standard cells. The sign-off's own
+power figure for its workload is 52.8 mW at 900 MHz and 58.6 mW at 1 GHz, of
+which the SRAMs take 28.5 and 31.6 mW. Of these, 18.0 and 19.9 mW are what the
+SRAM view charges, as in the power report, and the rest is the estimate for
+each SRAM that the sign-off adds on top: 1.5 mW at 900 MHz, as the
+specification budgets, and 1.667 mW at 1 GHz, the same scaled with the clock.
+The chip's power budget should take these figures until a real SRAM's figures
+replace both.
+
+Spare cells
+-----------
+
+The macro holds 50 clusters of spare cells in its base layers, so that a fix
+after the chip's base masks can be made in the macro's metal alone. Each
+cluster is one stretch of row with two inverters, two buffers, two NAND2, two
+NOR2, an AO21, an OA21, an AO22, an XOR2 and a scan flip-flop (LVT, x1 to
+x2), whose inputs two tie cells of the cluster hold low. Their outputs are
+open, and the flip-flops' clocks are tied low, so they are in no scan chain.
+
+===============================  ==========================================
+item                             value
+===============================  ==========================================
+clusters                         50, on a 26.0 x 18.9 um grid
+cells                            650 spares and 100 tie cells
+area                             83.1 um2, 0.89% of the standard-cell area
+reach                            every functional register within 22.2 um
+                                 of a complete cluster, along the axes
+power at TT                      0.81 uW of leakage, no dynamic power
+names                            ``u_spare_<column>_<row>_<kind><n>``
+===============================  ==========================================
+
+``make views`` writes the list of spare instances with their cell, place and
+cluster to ``xsa_spares.txt``. A fix is a list of pin connections applied by
+the metal-only stage (``make metal-eco``), which rewires no clock net; the
+masks from M1 up change, and no cell moves.
 
 Hand-off views
 --------------
@@ -366,6 +395,7 @@ view                       contents
 ``xsa_ff.lib``             timing at FF
 ``xsa.v``                  the scan-inserted netlist
 ``xsa_scan_chains.txt``    the chains in order, with the polarity at every stage
+``xsa_spares.txt``         the spare cells: instance, cell, place and cluster
 ``xsa_ss.spef``,           parasitics at each corner
 ``xsa_ff.spef``
 ``xsa_ss.sdc``,            the hand-off constraints of the 900 MHz grade at each
@@ -391,26 +421,30 @@ layout. Every figure that rests on it is an estimate:
 
 - timing of every path to and from an SRAM, at both corners
 - the SRAM share of the power report, which is nearly the same at every load
-- the IR drop, which counts each SRAM at 1.5 mW
+- the IR drop, which counts each SRAM at 1.5 mW at 900 MHz and 1.667 mW at
+  1 GHz
 - DRC and LVS, which see the SRAMs as black boxes
 - the GDS, whose SRAM cells are empty
 
 Known weaknesses
 ----------------
 
-- The north SRAM row arrives 33 to 34 ps before the registers' mean at FF,
+- The north SRAM row arrives 32 to 34 ps before the registers' mean at FF,
   less than the 58 ps that a bare register-to-pin path needs against the
   view's 50 ps of hold; the write paths' own delay covers the rest, and no SRAM
   input has a hold buffer.
-- The worst setup paths lose 32 to 35 ps net to the clock, the early and late
+- The worst setup paths lose 18 to 25 ps net to the clock, the early and late
   reading of the tree that their ends do not share.
-- ``s_axis_tready`` is driven through two small inverters and leaves the
-  block 134 ps later at SS than in release 1.1, well inside its budget.
+- ``s_axis_tready`` is driven through small inverters and leaves the block
+  about 170 ps later at SS than in release 1.1, inside its budget.
 - Two control mutants survive the bench (a clock-gate enable term in the
   softmax and the load enable of ``query_scale_q`` in the sequencer). Neither
   was shown at the pins.
 - The sign-off's equivalence of RTL and netlist rests on random simulation
-  for 935 of 31,674 compare points.
+  for 932 of 31,674 compare points.
+- A spare flip-flop can be used only by a fix that joins its clock pin to a
+  leaf of the tree, which the metal-only stage refuses, so the spares serve
+  combinational fixes.
 - Each DRC run covers 72 of the die's 360 windows, drawn by seed.
 - There is no LVS deck for the kit: the GDS was traced to the cells' pins,
   with the SRAMs as black boxes.
