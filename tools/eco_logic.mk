@@ -1,7 +1,8 @@
 # ECO 1, LOGIC
 # The patch is applied to the committed RTL, never to the working files, so that the copy
 # and its netlist follow HEAD. An unpatched copy of HEAD is synthesized beside it for the
-# checks that must fail.
+# checks that must fail. The patched copy also holds the bench, model and cases of the
+# change, which designs/xsa_eco1.json names.
 ECO_DIR ?= build/eco1
 ECO_PATCH := eco/xsa_eco1.patch
 ECO_CONN := eco/xsa_eco1.conn
@@ -16,12 +17,14 @@ ECO_CLUSTER ?= 4_3
 ECO_EDITED_NETLIST := $(ECO_DIR)/xsa_edited.v
 ECO_PROVE_DIR := $(ECO_DIR)/eqcheck
 
-.PHONY: eco-copy eco-synth eco-edit eco-prove
+.PHONY: eco-copy eco-synth eco-edit eco-prove eco-function
 
+# The model's self-test reads the interface note, so the note comes along. The synthesis of
+# HEAD in $(ECO_HEAD)/synth is kept, because eco-prove needs it and only eco-synth redoes it.
 eco-copy:
-	rm -rf $(ECO_SRC) $(ECO_HEAD)
+	rm -rf $(ECO_SRC) $(ECO_HEAD)/rtl $(ECO_HEAD)/constraints
 	mkdir -p $(ECO_SRC) $(ECO_HEAD)
-	git archive HEAD rtl constraints | tar -x -C $(ECO_SRC)
+	git archive HEAD rtl constraints tb model tests design.json doc/interface.rst | tar -x -C $(ECO_SRC)
 	git archive HEAD rtl constraints | tar -x -C $(ECO_HEAD)
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 
@@ -94,3 +97,16 @@ eco-prove: eco-edit
 	  || { echo "eco-prove: edited_head does not differ on pending_q alone"; exit 1; }
 	@for run in edited_rtl edited_synth start_head start_synth edited_head; do \
 	  echo "$$run: $$(grep -h 'Verdict' $(ECO_PROVE_DIR)/$$run/eqcheck.log | sed 's/.*Verdict: //')"; done
+
+# FUNCTION
+# The copy's model self-test also regenerates its cases and compares them with the
+# patched ones. The sign-off runs from the repository root, where the design JSON finds
+# the copy.
+ECO_FUNCTION_CONFIG ?= signoff/xsa_1ghz_eco1.toml
+ECO_FUNCTION_OUT := build/signoff/ecofn_function
+
+eco-function: eco-copy
+	@test -f $(ECO_FUNCTION_CONFIG) || { echo "eco-function: $(ECO_FUNCTION_CONFIG) does not exist"; exit 1; }
+	taskset -c $(ECO_CORES) $(PYTHON) $(ECO_SRC)/model/test_model.py
+	taskset -c $(ECO_CORES) signoff run $(ECO_FUNCTION_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO_FUNCTION_OUT) -j $(ECO_THREADS)
