@@ -237,7 +237,9 @@ key-value packet shorter than 128 beats        tokens after the last complete ke
 key-value packet longer than 128 beats         beats after the 128th are dropped                       that window
 configuration packet longer than one beat      the first beat applies, the rest are dropped            the next query window
 ``query_count`` of 0 or above 16               the configuration word is ignored                       the next query window
-reserved type                                  dropped up to tlast                                     no window
+reserved type                                  dropped up to tlast, in release 2.2 only a packet of    no window
+                                               two or more beats
+reserved type, one beat, release 2.2           dropped                                                 the next query window
 =============================================  ======================================================  ================
 
 A packet that closes earlier windows waits with ready low for each swap, as a
@@ -251,8 +253,26 @@ only windows t-5 to t can be open, and a key-value packet of window t closes
 every window before it, so the window queue, with its eight entries, can
 always hold every open window. A packet that finds the queue full waits until
 the window at its head, which is then closed, starts, and that needs only the
-egress to drain. A reserved packet flags no
-window, because the tags of the packets around it flag whatever it replaced.
+egress to drain.
+
+Reserved packets
+~~~~~~~~~~~~~~~~
+
+In release 2.1 a reserved packet flags no window. The reserved codes lie one
+bit from types 1 to 4, so a reserved packet is mostly a damaged query or
+key-value packet, and the tags of the packets around it flag the window that
+it belonged to.
+
+Release 2.2 is a change in metal alone on the release 2.1 layout. It flags
+the next query window for a reserved packet of one beat, which has the length
+of a configuration packet, as it does for an ignored configuration word. The
+word that the packet carries is not applied, so that window is computed with
+the configuration before it. Only the next query window is flagged, that is
+the next window queued. When a tag jump queues windows without queries first,
+the first of them takes the flag, and the jump flags it anyway. A reserved
+packet of two or more beats keeps the rule of release 2.1, because the tags
+already flag the window of the query or key-value packet that it most likely
+was.
 
 Reset
 -----
