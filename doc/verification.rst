@@ -132,3 +132,81 @@ layout into ``build/xsa/views/xsa_power.rpt``. For each run it gives the
 standard-cell power by group (sequential, combinational, clock) with leakage,
 the SRAMs' power from their one typical view as an estimate, the corner, the
 window and the share of annotated pins, and it ends with both ratios.
+
+ECO 1 testbench
+---------------
+
+Release 2.2 changes one rule in metal alone. A reserved packet of one beat
+flags the next query window, as an ignored configuration word does, and a
+longer one still flags none. The RTL, testbench, model and cases at HEAD stay
+those of release 2.1, and ``eco/xsa_eco1.patch`` holds the change to all of
+them: the new term of the ingress's ``pending_set``, the model's rule, the new
+cases of the generator with the case files it writes, and the testbench.
+``make eco-copy`` applies the patch to a copy of HEAD in ``build/eco1/src``,
+and ``designs/xsa_eco1.json`` names that copy's files. The testbench runs from
+the repository root, so the JSON gives it the copy's case folder through the
+define ``XSA_CASE_FOLDER`` (``tests/cases/`` when it is not set).
+
+The four new cases are played at the end of run ``malformed``, after
+``lost``, with the same random gaps and ready. ``+test=case +case=NAME`` plays
+one case alone with that timing.
+
+===================  ==========================================================
+case                 contents
+===================  ==========================================================
+``reserved_config``  configuration words that change only ``score_scale``,
+                     sent with types 5 to 7, each of which flags the next query
+                     window and leaves it at the old scale
+``reserved_kv``      one-beat reserved packets between the levels of an open
+                     window, two of which flag one window, and at a query lead
+                     of six one in window 6 that flags window 12 and not 6
+``reserved_query``   one-beat reserved packets just ahead of a query packet, at
+                     four and at one query a window, and one ahead of a tag
+                     jump, whose flag goes to the window queued without queries
+``reserved_long``    reserved packets of 2 to 129 beats before a query, after it
+                     and between levels, none of which flags a window, then a
+                     one-beat packet that flags the next query window
+===================  ==========================================================
+
+The generator requires that the old and the new scale give different rows in
+every window whose scale a reserved configuration word could change, so that
+an applied word shows in the data as well as in the flag.
+
+We ran the patched testbench in the simulator at 1 GHz on both RTLs:
+
+=====================  ==========================  ====================================
+RTL                    run                         result
+=====================  ==========================  ====================================
+release 2.1 (HEAD)     case ``reserved_config``    fails at window 1, flag 0 for 1
+release 2.1 (HEAD)     case ``reserved_kv``        fails at window 2, flag 0 for 1
+release 2.1 (HEAD)     case ``reserved_query``     fails at window 1, flag 0 for 1
+release 2.1 (HEAD)     case ``reserved_long``      windows 0 to 7 match, fails at
+                                                   window 8, flag 0 for 1
+release 2.1 (HEAD)     ``malformed``               fails at window 34 of
+                                                   ``malformed``, flag 0 for 1
+release 2.2            every case alone            pass
+release 2.2            all twelve runs             pass
+=====================  ==========================  ====================================
+
+Every failure on release 2.1 is a flag alone, and the data of the beat
+matches. An RTL whose new term leaves out ``head_last`` fails
+``reserved_long`` at window 1, the first with long reserved packets.
+
+``make eco-function`` runs the copy's model self-test and then the sign-off's
+function group on the copy. Its bench, coverage and mutant figures are those
+of release 2.1: 1,536 cycles a window, all 681 lines and 392 branches covered,
+30 of 30 mutants caught and 18 of 20 in control logic, with the same two
+survivors.
+
+One existing case changes its expected flags. In ``malformed`` the one-beat
+reserved packet between levels 0 and 1 of window 33 now flags window 34, the
+next query window, so the 32 beats of window 34 change their flag and keep
+their data. Every other reserved packet of ``malformed`` and ``lost`` has 8 to
+128 beats and flags nothing, as before. In the model's self-test the reserved
+packet after a query of ``test_reserved`` now has two beats, and new tests
+cover the packet of one beat in each place.
+
+The reset of ``pending_q`` has priority over the new term, as over the old
+ones. The ingress takes no beat during reset, so the priority shows at no
+pin, and the equivalence check of the edited netlist against the patched RTL
+is its test.
