@@ -90,6 +90,12 @@ $(eval $(call metal_eco,metal-eco,$(METAL_ECO_START),$(METAL_ECO_LIST),$(METAL_E
 ECO_TRIAL_DIR := build/xsa/eco/trial
 $(eval $(call metal_eco,eco-trial,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO_TRIAL_DIR)))
 
+# RELEASE 2.2
+# The same list on the release 2.1 layout, built as the product of release 2.2 in a folder
+# of its own and judged by signoff/xsa_eco1.toml and signoff/xsa_1ghz_eco1.toml.
+ECO1_DIR := build/xsa/eco/xsa_eco1
+$(eval $(call metal_eco,eco,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO1_DIR)))
+
 .PHONY: eco-trial-signoff
 eco-trial-signoff: eco-trial eco-trial-clock-dropin
 	@test -f $(ECO_SYNTH_DIR)/xsa.v || { echo "eco-trial-signoff: run make eco-synth first"; exit 1; }

@@ -2,7 +2,7 @@
 # The patch is applied to the committed RTL, never to the working files, so that the copy
 # and its netlist follow HEAD. An unpatched copy of HEAD is synthesized beside it for the
 # checks that must fail. The patched copy also holds the bench, model and cases of the
-# change, which designs/xsa_eco1.json names.
+# change, which designs/xsa_1ghz_eco1.json names.
 ECO_DIR ?= build/eco1
 ECO_PATCH := eco/xsa_eco1.patch
 ECO_CONN := eco/xsa_eco1.conn
