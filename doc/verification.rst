@@ -143,7 +143,7 @@ those of release 2.1, and ``eco/xsa_eco1.patch`` holds the change to all of
 them: the new term of the ingress's ``pending_set``, the model's rule, the new
 cases of the generator with the case files it writes, and the testbench.
 ``make eco-copy`` applies the patch to a copy of HEAD in ``build/eco1/src``,
-and ``designs/xsa_eco1.json`` names that copy's files. The testbench runs from
+and ``designs/xsa_1ghz_eco1.json`` names that copy's files. The testbench runs from
 the repository root, so the JSON gives it the copy's case folder through the
 define ``XSA_CASE_FOLDER`` (``tests/cases/`` when it is not set).
 
