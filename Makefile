@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD  := build/xsa
 CONFIG := signoff/xsa.toml
 
-.PHONY: all cases model-test bench function early check ci signoff clean
+.PHONY: all cases model-test bench function functions early check ci signoff clean
 
 all: signoff
 
@@ -58,10 +58,26 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The early run of each grade also compares its lock.
-early: place
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$grade || exit 1; done
+# The early run of each grade and of the release 2.2 fix also compares its lock. The fix
+# keeps the release 2.1 placement, so its early run reads that placed DEF with the patched
+# copy's design. The runs go side by side, each with a log of its own.
+ECO_CONFIGS := xsa_eco1 xsa_1ghz_eco1
+
+early: place eco-copy
+	pids=""; for config in $(GRADES) $(ECO_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$config \
+	    > build/signoff/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(GRADES) $(ECO_CONFIGS); do tail -n 3 build/signoff/early_$$config.log; done; \
+	test $$failed -eq 0
+
+# The function group of the frozen design and of the patched copy, side by side.
+functions:
+	mkdir -p build/signoff
+	$(MAKE) eco-function ECO_CORES=8-14 ECO_THREADS=4 > build/signoff/eco_function.log 2>&1 & eco=$$!; \
+	$(MAKE) function || failed=1; \
+	wait $$eco || { tail -n 30 build/signoff/eco_function.log; failed=1; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' build/signoff/eco_function.log; test -z "$$failed"
 
 check: check-floorplan check-floorplan-selftest check-spares check-spares-selftest scan-stitch-selftest constrained-selftest
 
@@ -84,7 +100,7 @@ doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_p
 signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
-ci: tools-check model-test function place equiv early check
+ci: tools-check model-test functions place equiv early check
 
 # The whole sign-off of each grade, one after the other, and beside them the own checks, the
 # drop-in checks against release 1.1 and the power report of each grade on the final layout;
