@@ -96,6 +96,23 @@ $(eval $(call metal_eco,eco-trial,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.s
 ECO1_DIR := build/xsa/eco/xsa_eco1
 $(eval $(call metal_eco,eco,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO1_DIR)))
 
+# The own checks, the power report of each grade, the drop-in checks and the mask compare
+# on the fix's layout, in its own folders. The RTL of the four-state run and of the power
+# windows is the patched copy's.
+ECO1_CHECKS = CHECKS_PNR_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
+  CHECKS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final
+
+.PHONY: eco-checks
+eco-checks: eco
+	@test -n "$(wildcard $(ECO_SRC)/rtl/*.sv)" || { echo "eco-checks: run make eco-copy first"; exit 1; }
+	failed=0; \
+	$(MAKE) $(ECO1_CHECKS) own-checks || failed=1; \
+	for grade in $(GRADES); do $(MAKE) $(ECO1_CHECKS) GRADE=$$grade power-ratios power-report || failed=1; done; \
+	$(MAKE) eco-clock-dropin || failed=1; \
+	$(MAKE) VIEWS_DIR=$(ECO1_DIR)/views lef-dropin || failed=1; \
+	$(MAKE) MASK_FIXED=$(ECO1_DIR)/xsa_final.gds mask-compare || failed=1; \
+	test $$failed -eq 0
+
 .PHONY: eco-trial-signoff
 eco-trial-signoff: eco-trial eco-trial-clock-dropin
 	@test -f $(ECO_SYNTH_DIR)/xsa.v || { echo "eco-trial-signoff: run make eco-synth first"; exit 1; }
