@@ -214,6 +214,16 @@ from the data that the block holds for it. A missing query is all zeros, and a
 missing token has a zero key and a zero value. A zero token still takes part in
 the softmax with a score of 0.
 
+Several cases flag the next query window. That is the next window to be
+queued after the packet, normally the window of the next query packet. A
+window can also be queued without queries, and the first window queued in
+this way then takes the flag:
+
+- a query packet whose tag jumps ahead queues windows q to t-1 first,
+- a key-value packet for a window with no query yet queues that window.
+
+Both of these flag the queued window anyway.
+
 =============================================  ======================================================  ================
 case                                           outcome                                                 flags
 =============================================  ======================================================  ================
@@ -237,8 +247,8 @@ key-value packet shorter than 128 beats        tokens after the last complete ke
 key-value packet longer than 128 beats         beats after the 128th are dropped                       that window
 configuration packet longer than one beat      the first beat applies, the rest are dropped            the next query window
 ``query_count`` of 0 or above 16               the configuration word is ignored                       the next query window
-reserved type                                  dropped up to tlast, in release 2.2 only a packet of    no window
-                                               two or more beats
+reserved type, any length, release 2.1         dropped up to tlast                                     no window
+reserved type, two or more beats, release 2.2  dropped up to tlast                                     no window
 reserved type, one beat, release 2.2           dropped                                                 the next query window
 =============================================  ======================================================  ================
 
@@ -266,13 +276,22 @@ it belonged to.
 Release 2.2 is a change in metal alone on the release 2.1 layout. It flags
 the next query window for a reserved packet of one beat, which has the length
 of a configuration packet, as it does for an ignored configuration word. The
-word that the packet carries is not applied, so that window is computed with
-the configuration before it. Only the next query window is flagged, that is
-the next window queued. When a tag jump queues windows without queries first,
-the first of them takes the flag, and the jump flags it anyway. A reserved
-packet of two or more beats keeps the rule of release 2.1, because the tags
-already flag the window of the query or key-value packet that it most likely
-was.
+word that the packet carries is not applied. A reserved packet of two or more
+beats keeps the rule of release 2.1, because the tags already flag the window
+of the query or key-value packet that it most likely was.
+
+The change leaves two gaps:
+
+- A lost configuration word, ignored or sent as a one-beat reserved packet,
+  flags only the first window after it. The later windows are computed with
+  the old configuration as well and leave clean until the next configuration
+  packet, so the sender should resend the configuration after a flagged
+  window.
+- A configuration word that one bit error turns into type 2 or 4 is taken as
+  a stale or current key-value packet, depending on its tag, and its scale
+  change is lost. The key-value rules may flag a window near it, often one
+  whose data is correct, but the windows after that are computed with the old
+  scale and leave clean.
 
 Reset
 -----
