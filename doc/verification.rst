@@ -162,7 +162,8 @@ case                 contents
                      of six one in window 6 that flags window 12 and not 6
 ``reserved_query``   one-beat reserved packets just ahead of a query packet, at
                      four and at one query a window, and one ahead of a tag
-                     jump, whose flag goes to the window queued without queries
+                     jump, whose flag goes to the window queued without queries,
+                     then one after the last window, which leaves the flag set
 ``reserved_long``    reserved packets of 2 to 129 beats before a query, after it
                      and between levels, none of which flags a window, then a
                      one-beat packet that flags the next query window
@@ -172,7 +173,11 @@ The generator requires that the old and the new scale give different rows in
 every window whose scale a reserved configuration word could change, so that
 an applied word shows in the data as well as in the flag.
 
-We ran the patched testbench in the simulator at 1 GHz on both RTLs:
+The last packet of ``reserved_query`` tests the reset. The malformed run
+resets the block before ``reserved_long`` with ``pending_q`` still set, and
+the reset must clear it, or window 0 of ``reserved_long`` leaves flagged.
+
+We ran the patched testbench in the simulator at 1 GHz on three RTLs:
 
 =====================  ==========================  ====================================
 RTL                    run                         result
@@ -184,19 +189,37 @@ release 2.1 (HEAD)     case ``reserved_long``      windows 0 to 7 match, fails a
                                                    window 8, flag 0 for 1
 release 2.1 (HEAD)     ``malformed``               fails at window 34 of
                                                    ``malformed``, flag 0 for 1
+release 2.2 mutant     ``malformed``               fails at window 0 of
+                                                   ``reserved_long``, flag 1 for 0
+release 2.2 mutant     every other run             pass
 release 2.2            every case alone            pass
 release 2.2            all twelve runs             pass
 =====================  ==========================  ====================================
 
-Every failure on release 2.1 is a flag alone, and the data of the beat
-matches. An RTL whose new term leaves out ``head_last`` fails
-``reserved_long`` at window 1, the first with long reserved packets.
+The mutant is release 2.2 with a reset that keeps ``pending_q`` once it is
+set. It passed all twelve runs before ``reserved_query`` ended with the extra
+packet, and it still passes each case alone, because a case played alone
+starts from a clear flag. Every failure on release 2.1 is a flag alone, and
+the data of the beat matches. An RTL whose new term leaves out ``head_last``
+fails ``reserved_long`` at window 1, the first with long reserved packets.
 
 ``make eco-function`` runs the copy's model self-test and then the sign-off's
-function group on the copy. Its bench, coverage and mutant figures are those
-of release 2.1: 1,536 cycles a window, all 681 lines and 392 branches covered,
-30 of 30 mutants caught and 18 of 20 in control logic, with the same two
-survivors.
+function group on the copy. Its figures are those of release 2.1:
+
+==================================  =======================================
+figure                              value
+==================================  =======================================
+sustained window                    1,536 cycles
+lines covered                       681 of 681
+branches covered                    392 of 392
+mutants caught, all                 30 of 30
+mutants caught, control logic       18 of 20, two survivors
+==================================  =======================================
+
+The two survivors in control logic are those of release 2.1, the inverted
+``m1_valid | e1_valid`` of lane 1's softmax and the inverted ``produce``
+condition of the sequencer's ``query_scale_q``. Two more control mutants were
+proved equivalent and are not counted.
 
 One existing case changes its expected flags. In ``malformed`` the one-beat
 reserved packet between levels 0 and 1 of window 33 now flags window 34, the
@@ -207,6 +230,9 @@ packet after a query of ``test_reserved`` now has two beats, and new tests
 cover the packet of one beat in each place.
 
 The reset of ``pending_q`` has priority over the new term, as over the old
-ones. The ingress takes no beat during reset, so the priority shows at no
-pin, and the equivalence check of the edited netlist against the patched RTL
-is its test.
+ones, and the priority shows at no pin. ``take`` is not gated by ``reset_q``,
+so in the first cycle of reset a beat still in the skid buffer is decoded and
+can raise ``pending_set``. But ``reset_q`` stays high for about 8 cycles and
+clears ``pending_q`` again, so no window after the reset can take the flag.
+The equivalence check of the edited netlist against the patched RTL is the
+test of the priority.
