@@ -16,7 +16,11 @@ grade, and rows D39 to D47 from a reading of the release 2.0 sections of the
 architecture note against the requirements and the interface note. Rows D48 to
 D51 come from a reading of the plan for spare cells and a fix in metal alone
 (releases 2.1 and 2.2), with the flow's scripts and the sign-off's frozen
-check at hand.
+check at hand. Row D52 was found by reasoning over the error table, rows D53
+and D54 in the same reading as D48 to D51, and rows D55 to D60 by a reader who
+had no part in the change, who read the interface note, the patch and the list
+of pin connections of release 2.2 against the requirements and worked packet
+sequences through the patched bench.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +213,8 @@ check at hand.
      - moderate
      - A reserved packet is dropped up to its tlast and flags no window. The
        tags flag whatever it replaced (here window 8, queued with no
-       queries).
+       queries). Release 2.2 keeps this for packets of two or more beats
+       (D52, D53).
      - cases ``lost`` and ``malformed`` in bench run ``malformed``, model
        tests
    * - D21
@@ -492,3 +497,87 @@ check at hand.
      - Such a move is set below the root (first-level sizes, or a delay ahead
        of the register branch), never by the root's load on ``clk``.
      - ``make clock-dropin`` of release 2.1, run r16
+   * - D52
+     - A configuration packet carries no tag, so one whose type bits arrive
+       as a reserved code (5 to 7) is dropped and flags no window. A lost
+       change of ``score_scale`` alone leaves every later window computed
+       with the old scale and clean.
+     - serious
+     - Release 2.2: a reserved packet of one beat, the length of a
+       configuration packet, flags the next query window, as an ignored
+       configuration word does. Made in metal alone on release 2.1.
+     - ECO bench case ``reserved_config``, sign-off of ``xsa_eco1`` and
+       ``xsa_1ghz_eco1``, run r17
+   * - D53
+     - Every reserved packet flagging the next query window would mostly
+       flag clean windows: the reserved codes lie one bit from types 1 to 4,
+       so most reserved packets are damaged query or key-value packets whose
+       own windows the tag rules flag.
+     - moderate
+     - Only a reserved packet of one beat sets the flag; longer ones keep the
+       rule of D20, and the error table says that only the next window is
+       flagged.
+     - ECO bench cases ``reserved_kv`` and ``reserved_long``, run r17
+   * - D54
+     - A bench case where the new term and the clear at ``queue_push`` meet
+       cannot be written, since a reserved first beat is neither a query
+       beat nor a placement. The term does meet the reset, in the first
+       cycle of reset with a beat still in the skid buffer, and a spare gate
+       after the reset and the clear would give ``pending_q`` another next
+       state than the RTL's, seen at no pin.
+     - moderate
+     - The term joins the old flag condition ahead of the reset and the clear,
+       inside the AO221 that computes the next state, so the priorities stay
+       the RTL's. The equivalence check is its test.
+     - ``make eco-prove`` on the release 2.1 netlist, the sign-off's equiv of
+       the ECO configurations, run r17
+   * - D55
+     - A configuration word damaged by one bit into type 2 or 4 is taken as
+       a key-value packet; its ``score_scale`` change is lost and the windows
+       that use the old scale are not flagged.
+     - moderate
+     - No fix in metal: taking every one-beat packet of types 2 to 7 would
+       flag a clean window on a stray ``tlast`` of a key-value first beat.
+       The interface note states the gap.
+     - interface note, "Reserved packets"
+   * - D56
+     - Only the first window after a lost configuration word is flagged; the
+       later ones are computed with the old configuration and leave clean.
+     - moderate
+     - A sticky flag would need a clocked spare flip-flop, and the metal-only
+       stage refuses a change of a clock net. The interface note states it
+       and asks the sender to resend the configuration after a flagged
+       window.
+     - interface note, "Reserved packets"
+   * - D57
+     - No case showed that reset clears a pending flag already set: an RTL
+       whose reset keeps ``pending_q`` passed every run of the ECO bench.
+     - minor
+     - ``reserved_query`` ends with a one-beat reserved packet, so the reset
+       before the next case must clear the flag; that RTL now fails.
+     - ECO bench run ``malformed``, run r17
+   * - D58
+     - The error table's reserved rows read as if only long packets were
+       dropped, and "the next query window" was defined in one section only,
+       naming one of the two ways a window is queued without queries.
+     - minor
+     - The rows carry their scope in the case column, and the next query
+       window is defined once, ahead of the table.
+     - interface note
+   * - D59
+     - The verification note gave a wrong reason for the reset's priority
+       showing at no pin, and its mutant figures mixed all mutants with the
+       control ones.
+     - minor
+     - The note gives the reset's length as the reason and counts the two
+       groups apart.
+     - verification note, "ECO 1 testbench"
+   * - D60
+     - The first proof of the change list ran on a netlist without spare
+       cells and with a placeholder cluster, not on the release 2.1 netlist.
+     - minor
+     - ``make eco-prove`` was run again from the release 2.1 netlist with
+       cluster 4_3: equivalent to the patched RTL and, register by register,
+       to its synthesis; the unedited netlist and HEAD's RTL fail on
+       ``pending_q`` alone.
+     - ``make eco-prove``, run r17
