@@ -95,6 +95,96 @@ than that fails, on the RTL and on the netlists alike.
 The runs ``sustained``, ``idle`` and ``quarter`` print ``FIGURE measure_start_ns``
 and ``FIGURE measure_end_ns`` around their steady part, for the power ratios.
 
+Surviving mutants
+-----------------
+
+The sign-off's mutant check on ``signoff/xsa.toml`` leaves two control mutants
+alive. No stimulus at the pins can tell either of them from the design, so the
+bench gains no case or run for them, and we proved both equal to the design
+instead. They stay listed as survivors, with the proof.
+
+========  ===================================================  ===========================
+mutant    change                                               outcome
+========  ===================================================  ===========================
+100       ``m1_valid | e1_valid`` inverted in the term         equal at the pins, proved
+          ``active`` of lane 1's softmax, which enables the    with no bound
+          lane's clock gate
+110       ``produce`` inverted as the load condition of the    equal at the pins, proved
+          sequencer's ``query_scale_q`` alone                  with no bound
+========  ===================================================  ===========================
+
+Mutant 100 changes only when lane 1's clock runs. A pass is 192 keys in a row,
+so while ``m1_valid`` or ``e1_valid`` is set, ``a1_valid`` or an earlier stage
+of the lane is set as well and the gate stays open. With neither set the
+mutant opens the gate in every cycle, and these extra edges change no register,
+because every register of the lane loads only under a valid bit, a load or the
+reset. The mutant costs clock power while the lane is idle, and nothing else.
+
+Mutant 110 loads the scale at every edge of the sequencer's gate except a load
+of the lanes. After a window is taken it holds the scale of the window before
+until the next edge without a load. A load can follow the take at once only
+when the window has no ring word, which is a window queued without queries.
+All its queries are zero, and a zero query gives a score of zero at any scale.
+Every other window's queries get their own scale.
+
+The proof is ``proofs/mutant_proof.py``. ``make -f proofs/Makefile
+mutant-proofs`` runs it on both mutants and fails unless both are proved.
+``make -f proofs/Makefile mutant-proofs-selftest`` runs it on a control mutant
+that inverts the load of ``query_data_q``, where the proof must find a
+difference, and it does so 10 cycles from the start. Results go to
+``build/signoff/mut_proofs``. The equivalence checker, run in its sequential
+mode from reset, gave no answer on mutant 100 within 900 s, so the proof uses
+Yosys 0.69 with its built-in ``read_slang`` and the ABC of the same build.
+
+The script reads the RTL as the mutant check does and makes the mutant in the
+elaborated netlist, so mutant 100 changes lane 1 alone. The model is built as
+follows:
+
+- Every register behind a clock gate moves to ``clk``, with the gate's
+  ``ENA | SE`` as its enable. ``scan_en`` and every other input are free.
+- The SRAMs are cut out. Both designs read the same free word, and the proof
+  requires their SRAM accesses (``ce``, and ``we``, address and data where they
+  matter) to be equal in every cycle.
+- Each lane's score product is zero for a zero sum and otherwise free, and it
+  is the same in both designs for the same operands. Every real product is one
+  of these values.
+- Every register starts at zero, the start that the mutant check uses, and no
+  reset is assumed.
+
+The mutant runs on the design's registers, except those that can hold another
+value in it, which keep the mutant's own logic. For 110 these are
+``query_scale_q`` and each lane's ``shadow_scale``, ``scale`` and ``d3_scale``.
+The property is that in every reachable state the mutant's next value of every
+shared register, its outputs and its SRAM accesses equal the design's. Both
+designs then pass through the same states from the same start, and their pins
+agree in every cycle.
+
+The proof has two steps, and neither has a bound:
+
+1. Invariants hold in every reachable state. For 100 it is one, that
+   ``m1_valid`` or ``e1_valid`` of lane 1 implies another term of the lane's
+   gate enable, proved by property-directed reachability (ABC ``pdr``) in
+   under a second. For 110 they are 52 invariants on the loader, the window
+   queue, the key stream of each lane and the zero terms of a zero query. They
+   are inductive together, and ABC proves them with ``bmc3 -F 2`` for the start
+   and ``ind -F 2`` for the step.
+2. From any state that meets the invariants, with every register free, no
+   mismatch can occur in one step. ABC's ``dsat`` finds this unsatisfiable.
+
+The mutant figures of run ``mut_final``
+(``signoff run signoff/xsa.toml --only lock,design,bench,coverage,mutants``,
+in ``build/signoff/mut_final``) are those before it, since the bench is
+unchanged:
+
+==================================  =======================================
+figure                              value
+==================================  =======================================
+mutants caught, all                 30 of 30
+mutants caught, control logic       18 of 20, survivors 100 and 110
+control mutants proved equivalent   2 (101 and 109), not counted
+lines and branches covered          100%
+==================================  =======================================
+
 Own checks
 ----------
 
