@@ -102,18 +102,21 @@ signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sour
 
 ci: tools-check model-test functions place equiv early check
 
-# The whole sign-off of each grade, one after the other, and beside them the own checks, the
-# drop-in checks against release 1.1 and the power report of each grade on the final layout;
-# all of them always run.
-signoff: gds views signoff/xsa_power.toml
+# Both layouts, release 2.1's and the fix of release 2.2 in metal on it, then the whole
+# sign-off of each grade on the first and of each ECO configuration on the second, one after
+# the other. Beside them run the own checks, the drop-in checks against release 1.1 and the
+# power report of each grade on both layouts, and the mask compare of the two GDS files; all
+# of them always run.
+signoff: gds views signoff/xsa_power.toml eco eco-synth
 	{ failed=0; \
 	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
 	  $(MAKE) clock-dropin lef-dropin || failed=1; \
 	  for grade in $(GRADES); do \
 	    $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
+	  $(MAKE) eco-checks || failed=1; \
 	  test $$failed -eq 0; } & checks=$$!; \
 	failed=0; \
-	for grade in $(GRADES); do signoff run signoff/$$grade.toml -j 8 || failed=1; done; \
+	for config in $(GRADES) $(ECO_CONFIGS); do signoff run signoff/$$config.toml -j 8 || failed=1; done; \
 	wait $$checks || failed=1; \
 	test $$failed -eq 0
 
