@@ -31,3 +31,35 @@ xsa_1ghz,setup_slack_ns,0.050914
 xsa_1ghz,synth_cells,55755
 xsa_1ghz,timed_endpoints,46398
 xsa_1ghz,wire_length_um,532213
+xsa_1ghz_eco1,bench_measure_end_ns,18991
+xsa_1ghz_eco1,bench_measure_start_ns,5167
+xsa_1ghz_eco1,bench_window_cycles,1536
+xsa_1ghz_eco1,cell_area_um2,9389.9
+xsa_1ghz_eco1,core_area_um2,35540.7
+xsa_1ghz_eco1,die_area_um2,35540.7
+xsa_1ghz_eco1,excepted_endpoints,435
+xsa_1ghz_eco1,exceptions,10
+xsa_1ghz_eco1,hold_slack_ns,0.008983
+xsa_1ghz_eco1,max_delays_ns,19
+xsa_1ghz_eco1,period_ns,1
+xsa_1ghz_eco1,power_mw,58.5792
+xsa_1ghz_eco1,setup_slack_ns,0.050914
+xsa_1ghz_eco1,synth_cells,55616
+xsa_1ghz_eco1,timed_endpoints,46398
+xsa_1ghz_eco1,wire_length_um,532268
+xsa_eco1,bench_measure_end_ns,21099
+xsa_eco1,bench_measure_start_ns,5741
+xsa_eco1,bench_window_cycles,1536
+xsa_eco1,cell_area_um2,9389.9
+xsa_eco1,core_area_um2,35540.7
+xsa_eco1,die_area_um2,35540.7
+xsa_eco1,excepted_endpoints,435
+xsa_eco1,exceptions,10
+xsa_eco1,hold_slack_ns,0.008983
+xsa_eco1,max_delays_ns,19.111
+xsa_eco1,period_ns,1.111
+xsa_eco1,power_mw,52.8252
+xsa_eco1,setup_slack_ns,0.161914
+xsa_eco1,synth_cells,55616
+xsa_eco1,timed_endpoints,46398
+xsa_eco1,wire_length_um,532268
