@@ -146,6 +146,15 @@ stage does not give the figure.
      - 34 edges over derated capacity, none over real tracks
      - 0
      - 20,292
+   * - r16 release 2.1, spare cells
+     - 1ea2237 (layout), 666778d (records), e90891c (make signoff)
+     - GDS, SIGNOFF PASS at 1.000 and 1.111 ns; metal-only fix tried
+     - +50.9 (1 GHz), +161.9 (900 MHz)
+     - 0
+     - +9.0 (FF)
+     - 17 edges over derated capacity, none short of tracks
+     - 0
+     - 20,390
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -153,5 +162,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r06_signoff_pass.rst``, ``r07_review_faults.rst`` (bench, coverage and
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``,
-``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``.
-The sign-off's own figures of r15, for both grades, are in ``signoff.csv``.
+``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``,
+``r16_release_2_1.rst``. The sign-off's own figures of r16, for both grades,
+are in ``signoff.csv``.
