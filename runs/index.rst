@@ -147,7 +147,7 @@ stage does not give the figure.
      - 0
      - 20,292
    * - r16 release 2.1, spare cells
-     - 1ea2237 (layout), 666778d (records), e90891c (make signoff)
+     - 1ea2237 (layout), 666778d (records), e90891c (make signoff), aaea7cd (--release)
      - GDS, SIGNOFF PASS at 1.000 and 1.111 ns; metal-only fix tried
      - +50.9 (1 GHz), +161.9 (900 MHz)
      - 0

@@ -212,8 +212,17 @@ exited 0, and its power reports equal those above::
     clock_dropin: PASS register means within 5 ps of the reference, SRAM pins 29 to 75 ps ahead at FF
     LEF DROP-IN PASS: 227 pins, 44 obstruction shapes identical
 
-``signoff run --release`` of both configurations was started at the end of
-the session and stopped unfinished; the release bars were not applied.
+``signoff run signoff/xsa.toml --release`` and ``signoff run
+signoff/xsa_1ghz.toml --release`` (7 cores each, side by side) on the same
+build at commit aaea7cd, the release bars applied::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their figures equal those of the recorded runs (1 GHz setup +50.9 ps, hold
++9.0 ps; 900 MHz setup +161.9 ps; power 58.6 and 52.8 mW).
 
 Worst setup paths at 1.000 ns
 -----------------------------
@@ -248,5 +257,4 @@ What failed or went unchecked
   pins tells them apart, and both were proved equal to the design at the pins
   with no bound (verification note, "Surviving mutants"); the mutant figures
   are unchanged (30 of 30, control 18 of 20).
-- ``signoff run --release`` was not completed for either configuration.
 - The power and IR figures of the SRAMs are estimates.
