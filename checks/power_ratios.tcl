@@ -39,24 +39,45 @@ foreach run $runs {
     [expr {$macro * 1e3}]]
   lappend figures "activity $run $file $annotated $pins"
 
-  # The spare cells are tied low, so the power report holds them to leakage alone.
+  # An idle spare has every pin on a tie net of its cluster or open, so the power report holds it to
+  # leakage alone. A spare that a fix in metal has wired in drives or reads another net, and its
+  # power is that of the logic it joined; it is counted apart.
   set spares [get_cells -quiet $spare_pattern]
   if {[llength $spares] == 0} { error "$run: no spare cells match $spare_pattern" }
-  set rows 0
-  set spare_dynamic 0.0
-  set spare_leakage 0.0
-  foreach line [split [captured {report_power -instances $spares -digits 12}] \n] {
-    if {![regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+\S+$} $line -> internal switching leakage]} {
-      continue
+  set idle_spares {}
+  set used_spares {}
+  foreach spare $spares {
+    set used 0
+    foreach pin [get_pins -quiet -of_objects $spare] {
+      set net [get_nets -quiet -of_objects $pin]
+      # An open pin gives no net, which the timer spells NULL.
+      if {$net in {"" NULL}} { continue }
+      if {![string match $spare_tie_pattern [get_full_name $net]]} { set used 1 }
     }
-    incr rows
-    set spare_dynamic [expr {$spare_dynamic + $internal + $switching}]
-    set spare_leakage [expr {$spare_leakage + $leakage}]
+    if {$used} { lappend used_spares $spare } else { lappend idle_spares $spare }
   }
-  if {$rows != [llength $spares]} { error "$run: report_power gave $rows rows for [llength $spares] spare cells" }
-  puts [format "%-10s spare cells %d, leakage %.4f uW, dynamic %.4f uW" $run $rows \
-    [expr {$spare_leakage * 1e6}] [expr {$spare_dynamic * 1e6}]]
-  lappend figures [format "spares %s %d %.6e %.6e" $run $rows $spare_dynamic $spare_leakage]
+  if {[llength $idle_spares] == 0} { error "$run: every spare cell is wired in" }
+  foreach {kind cells} [list spares $idle_spares spares_used $used_spares] {
+    set rows 0
+    set dynamic 0.0
+    set leakage_sum 0.0
+    if {[llength $cells] > 0} {
+      foreach line [split [captured {report_power -instances $cells -digits 12}] \n] {
+        if {![regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+\S+$} $line -> internal switching leakage]} {
+          continue
+        }
+        incr rows
+        set dynamic [expr {$dynamic + $internal + $switching}]
+        set leakage_sum [expr {$leakage_sum + $leakage}]
+      }
+    }
+    if {$rows != [llength $cells]} { error "$run: report_power gave $rows rows for [llength $cells] cells ($kind)" }
+    puts [format "%-10s %s %d, leakage %.4f uW, dynamic %.4f uW" $run \
+      [expr {$kind eq "spares" ? "idle spare cells" : "spare cells in use"}] $rows \
+      [expr {$leakage_sum * 1e6}] [expr {$dynamic * 1e6}]]
+    lappend figures [format "%s %s %d %.6e %.6e" $kind $run $rows $dynamic $leakage_sum]
+  }
+  foreach spare $used_spares { lappend figures "spare_used $run [get_full_name $spare]" }
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     foreach part {internal switching leakage total} {
       lappend figures "power $run $group $part [dict get $groups $group $part]"

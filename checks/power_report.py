@@ -28,7 +28,8 @@ def number(text, what):
 
 # FIGURES
 def read_figures(path):
-    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}, "spares": {}}
+    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}, "spares": {}, "spares_used": {},
+               "spare_used": {run: [] for run in RUNS}}
     for index, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         where = f"{path}:{index}"
@@ -53,8 +54,10 @@ def read_figures(path):
             figures["activity"][words[1]] = (words[2], annotated, pins)
         elif kind == "power" and len(words) == 5 and words[1] in RUNS and words[3] in PARTS:
             figures["power"][(words[1], words[2], words[3])] = number(words[4], where)
-        elif kind == "spares" and len(words) == 5 and words[1] in RUNS:
-            figures["spares"][words[1]] = (int(words[2]), number(words[3], where), number(words[4], where))
+        elif kind in ("spares", "spares_used") and len(words) == 5 and words[1] in RUNS:
+            figures[kind][words[1]] = (int(words[2]), number(words[3], where), number(words[4], where))
+        elif kind == "spare_used" and len(words) == 3 and words[1] in RUNS:
+            figures["spare_used"][words[1]].append(words[2])
         elif kind == "ratio" and len(words) == 5 and words[1] in RATIO_RUNS and words[4] in ("PASS", "FAIL"):
             figures["ratio"][words[1]] = (number(words[2], where), number(words[3], where), words[4])
         else:
@@ -81,7 +84,20 @@ def read_figures(path):
         if count <= 0 or leakage <= 0:
             raise ReportError(f"{path}: {count} spare cells with {leakage} W of leakage in the run {run}")
         if dynamic != 0:
-            raise ReportError(f"{path}: the spare cells draw {dynamic} W of dynamic power in the run {run}")
+            raise ReportError(f"{path}: the idle spare cells draw {dynamic} W of dynamic power in the run {run}")
+        if run not in figures["spares_used"]:
+            raise ReportError(f"{path}: no count of spare cells in use in the run {run}")
+        used, used_dynamic, used_leakage = figures["spares_used"][run]
+        names = figures["spare_used"][run]
+        if used != len(names) or len(set(names)) != len(names):
+            raise ReportError(f"{path}: {used} spare cells in use in the run {run}, {len(set(names))} named")
+        if used == 0 and (used_dynamic != 0 or used_leakage != 0):
+            raise ReportError(f"{path}: no spare cell in use draws {used_dynamic + used_leakage} W in the run {run}")
+        if used > 0 and (used_leakage <= 0 or used_dynamic < 0):
+            raise ReportError(f"{path}: {used} spare cells in use with {used_leakage} W of leakage "
+                              f"and {used_dynamic} W of dynamic power in the run {run}")
+    if len({tuple(sorted(figures["spare_used"][run])) for run in RUNS}) != 1:
+        raise ReportError(f"{path}: the runs name different spare cells in use")
     for run in RATIO_RUNS:
         if run not in figures["ratio"]:
             raise ReportError(f"{path}: no ratio of the run {run}")
@@ -170,11 +186,14 @@ def report(figures, windows, voltage, temperature):
         ]
         lines += table
 
-    lines += ["", "SPARE CELLS (inputs tied low, counted in the standard cells above)",
-              f"{'run':12s}{'cells':>8s}{'leakage (uW)':>14s}{'dynamic (uW)':>14s}"]
+    lines += ["", "SPARE CELLS (counted in the standard cells above; idle ones have their inputs tied low)",
+              f"{'run':12s}{'spares':14s}{'cells':>8s}{'leakage (uW)':>14s}{'dynamic (uW)':>14s}"]
     for run in RUNS:
-        count, dynamic, leakage = figures["spares"][run]
-        lines.append(f"{run:12s}{count:8d}{leakage * 1e6:14.3f}{dynamic * 1e6:14.3f}")
+        for kind, label in (("spares", "idle"), ("spares_used", "in use")):
+            count, dynamic, leakage = figures[kind][run]
+            lines.append(f"{run:12s}{label:14s}{count:8d}{leakage * 1e6:14.3f}{dynamic * 1e6:14.3f}")
+    in_use = sorted(figures["spare_used"][RUNS[0]])
+    lines.append(f"in use       {', '.join(in_use) if in_use else 'none'}")
 
     if cell_power["sustained"] <= 0:
         raise ReportError(f"sustained standard-cell power is {cell_power['sustained']} W")

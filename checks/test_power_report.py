@@ -32,6 +32,18 @@ def edit_line(text, pattern, replacement):
     return edited
 
 
+def spare_power_case(text):
+    """Spares in use with a power that cannot be: some with none in use, none with some in use."""
+    found = re.search(r"^spares_used sustained (\d+) \S+ \S+$", text, re.M)
+    if not found:
+        raise ValueError("no line spares_used sustained")
+    if int(found[1]) == 0:
+        return ("spares_used_without_power", edit_line(text, r"^(spares_used sustained 0 )\S+", r"\g<1>1.0e-09"),
+                None, "no spare cell in use draws")
+    return ("spares_used_without_leakage", edit_line(text, r"^(spares_used sustained \d+ \S+) \S+$", r"\1 0.0"),
+            None, "W of leakage")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--figures", required=True, type=Path)
@@ -60,6 +72,11 @@ def main():
         ("no_spares", drop_line(text, r"spares idle .*"), None, "no spare cells in the run idle"),
         ("spares_switching", edit_line(text, r"^(spares sustained \S+) \S+ (\S+)$", r"\1 1.0e-06 \2"), None,
          "draw 1e-06 W of dynamic power"),
+        ("no_spares_used", drop_line(text, r"spares_used quarter .*"), None,
+         "no count of spare cells in use in the run quarter"),
+        ("unnamed_spare_used", edit_line(text, r"^(spares_used idle) (\d+) ", lambda m: f"{m[1]} {int(m[2]) + 1} "),
+         None, "spare cells in use in the run idle"),
+        spare_power_case(text),
         ("no_window", text, "idle", "idle.window"),
     ]
 
