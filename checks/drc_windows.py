@@ -1,16 +1,23 @@
 #!/usr/bin/env python3
 """Centres of the windows that a sign-off DRC run judged, read from its clipped GDS files.
 
-The sign-off's report names no window, so each window's centre is taken as the median
-centre of the layers that the clip cut to a window's size. Run with $PYTHON_EXE.
+The sign-off's report names no window. Its clips cut most shapes to the window and a margin
+round it, while some long shapes (straps) stay whole, so every shape reaches into the
+window. A window's centre is therefore taken midway between the largest left edge and the
+smallest right edge of its shapes, and likewise in y. Only the layers from V1 to M7 are
+read: the clips keep some shapes of M1 and the layers below it whole where a cell crosses
+the window's edge.
+Run with $PYTHON_EXE.
 """
 import glob
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
+
+# V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 of the kit's GDS layer map
+ROUTING_LAYERS = (21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70)
 
 for seed_dir in sys.argv[1:]:
     centres = []
@@ -19,15 +26,24 @@ for seed_dir in sys.argv[1:]:
     for path in paths:
         layout = db.Layout(); layout.read(path)
         top = layout.top_cell()
-        xs, ys = [], []
+        left = right = bottom = top_edge = None
         for li in layout.layer_indexes():
-            b = top.dbbox_per_layer(li)
-            if b.empty() or b.width() > 20 or b.height() > 20:
+            info = layout.get_info(li)
+            if info.datatype != 0 or info.layer not in ROUTING_LAYERS:
                 continue
-            xs.append(b.center().x); ys.append(b.center().y)
-        if not xs:
-            raise SystemExit(f'{path}: no clipped layer')
-        centres.append((round(statistics.median(xs)), round(statistics.median(ys))))
+            shapes = top.begin_shapes_rec(li)
+            while not shapes.at_end():
+                b = shapes.shape().dbbox().transformed(shapes.dtrans())
+                left = b.left if left is None else max(left, b.left)
+                right = b.right if right is None else min(right, b.right)
+                bottom = b.bottom if bottom is None else max(bottom, b.bottom)
+                top_edge = b.top if top_edge is None else min(top_edge, b.top)
+                shapes.next()
+        if left is None:
+            raise SystemExit(f'{path}: no shape')
+        if left - right > 12 or bottom - top_edge > 12:
+            raise SystemExit(f'{path}: shapes span {left - right:.2f} x {bottom - top_edge:.2f} um, more than a window')
+        centres.append((round((left + right) / 2, 1), round((bottom + top_edge) / 2, 1)))
     if not centres:
         raise SystemExit(f'{seed_dir}: no window GDS found')
     print(os.path.basename(seed_dir), len(centres), ' '.join(f'({x},{y})' for x, y in sorted(centres)))

@@ -2,8 +2,11 @@
 """Sign-off DRC windows that hold the wires of a metal-only fix, and the seeds that judged them.
 
 The wires are those of the nets whose routing differs between the start DEF and the fixed
-one. The sign-off cuts the die into windows of 10 um from its lower left corner; the
-windows that a run judged are read from the centres that checks/drc_windows.py prints.
+one. The sign-off's report names no window; it gives the die's window count, 360 here,
+and the clipped GDS files show 24 columns and 15 rows of equal windows from the die's lower
+left corner (9.936 um square, with a margin of about 0.56 um). The count of columns and
+rows is taken as the die's size over 10 um, rounded up, and the windows that a run judged
+are read from the centres that checks/drc_windows.py prints.
 """
 import argparse
 import math
@@ -51,6 +54,8 @@ def windows_of(start_def, fixed_def):
     if (units, die) != (fixed_units, fixed_die):
         raise ValueError("the two DEFs differ in units or die")
     changed = sorted(name for name in set(start) | set(fixed) if start.get(name) != fixed.get(name))
+    columns, rows = math.ceil(die[0] / WINDOW), math.ceil(die[1] / WINDOW)
+    pitch = (die[0] / columns, die[1] / rows)
     windows = set()
     for name in changed:
         route = points(fixed.get(name, ""), units)
@@ -60,14 +65,13 @@ def windows_of(start_def, fixed_def):
         # that its ends and the windows between them span.
         xs = [p[0] for p in route]
         ys = [p[1] for p in route]
-        for column in range(int(min(xs) // WINDOW), int(max(xs) // WINDOW) + 1):
-            for row in range(int(min(ys) // WINDOW), int(max(ys) // WINDOW) + 1):
+        for column in range(int(min(xs) // pitch[0]), int(max(xs) // pitch[0]) + 1):
+            for row in range(int(min(ys) // pitch[1]), int(max(ys) // pitch[1]) + 1):
                 windows.add((column, row))
-    columns, rows = math.ceil(die[0] / WINDOW), math.ceil(die[1] / WINDOW)
-    return changed, sorted(windows), (columns, rows)
+    return changed, sorted(windows), (columns, rows), pitch
 
 
-def judged(path):
+def judged(path, pitch):
     """Windows judged by each seed, from the lines of checks/drc_windows.py."""
     seeds = {}
     for line in Path(path).read_text().splitlines():
@@ -77,7 +81,7 @@ def judged(path):
         cells = set()
         for centre in centres:
             x, y = (float(v) for v in centre.strip("()").split(","))
-            cells.add((int(x // WINDOW), int(y // WINDOW)))
+            cells.add((int(x // pitch[0]), int(y // pitch[1])))
         if len(cells) != int(count):
             raise ValueError(f"{path}: {name} gives {count} windows but {len(cells)} distinct ones")
         seeds[name] = cells
@@ -93,8 +97,8 @@ def main():
     parser.add_argument("--judged", help="window lines of checks/drc_windows.py")
     args = parser.parse_args()
     try:
-        changed, windows, (columns, rows) = windows_of(args.start, args.fixed)
-        seeds = judged(args.judged) if args.judged else {}
+        changed, windows, (columns, rows), pitch = windows_of(args.start, args.fixed)
+        seeds = judged(args.judged, pitch) if args.judged else {}
     except (OSError, ValueError, AttributeError, IndexError) as error:
         print(f"eco_windows: cannot run: {error}")
         return 1
@@ -105,7 +109,7 @@ def main():
     open_windows = []
     for window in windows:
         by = sorted(name for name, cells in seeds.items() if window in cells)
-        centre = f"({window[0] * WINDOW + WINDOW / 2:.0f},{window[1] * WINDOW + WINDOW / 2:.0f})"
+        centre = f"({(window[0] + 0.5) * pitch[0]:.1f},{(window[1] + 0.5) * pitch[1]:.1f})"
         print(f"window {window[0]},{window[1]} centre {centre}: {'judged by ' + ', '.join(by) if by else 'not judged'}")
         if not by:
             open_windows.append(window)
