@@ -111,7 +111,54 @@ eco-checks: eco
 	$(MAKE) eco-clock-dropin || failed=1; \
 	$(MAKE) VIEWS_DIR=$(ECO1_DIR)/views lef-dropin || failed=1; \
 	$(MAKE) MASK_FIXED=$(ECO1_DIR)/xsa_final.gds mask-compare || failed=1; \
+	$(MAKE) eco-paths eco-paths-selftest eco-windows eco-windows-selftest || failed=1; \
 	test $$failed -eq 0
+
+# The worst setup and hold path through each net of the list on the fix's layout, at SS and FF
+# and at both grades' periods; a negative slack or a net on no timed path fails.
+ECO1_PATHS_DIR := $(ECO1_DIR)/checks/eco_paths
+ECO1_CORNERS := SS FF
+.PHONY: eco-paths
+eco-paths: $(foreach grade,$(GRADES),$(foreach corner,$(ECO1_CORNERS),$(ECO1_PATHS_DIR)/$(grade)_$(corner).log))
+$(ECO1_PATHS_DIR)/%.log: $(call content,$(ECO1_DIR)/xsa_final.odb $(ECO1_DIR)/xsa_final.spef eco/xsa_eco1.conn \
+  checks/eco_paths.tcl checks/load_design.tcl constraints/xsa_func.sdc)
+	@mkdir -p $(ECO1_PATHS_DIR)
+	grade=$$(echo $* | sed 's/_[A-Z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+	XSA_DB=$(ECO1_DIR)/xsa_final.odb XSA_SPEF=$(ECO1_DIR)/xsa_final.spef XSA_CORNER=$$corner \
+	  XSA_ECO_CONN=eco/xsa_eco1.conn FUNC_PERIOD=$$(case $$grade in xsa) echo $(GRADE_PERIOD_xsa);; \
+	  xsa_1ghz) echo $(GRADE_PERIOD_xsa_1ghz);; esac) \
+	  $(CHECKS_LAYPNR) -log $@.tmp checks/eco_paths.tcl > /dev/null \
+	  || { grep -v 'STA-1212\|ODB-' $@.tmp | tail -n 30; exit 1; }
+	grep -q '^eco_paths: PASS' $@.tmp
+	mv $@.tmp $@
+	@sed -n '/^ECO nets at/,/^eco_paths:/p' $@
+
+# Self-test: at a period of 250 ps the paths through the list fail setup, and the report must fail.
+.PHONY: eco-paths-selftest
+eco-paths-selftest: $(call content,$(ECO1_DIR)/xsa_final.odb $(ECO1_DIR)/xsa_final.spef eco/xsa_eco1.conn \
+  checks/eco_paths.tcl checks/load_design.tcl constraints/xsa_func.sdc)
+	@mkdir -p $(ECO1_PATHS_DIR)
+	! XSA_DB=$(ECO1_DIR)/xsa_final.odb XSA_SPEF=$(ECO1_DIR)/xsa_final.spef XSA_CORNER=SS \
+	  XSA_ECO_CONN=eco/xsa_eco1.conn FUNC_PERIOD=250 \
+	  $(CHECKS_LAYPNR) -log $(ECO1_PATHS_DIR)/selftest.log checks/eco_paths.tcl > /dev/null
+	grep '^eco_paths: FAIL' $(ECO1_PATHS_DIR)/selftest.log
+	@echo "eco-paths-selftest: a period of 250 ps fails the report"
+
+# The sign-off DRC windows that hold the fix's changed wires, each judged by one of the runs
+# listed in runs/r17_drc_windows.txt (written by checks/drc_windows.py from the runs' clips).
+ECO1_WINDOWS := runs/r17_drc_windows.txt
+.PHONY: eco-windows eco-windows-selftest
+eco-windows: $(ECO1_DIR)/xsa_final.def
+	$(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO1_DIR)/xsa_final.def \
+	  --judged $(ECO1_WINDOWS)
+
+# Self-test: the default seed alone leaves windows of the changed wires unjudged.
+eco-windows-selftest: $(ECO1_DIR)/xsa_final.def
+	@mkdir -p $(ECO1_DIR)/checks
+	grep -m 1 '^default ' $(ECO1_WINDOWS) > $(ECO1_DIR)/checks/default_windows.txt
+	! $(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO1_DIR)/xsa_final.def \
+	  --judged $(ECO1_DIR)/checks/default_windows.txt
+	@echo "eco-windows-selftest: the default seed alone fails the check"
 
 .PHONY: eco-trial-signoff
 eco-trial-signoff: eco-trial eco-trial-clock-dropin
