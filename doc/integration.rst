@@ -377,6 +377,65 @@ cluster to ``xsa_spares.txt``. A fix is a list of pin connections applied by
 the metal-only stage (``make metal-eco``), which rewires no clock net; the
 masks from M1 up change, and no cell moves.
 
+Release 2.2: the fix in metal
+-----------------------------
+
+Release 2.2 is release 2.1's layout mended in metal alone: a reserved packet
+of one beat now flags the next query window (interface note, "Reserved
+packets"). No cell was added, removed, resized or moved, and the outline,
+keep-out, pins, SRAMs, clock tree and LEF abstract are those of release 2.1,
+so the macro stays a drop-in for it. What the chip takes from it:
+
+===============================  ==========================================
+item                             value
+===============================  ==========================================
+masks that change                V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6;
+                                 M1 gains only the pads of new V1 vias,
+                                 which lie on existing M1, so its merged
+                                 geometry and mask are unchanged; M7, V6
+                                 and every layer below M1 are unchanged
+                                 (own mask check, ``make mask-compare``)
+extent of the change             one area of 89 um2 within (113.8, 59.4) to
+                                 (130.9, 71.1) um
+netlist change                   two spares wired in and one pin moved (below)
+spares used                      ``u_spare_4_3_nand0`` (NAND2x1) and
+                                 ``u_spare_4_3_oa0`` (OA21x2); 648 spares
+                                 and 100 tie cells stay idle
+nets rerouted                    8, none a clock net: ``u_ingress._0813_``,
+                                 ``_0822_``, ``_0868_``, ``_1269_``, the new
+                                 ``eco1_not_first_last`` and
+                                 ``eco1_no_pending_set``, and the tie nets
+                                 ``u_spare_4_3_tie0_low`` and ``tie1_low``
+===============================  ==========================================
+
+The list of pin connections is ``eco/xsa_eco1.conn``. The NAND2 forms
+not(``first`` and ``head_last``) from ``u_ingress._0868_`` and ``_0822_``; the
+OA21 joins it to the reserved decode (``_0813_``) and the old set condition
+(``_1269_``), and pin A2 of the AO221 ``u_ingress._2289_`` that forms
+``pending_q``'s next state moves onto the result. The reset and the clear at
+``queue_push`` keep their priority inside that AO221. The chip's netlist is
+the mended layout's (``xsa.v`` of the fix's views); the equivalence check
+proves it equal to the patched RTL.
+
+The worst path through each rerouted signal net (``make eco-paths``, the
+fix's layout with its extraction; ps):
+
+===========================  ======  =======  ======  ======
+slack of the worst path      SS      FF       SS      FF
+                             1 GHz   1 GHz    900     900
+                                              MHz     MHz
+===========================  ======  =======  ======  ======
+setup, least of the 6 nets   +209.0  +564.7   +320.0  +675.7
+setup, ``pending_q`` input   +441.1  +692.3   +552.1  +803.3
+hold, least of the 6 nets    +136.3  +68.4    +136.3  +68.4
+===========================  ======  =======  ======  ======
+
+The block's worst setup and hold figures are release 2.1's (setup at SS
++50.9 ps at 1 GHz, hold at FF +9.0 ps): the fix lies on none of the worst
+paths. Timing views, SPEF and hand-off constraints are written from the
+fix's layout in its own views folder; they differ from release 2.1's only
+around the ingress's ``pending_q``.
+
 Hand-off views
 --------------
 
@@ -438,8 +497,9 @@ Known weaknesses
 - ``s_axis_tready`` is driven through small inverters and leaves the block
   about 170 ps later at SS than in release 1.1, inside its budget.
 - Two control mutants survive the bench (a clock-gate enable term in the
-  softmax and the load enable of ``query_scale_q`` in the sequencer). Neither
-  was shown at the pins.
+  softmax and the load enable of ``query_scale_q`` in the sequencer). No
+  stimulus at the pins can show them: both were proved equal to the design
+  at the pins (verification note, "Surviving mutants").
 - The sign-off's equivalence of RTL and netlist rests on random simulation
   for 932 of 31,674 compare points.
 - A spare flip-flop can be used only by a fix that joins its clock pin to a
