@@ -73,7 +73,7 @@ A window is processed in passes. In pass p, lane i holds query p*LANES+i and
 every lane sees the same 192 keys, level 0 tokens 0 to 63, then level 1, then
 level 2, read from each level's current buffer at one token a cycle. A pass is
 therefore 192 cycles, and passes and windows follow each other with no bubble.
-At two lanes a window of 16 queries takes 8 passes, 1,536 cycles, and we budget
+At two lanes a window of 16 queries takes 8 passes, 1,536 cycles, and the budget adds
 64 cycles for pipeline fill and the window boundary, which is 1,600.
 
 Each lane loads its next query from a shadow register, which the sequencer fills
@@ -487,9 +487,8 @@ Keep-out edge and access window
 The chip puts its thermal sensor and process monitor in the keep-out and draws
 its own M1 to M4 shapes there, up to the edge. A shape of the macro nearer the
 edge than the spacing that the technology LEF asks beside such a shape is then
-a fault at chip level, even though the block's own checks pass. We take as the
-margin of each layer the largest spacing that a chip shape at the edge can call
-for:
+a fault at chip level, even though the block's own checks pass. The margin of each layer is the largest spacing that a chip
+shape at the edge can call for:
 
 - M4 to M7 have a wide-metal rule of 0.072 um beside any shape wider than the
   minimum (0.024 um on M4 and M5, 0.032 um on M6 and M7). The chip may draw

@@ -302,7 +302,7 @@ Supplies and IR drop
 --------------------
 
 The chip grid owns M8 and M9 and must cross the macro's M7 straps with M8
-straps of both supplies, joined by V7 vias at every crossing. We assume M8
+straps of both supplies, joined by V7 vias at every crossing. The figures here take M8
 straps running east to west, one of each supply every 21.6 um (two M7
 pitches), VDD at 10.8 um plus multiples of 21.6 um from the macro's south
 edge and VSS halfway between. The macro's IR analysis feeds its grid at those

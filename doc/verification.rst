@@ -100,7 +100,7 @@ Surviving mutants
 
 The sign-off's mutant check on ``signoff/xsa.toml`` leaves two control mutants
 alive. No stimulus at the pins can tell either of them from the design, so the
-bench gains no case or run for them, and we proved both equal to the design
+bench gains no case or run for them, and both are proved equal to the design
 instead. They stay listed as survivors, with the proof.
 
 ========  ===================================================  ===========================
@@ -267,7 +267,7 @@ The last packet of ``reserved_query`` tests the reset. The malformed run
 resets the block before ``reserved_long`` with ``pending_q`` still set, and
 the reset must clear it, or window 0 of ``reserved_long`` leaves flagged.
 
-We ran the patched testbench in the simulator at 1 GHz on three RTLs:
+The patched testbench ran in the simulator at 1 GHz on three RTLs:
 
 =====================  ==========================  ====================================
 RTL                    run                         result

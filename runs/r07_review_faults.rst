@@ -2,9 +2,9 @@ r07: four faults of the changed interface
 =========================================
 
 A second reading of the interface and of the ingress and sequencer RTL found
-four faults, rows D17 to D20 of the design review table. For each we wrote the
-case or run first and ran it on the RTL as it stood (commit 4fae02c), then fixed
-the RTL, the model and the interface note and ran it again. Every run is
+four faults, rows D17 to D20 of the design review table. For each, the
+case or run came first and ran on the RTL as it stood (commit 4fae02c); the RTL,
+the model and the interface note were then fixed and it ran again. Every run is
 ``signoff run signoff/xsa.toml --only lock,design,bench`` with its own
 ``--out``.
 
@@ -80,7 +80,7 @@ Two control mutants survive, and neither can be seen at the pins:
   of the enable of the lane's clock gate). The enable differs only in a cycle
   where one of these two stages holds a score while the score pipeline, the
   key input and ``a1_valid`` are all idle, and a lane stopped there resumes
-  with the same values. No run showed a difference at the pins, and we have
+  with the same values. No run showed a difference at the pins, and the bench has
   no case that would. It is listed as a weakness of the bench.
 - 110 (sequencer, the load enable of ``query_scale_q`` inverted), as in r03.
 

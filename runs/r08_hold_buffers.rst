@@ -2,7 +2,7 @@ r08: hold buffers at their cause
 ================================
 
 Run r04 left 6,522 hold buffers among 66,985 cells, and the before build below
-7,565 among 68,810, about a tenth of the placed cells. We counted them by the
+7,565 among 68,810, about a tenth of the placed cells. This run counted them by the
 pins they protect, moved the scan chains onto the clock gates and set the hold
 margin from measured drift. Four layouts of the same RTL were built with
 ``make final`` (8 threads on 8 cores). The RTL of the working tree carries an
@@ -58,7 +58,7 @@ between branches and 32.1 mm of hops. Measured on the placed DEFs with a
 one-off script, the hops total 30.2 mm against 28.5 mm before, with a longer
 tail (99th percentile 35 um against 10 um).
 
-We did not order crossings by clock arrival. The tree is built after the
+Crossings were not ordered by clock arrival. The tree is built after the
 stitch, and in the after layout the crossings show capture-minus-launch skews
 of -13 to +14 ps at FF with a median of 0 (one-off OpenROAD query on the final
 DEF and SPEF), so the side clocked later cannot be told beforehand. Lockup
