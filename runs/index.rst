@@ -155,6 +155,15 @@ stage does not give the figure.
      - 17 edges over derated capacity, none short of tracks
      - 0
      - 20,390
+   * - r17 release 2.2, fix in metal
+     - bad4cbc (records), daf63ca (--release of the ECO configurations)
+     - GDS of the fix, SIGNOFF PASS of the four configurations
+     - +50.9 (1 GHz), +161.9 (900 MHz)
+     - 0
+     - +9.0 (FF)
+     - no new routing but 8 nets
+     - 0
+     - 20,390
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -163,5 +172,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``,
 ``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``,
-``r16_release_2_1.rst``. The sign-off's own figures of r16, for both grades,
-are in ``signoff.csv``.
+``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
+``r17_drc_windows.txt``). The sign-off's own figures of r16 for both grades,
+and of r17 for both ECO configurations, are in ``signoff.csv``.
