@@ -183,8 +183,17 @@ power). Its self-test gained three cases.
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` from a clean clone: started from a clean clone of commit daf63ca and not
-  finished when this record was written.
+- ``make signoff`` from a clean clone: from a clean clone of commit daf63ca (empty build folder,
+  beside the locked limits) rebuilt the release 2.1 layout (final DEF sha1
+  7c460983, the record's) and the fix (final DEF byte-identical to the one
+  judged above) and gave SIGNOFF PASS for ``xsa`` (29), ``xsa_1ghz`` (29) and
+  ``xsa_eco1`` (30), with the own checks, the clock and LEF drop-in checks
+  and both power reports of the release 2.1 layout passing. Its
+  ``xsa_1ghz_eco1`` run failed mutants, gatesim, power, ir, drc, clocks, sdc,
+  constrained, exceptions and record: the disk filled during it ("No space
+  left on device" in those checks' logs), which the runs on the working
+  build above did not meet. The run was stopped before its ECO checks
+  finished; a clean-clone run that passes whole is still to be made.
 - The ``--release`` runs of the two ECO configurations ran on the working
   build before the clean clone; the grades' ``--release`` runs are those of
   run r16 on the same release 2.1 build (final DEF sha1 7c460983), not
