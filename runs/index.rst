@@ -156,7 +156,7 @@ stage does not give the figure.
      - 0
      - 20,390
    * - r17 release 2.2, fix in metal
-     - bad4cbc (records), daf63ca (--release of the ECO configurations)
+     - bad4cbc (records), e9ea389 (clean-clone make signoff and --release of the four configurations)
      - GDS of the fix, SIGNOFF PASS of the four configurations
      - +50.9 (1 GHz), +161.9 (900 MHz)
      - 0

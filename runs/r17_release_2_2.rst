@@ -72,6 +72,44 @@ patched synthesis and on the fix's final netlist from four initial states.
 The two grades ran ``--release`` on the release 2.1 build at commit aaea7cd
 (run r16) and gave SIGNOFF PASS, 29 passed each.
 
+Clean clone and release
+-----------------------
+
+``make signoff`` from a clean clone of commit e9ea389 (empty build folder,
+beside the locked limits, 8 cores for each sign-off run) rebuilt the release
+2.1 layout (final DEF sha1 7c460983, the record's) and the fix (final DEF
+sha1 69598a9d, byte-identical to the one judged above), ran the four
+configurations whole and the project's checks, and ended without error in
+about 110 minutes::
+
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_dropin: PASS register means within 5 ps of the reference, SRAM pins 29 to 75 ps ahead at FF
+    LEF DROP-IN PASS: 227 pins, 44 obstruction shapes identical
+    mask_compare: PASS, 11 layers differ, none below M1
+    eco_paths: PASS 6 nets   (each grade at SS and FF)
+    eco_windows: PASS every window with changed wires was judged
+
+Every sign-off figure of the four runs (slack per mode and corner, power, IR,
+wire length) equals that of the working build's runs above. Then
+``signoff run CONFIG --release -j 14 --out build/signoff/release_CONFIG`` ran
+on that build in the clone, one configuration at a time::
+
+    PASS  lock         2 of 2 items passed      (each of the four)
+    PASS  frozen       4 of 4 items passed      (each ECO configuration)
+    PASS  goals        6 of 6 items passed      (each ECO configuration; 2 of 2 for each grade)
+    PASS  record       18 of 18 items passed    (each of the four)
+    SIGNOFF PASS xsa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each report marks the run as a release run with no check left unrun; the
+four took 13 to 16 minutes each. Setup at SS is +161.9 ps (900 MHz) and
++50.9 ps (1 GHz), hold at FF +9.0 ps, in all four.
+
 ==============================  ====================  ====================
 figure                          release 2.1 (r16)     release 2.2 (r17)
 ==============================  ====================  ====================
@@ -183,21 +221,18 @@ power). Its self-test gained three cases.
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` from a clean clone: from a clean clone of commit daf63ca (empty build folder,
-  beside the locked limits) rebuilt the release 2.1 layout (final DEF sha1
-  7c460983, the record's) and the fix (final DEF byte-identical to the one
-  judged above) and gave SIGNOFF PASS for ``xsa`` (29), ``xsa_1ghz`` (29) and
-  ``xsa_eco1`` (30), with the own checks, the clock and LEF drop-in checks
-  and both power reports of the release 2.1 layout passing. Its
-  ``xsa_1ghz_eco1`` run failed mutants, gatesim, power, ir, drc, clocks, sdc,
-  constrained, exceptions and record: the disk filled during it ("No space
-  left on device" in those checks' logs), which the runs on the working
-  build above did not meet. The run was stopped before its ECO checks
-  finished; a clean-clone run that passes whole is still to be made.
-- The ``--release`` runs of the two ECO configurations ran on the working
-  build before the clean clone; the grades' ``--release`` runs are those of
-  run r16 on the same release 2.1 build (final DEF sha1 7c460983), not
-  repeated here.
+- The first ``make signoff`` from a clean clone (commit daf63ca) rebuilt
+  both layouts byte-identical and gave SIGNOFF PASS for ``xsa`` (29),
+  ``xsa_1ghz`` (29) and ``xsa_eco1`` (30), but its ``xsa_1ghz_eco1`` run
+  failed mutants, gatesim, power, ir, drc, clocks, sdc, constrained,
+  exceptions and record: the disk filled during it ("No space left on
+  device" in those checks' logs). It was stopped before its ECO checks
+  finished. Old output folders were deleted, and the clean clone of commit
+  e9ea389 above, with about 67 GB free at its start, passed whole.
+- The first ``--release`` runs of the two ECO configurations (commit
+  daf63ca, working build) and of the grades (commit aaea7cd, run r16) came
+  before the clean clone; all four were run again on the clean-clone build
+  above.
 - The DRC windows are read from the clips' extents, since the sign-off's
   report names none; ``runs/r13_drc_windows.txt`` was made with the earlier
   reading and was not redone.
