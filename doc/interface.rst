@@ -247,9 +247,8 @@ key-value packet shorter than 128 beats        tokens after the last complete ke
 key-value packet longer than 128 beats         beats after the 128th are dropped                       that window
 configuration packet longer than one beat      the first beat applies, the rest are dropped            the next query window
 ``query_count`` of 0 or above 16               the configuration word is ignored                       the next query window
-reserved type, any length, release 2.1         dropped up to tlast                                     no window
-reserved type, two or more beats, release 2.2  dropped up to tlast                                     no window
-reserved type, one beat, release 2.2           dropped                                                 the next query window
+reserved type, two or more beats               dropped up to tlast                                     no window
+reserved type, one beat                        dropped                                                 the next query window
 =============================================  ======================================================  ================
 
 A packet that closes earlier windows waits with ready low for each swap, as a
@@ -268,19 +267,18 @@ egress to drain.
 Reserved packets
 ~~~~~~~~~~~~~~~~
 
-In release 2.1 a reserved packet flags no window. The reserved codes lie one
-bit from types 1 to 4, so a reserved packet is mostly a damaged query or
-key-value packet, and the tags of the packets around it flag the window that
-it belonged to.
+A reserved packet of one beat, which has the length of a configuration
+packet, flags the next query window, as an ignored configuration word does.
+The word that the packet carries is not applied. A reserved packet of two or
+more beats flags no window. The reserved codes lie one bit from types 1 to 4,
+so a longer reserved packet is mostly a damaged query or key-value packet, and
+the tags of the packets around it already flag the window that it belonged to.
 
-Release 2.2 is a change in metal alone on the release 2.1 layout. It flags
-the next query window for a reserved packet of one beat, which has the length
-of a configuration packet, as it does for an ignored configuration word. The
-word that the packet carries is not applied. A reserved packet of two or more
-beats keeps the rule of release 2.1, because the tags already flag the window
-of the query or key-value packet that it most likely was.
+Releases 2.1 and earlier flag no window for a reserved packet of any length.
+Release 2.2 added the one-beat rule as a change in metal alone, and from
+release 3.0 it is part of the RTL.
 
-The change leaves two gaps:
+The rule leaves two gaps:
 
 - A lost configuration word, ignored or sent as a one-beat reserved packet,
   flags only the first window after it. The later windows are computed with

@@ -585,7 +585,8 @@ def case_malformed():
     s.expected[-1] = (1, 8)
     s.clean(32)
 
-    # reserved types between levels, before a query and after one flag nothing
+    # reserved types between levels, before a query and after one: only the
+    # one-beat packet flags, and the window it flags is the next query window
     s.query(33)
     s.level(33, 0)
     s.reserved(5, 1)
@@ -593,6 +594,7 @@ def case_malformed():
     s.level(33, 2)
     s.expect(0)
     s.clean(34)
+    s.expected[-1] = (1, 8)
     s.reserved(6, 20)
     s.clean(35)
     s.clean(36)
@@ -717,6 +719,169 @@ def case_queue_full():
     return s.packets, s.expected
 
 
+def window_rows(data, scale):
+    window = xm.Window(0, len(data.queries), scale, False)
+    window.queries = query_words(data)
+    window.levels = [list(zip(words[0::2], words[1::2]))
+                     for words in (level_words(data, level) for level in range(xm.LEVELS))]
+    return window.rows()
+
+
+def case_reserved_config():
+    # Configuration words that change only score_scale, sent with a reserved
+    # type. Each flags the next query window, which keeps the old scale.
+    s = Faulty(130, 4)
+    s.add(config_packet(4, 0x100))
+    s.clean(0)
+    kept = []
+
+    s.add(frame(5, s.src.below(16), [config_word(4, 0x040, junk=s.src.word())]))
+    s.clean(1)
+    s.expected[-1] = (1, 4)
+    s.clean(2)
+    kept += [(1, 0x100, 0x040), (2, 0x100, 0x040)]
+
+    s.add(config_packet(4, 0x080))
+    s.clean(3)
+    s.add(frame(6, 0, [config_word(4, 0x200)]))
+    s.clean(4)
+    s.expected[-1] = (1, 4)
+    kept.append((4, 0x080, 0x200))
+
+    # between the query and the levels of window 5: window 6 is flagged
+    s.query(5)
+    s.add(frame(7, 5, [config_word(4, 0x0B8)]))
+    s.levels(5)
+    s.expect(0)
+    s.clean(6)
+    s.expected[-1] = (1, 4)
+    s.clean(7)
+    kept += [(6, 0x080, 0x0B8), (7, 0x080, 0x0B8)]
+
+    # each scale pair must give other rows, so that the data shows which applied
+    for w, old, new in kept:
+        assert window_rows(s.data[w], old) != window_rows(s.data[w], new), w
+    return s.packets, s.expected
+
+
+def case_reserved_kv():
+    # One-beat reserved packets among the key-value packets of an open window
+    # flag the next query window, never the open one.
+    s = Faulty(131, 4)
+    s.add(config_packet(4, 0x05C))
+    s.clean(0)
+
+    # two packets in one window flag one window
+    s.query(1)
+    s.level(1, 0)
+    s.reserved(5, 1)
+    s.level(1, 1)
+    s.reserved(6, 1)
+    s.level(1, 2)
+    s.expect(0)
+    s.clean(2)
+    s.expected[-1] = (1, 4)
+    s.clean(3)
+
+    # at the largest query lead, after the first level of window 6 while
+    # q = 12
+    queried = 4
+    for v in range(4, 14):
+        while queried < min(v + 6, 14):
+            s.query(queried)
+            queried += 1
+        for level in (2, 0, 1):
+            s.level(v, level)
+            if (v, level) == (6, 2):
+                s.reserved(7, 1)
+        s.expect(int(v == 12))
+    s.clean(14)
+    return s.packets, s.expected
+
+
+def case_reserved_query():
+    # One-beat reserved packets just ahead of a query packet, with the
+    # query's own tag or another.
+    s = Faulty(132, 4)
+    s.add(config_packet(4, 0x05C))
+    s.clean(0)
+
+    s.reserved(5, 1, tag=1)
+    s.clean(1)
+    s.expected[-1] = (1, 4)
+    s.clean(2)
+    s.add(config_packet(4, 0x070))
+    s.reserved(6, 1)
+    s.clean(3)
+    s.expected[-1] = (1, 4)
+    s.clean(4)
+
+    # with one query a window the packet has the length of a query packet
+    s.add(config_packet(1, 0x05C))
+    for w in range(5, 9):
+        s.window(w, 1)
+    s.reserved(7, 1, tag=5)
+    s.query(5)
+    s.levels(5)
+    s.expect(1, 1)
+    s.query(6)
+    s.levels(6)
+    s.expect(0, 1)
+    s.reserved(5, 1, tag=7)
+    s.query(7)
+    s.query(8)
+    s.levels(7)
+    s.levels(8)
+    s.expect(1, 1)
+    s.expect(0, 1)
+
+    # ahead of a query tag jump the flag goes to the first window queued
+    # without queries, which the jump flags anyway, and Q10 stays clean
+    s.add(config_packet(4, 0x05C))
+    s.reserved(6, 1, tag=10)
+    s.query(10)
+    s.levels(9)
+    s.levels(10)
+    s.expect(1)
+    s.expect(0)
+    s.clean(11)
+
+    # The case ends with the flag set. The reset before the next case of the
+    # malformed run must clear it, or that case's first window is flagged.
+    s.reserved(7, 1)
+    return s.packets, s.expected
+
+
+def case_reserved_long():
+    # Reserved packets of two beats and more flag nothing wherever they come,
+    # and a one-beat packet after them flags the next query window.
+    s = Faulty(133, 4)
+    s.add(config_packet(4, 0x05C))
+    s.clean(0)
+    for w, beats in zip(range(1, 7), (2, 3, 4, 16, 128, 129)):
+        kind = 5 + w % 3
+        s.reserved(kind, beats)
+        s.query(w)
+        s.reserved(kind, beats)
+        s.level(w, 0)
+        s.reserved(kind, beats)
+        s.level(w, 1)
+        s.level(w, 2)
+        s.expect(0)
+
+    # a configuration word of two beats with a reserved type is not applied
+    s.add(frame(6, 0, [config_word(4, 0x200)] * 2))
+    s.clean(7)
+    assert window_rows(s.data[7], 0x05C) != window_rows(s.data[7], 0x200)
+
+    s.reserved(7, 2)
+    s.reserved(5, 1)
+    s.clean(8)
+    s.expected[-1] = (1, 4)
+    s.clean(9)
+    return s.packets, s.expected
+
+
 def case_reset():
     src = Source(110)
     data_a = [realistic_window(src, 8) for _ in range(5)]
@@ -743,9 +908,14 @@ CASES = [
     ("lead_8", lambda: case_lead(8)),
     ("lead_9", lambda: case_lead(9)),
     ("queue_full", case_queue_full),
+    ("reserved_config", case_reserved_config),
+    ("reserved_kv", case_reserved_kv),
+    ("reserved_query", case_reserved_query),
+    ("reserved_long", case_reserved_long),
 ]
 
-FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full")
+FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full", "reserved_config",
+          "reserved_kv", "reserved_query", "reserved_long")
 
 REALISTIC = ("sustained", "single", "quarter")
 
@@ -816,7 +986,7 @@ def main(argv):
                 rises, saturated = pass_statistics(stream)
                 assert rises >= 3 and saturated == 0, (part, rises, saturated)
                 note = "  %.1f rises a pass" % rises
-            print("%-11s %6d in %5d out %3d windows%s"
+            print("%-15s %6d in %5d out %3d windows%s"
                   % (part, lines, len(out), len(summary), note))
     return 0
 

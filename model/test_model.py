@@ -524,7 +524,7 @@ class ErrorTableTest(unittest.TestCase):
                     s.raw(kind, [s.src.word()] * 3, tag=1)
                 s.query(1)
                 if place == 1:
-                    s.raw(kind, [s.src.word()], tag=2)
+                    s.raw(kind, [s.src.word()] * 2, tag=2)
                 s.level(1, 0)
                 if place == 2:
                     s.raw(kind, [s.src.word()] * 128, tag=1)
@@ -534,6 +534,60 @@ class ErrorTableTest(unittest.TestCase):
                 out = s.run()
                 self.assertEqual(summary(out), [(0, 2)] * 3, (kind, place))
                 self.assertEqual(data_of(out), data_of(self.reference(s)))
+
+    def test_reserved_one_beat(self):
+        # before a query, after it, between levels and after the last level
+        for kind in (5, 6, 7):
+            for place in range(4):
+                s = Sender()
+                s.clean(0)
+                if place == 0:
+                    s.raw(kind, [s.src.word()], tag=1)
+                s.query(1)
+                if place == 1:
+                    s.raw(kind, [s.src.word()], tag=2)
+                s.level(1, 0)
+                if place == 2:
+                    s.raw(kind, [s.src.word()], tag=1)
+                s.level(1, 1)
+                s.level(1, 2)
+                if place == 3:
+                    s.raw(kind, [s.src.word()], tag=1)
+                s.clean(2)
+                s.clean(3)
+                out = s.run()
+                flagged = 1 if place == 0 else 2
+                expected = [(int(w == flagged), 2) for w in range(4)]
+                self.assertEqual(summary(out), expected, (kind, place))
+                self.assertEqual(data_of(out), data_of(self.reference(s)))
+
+    def test_reserved_one_beat_flags_once(self):
+        s = Sender()
+        s.clean(0)
+        s.query(1)
+        s.raw(5, [0])
+        s.level(1, 0)
+        s.raw(7, [0])
+        s.level(1, 1)
+        s.level(1, 2)
+        s.raw(6, [0])
+        s.clean(2)
+        s.clean(3)
+        self.assertEqual(summary(s.run()), [(0, 2), (0, 2), (1, 2), (0, 2)])
+
+    def test_reserved_configuration_word(self):
+        for beats in (1, 2):
+            s = Sender()
+            s.clean(0)
+            position = len(s.packets)
+            s.raw(6, [mc.config_word(COUNT, 0x200)] * beats)
+            s.clean(1)
+            s.clean(2)
+            out = s.run()
+            self.assertEqual(summary(out), [(0, 2), (int(beats == 1), 2), (0, 2)], beats)
+            self.assertEqual(data_of(out), data_of(self.reference(s)))
+            s.packets[position] = mc.config_packet(COUNT, 0x200)
+            self.assertNotEqual(data_of(s.run())[8:], data_of(out)[8:])
 
     def test_reserved_in_place_of_query_at_lead_six(self):
         # Q8 is replaced while window 3 receives its key-value packets. Only
@@ -838,7 +892,8 @@ class CaseFileTest(unittest.TestCase):
     LINE_OUT = re.compile(r"^[01] [01] [0-9a-f]{16}$")
     NAMES = ["sustained", "single", "quarter", "mixed", "partial", "malformed",
              "lost", "extreme", "interleave", "reset_a", "reset_b", "lead_8", "lead_9",
-             "queue_full"]
+             "queue_full", "reserved_config", "reserved_kv", "reserved_query",
+             "reserved_long"]
 
     def test_reproducible_and_committed(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:

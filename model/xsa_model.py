@@ -249,6 +249,11 @@ class Block:
             self.query_packet(tag, words)
         elif kind < TYPE_LEVEL0 + LEVELS:
             self.kv_packet(tag, kind - TYPE_LEVEL0, words)
+        elif len(words) == 1:
+            # A reserved packet of one beat has the length of a configuration
+            # packet and flags the next query window, as an ignored word does.
+            # Longer ones flag nothing, since the tags flag what they replaced.
+            self.query_flag = True
 
     def configure(self, words):
         count = words[0] & 0x1F
