@@ -85,47 +85,41 @@ endef
 $(eval $(call metal_eco,metal-eco,$(METAL_ECO_START),$(METAL_ECO_LIST),$(METAL_ECO_RECORD),$(METAL_ECO_DIR)))
 
 # TRIAL
-# The fix of release 2.2 on the release 2.1 layout, judged against it by the frozen check and
-# timed at both periods; it is not released. The record holds the release 2.1 final DEF.
+# One spare flip-flop and one spare gate of the release 3.0 base wired into functional nets,
+# judged against that layout by the frozen check and timed at both periods; it is not
+# released. The record holds the base's final DEF.
 ECO_TRIAL_DIR := build/xsa/eco/trial
-$(eval $(call metal_eco,eco-trial,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO_TRIAL_DIR)))
+ECO_TRIAL_LIST := eco/trial.conn
+ECO_TRIAL_RECORD := eco/base.sha1
+$(eval $(call metal_eco,eco-trial,$(PNR_DIR),$(ECO_TRIAL_LIST),$(ECO_TRIAL_RECORD),$(ECO_TRIAL_DIR)))
 
-# RELEASE 2.2
-# The same list on the release 2.1 layout, built as the product of release 2.2 in a folder
-# of its own and judged by signoff/xsa_eco1.toml and signoff/xsa_1ghz_eco1.toml.
-ECO1_DIR := build/xsa/eco/xsa_eco1
-$(eval $(call metal_eco,eco,$(PNR_DIR),eco/xsa_eco1.conn,eco/release_2_1.sha1,$(ECO1_DIR)))
-
-# The own checks, the power report of each grade, the drop-in checks and the mask compare
-# on the fix's layout, in its own folders. The RTL of the four-state run and of the power
-# windows is the patched copy's.
-ECO1_CHECKS = CHECKS_PNR_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_DIR)/checks VIEWS_DIR=$(ECO1_DIR)/views \
-  CHECKS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final
-
-.PHONY: eco-checks
-eco-checks: eco
-	@test -n "$(wildcard $(ECO_SRC)/rtl/*.sv)" || { echo "eco-checks: run make eco-copy first"; exit 1; }
+# The frozen check and timing of both grades, the mask compare against the base, and the
+# worst paths through the rewired nets, with the self-tests of the path and window checks.
+.PHONY: eco-trial-checks eco-trial-signoff
+eco-trial-checks: eco-trial
 	failed=0; \
-	$(MAKE) $(ECO1_CHECKS) own-checks || failed=1; \
-	for grade in $(GRADES); do $(MAKE) $(ECO1_CHECKS) GRADE=$$grade power-ratios power-report || failed=1; done; \
-	$(MAKE) eco-clock-dropin || failed=1; \
-	$(MAKE) VIEWS_DIR=$(ECO1_DIR)/views lef-dropin || failed=1; \
-	$(MAKE) MASK_FIXED=$(ECO1_DIR)/xsa_final.gds mask-compare || failed=1; \
-	$(MAKE) eco-paths eco-paths-selftest eco-windows eco-windows-selftest || failed=1; \
+	$(MAKE) MASK_FIXED=$(ECO_TRIAL_DIR)/xsa_final.gds mask-compare mask-compare-selftest || failed=1; \
+	$(MAKE) eco-paths eco-paths-selftest eco-windows-selftest metal-eco-selftest || failed=1; \
+	$(MAKE) eco-trial-signoff || failed=1; \
 	test $$failed -eq 0
 
-# The worst setup and hold path through each net of the list on the fix's layout, at SS and FF
-# and at both grades' periods; a negative slack or a net on no timed path fails.
-ECO1_PATHS_DIR := $(ECO1_DIR)/checks/eco_paths
-ECO1_CORNERS := SS FF
-.PHONY: eco-paths
-eco-paths: $(foreach grade,$(GRADES),$(foreach corner,$(ECO1_CORNERS),$(ECO1_PATHS_DIR)/$(grade)_$(corner).log))
-$(ECO1_PATHS_DIR)/%.log: $(call content,$(ECO1_DIR)/xsa_final.odb $(ECO1_DIR)/xsa_final.spef eco/xsa_eco1.conn \
+eco-trial-signoff: eco-trial
+	for grade in $(GRADES); do \
+	  signoff run signoff/$${grade}_trial.toml --only frozen,timing -j 4 --out build/signoff/trial_$$grade \
+	  || exit 1; done
+
+# The worst setup and hold path through each net of the list on the trial's layout, at SS
+# and FF and at both grades' periods; a negative slack or a net on no timed path fails.
+ECO_PATHS_DIR := $(ECO_TRIAL_DIR)/checks/eco_paths
+ECO_PATHS_CORNERS := SS FF
+.PHONY: eco-paths eco-paths-selftest
+eco-paths: $(foreach grade,$(GRADES),$(foreach corner,$(ECO_PATHS_CORNERS),$(ECO_PATHS_DIR)/$(grade)_$(corner).log))
+$(ECO_PATHS_DIR)/%.log: $(call content,$(ECO_TRIAL_DIR)/xsa_final.odb $(ECO_TRIAL_DIR)/xsa_final.spef $(ECO_TRIAL_LIST) \
   checks/eco_paths.tcl checks/load_design.tcl constraints/xsa_func.sdc)
-	@mkdir -p $(ECO1_PATHS_DIR)
+	@mkdir -p $(ECO_PATHS_DIR)
 	grade=$$(echo $* | sed 's/_[A-Z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
-	XSA_DB=$(ECO1_DIR)/xsa_final.odb XSA_SPEF=$(ECO1_DIR)/xsa_final.spef XSA_CORNER=$$corner \
-	  XSA_ECO_CONN=eco/xsa_eco1.conn FUNC_PERIOD=$$(case $$grade in xsa) echo $(GRADE_PERIOD_xsa);; \
+	XSA_DB=$(ECO_TRIAL_DIR)/xsa_final.odb XSA_SPEF=$(ECO_TRIAL_DIR)/xsa_final.spef XSA_CORNER=$$corner \
+	  XSA_ECO_CONN=$(ECO_TRIAL_LIST) FUNC_PERIOD=$$(case $$grade in xsa) echo $(GRADE_PERIOD_xsa);; \
 	  xsa_1ghz) echo $(GRADE_PERIOD_xsa_1ghz);; esac) \
 	  $(CHECKS_LAYPNR) -log $@.tmp checks/eco_paths.tcl > /dev/null \
 	  || { grep -v 'STA-1212\|ODB-' $@.tmp | tail -n 30; exit 1; }
@@ -134,50 +128,43 @@ $(ECO1_PATHS_DIR)/%.log: $(call content,$(ECO1_DIR)/xsa_final.odb $(ECO1_DIR)/xs
 	@sed -n '/^ECO nets at/,/^eco_paths:/p' $@
 
 # Self-test: at a period of 250 ps the paths through the list fail setup, and the report must fail.
-.PHONY: eco-paths-selftest
-eco-paths-selftest: $(call content,$(ECO1_DIR)/xsa_final.odb $(ECO1_DIR)/xsa_final.spef eco/xsa_eco1.conn \
+eco-paths-selftest: $(call content,$(ECO_TRIAL_DIR)/xsa_final.odb $(ECO_TRIAL_DIR)/xsa_final.spef $(ECO_TRIAL_LIST) \
   checks/eco_paths.tcl checks/load_design.tcl constraints/xsa_func.sdc)
-	@mkdir -p $(ECO1_PATHS_DIR)
-	! XSA_DB=$(ECO1_DIR)/xsa_final.odb XSA_SPEF=$(ECO1_DIR)/xsa_final.spef XSA_CORNER=SS \
-	  XSA_ECO_CONN=eco/xsa_eco1.conn FUNC_PERIOD=250 \
-	  $(CHECKS_LAYPNR) -log $(ECO1_PATHS_DIR)/selftest.log checks/eco_paths.tcl > /dev/null
-	grep '^eco_paths: FAIL' $(ECO1_PATHS_DIR)/selftest.log
+	@mkdir -p $(ECO_PATHS_DIR)
+	! XSA_DB=$(ECO_TRIAL_DIR)/xsa_final.odb XSA_SPEF=$(ECO_TRIAL_DIR)/xsa_final.spef XSA_CORNER=SS \
+	  XSA_ECO_CONN=$(ECO_TRIAL_LIST) FUNC_PERIOD=250 \
+	  $(CHECKS_LAYPNR) -log $(ECO_PATHS_DIR)/selftest.log checks/eco_paths.tcl > /dev/null
+	grep '^eco_paths: FAIL' $(ECO_PATHS_DIR)/selftest.log
 	@echo "eco-paths-selftest: a period of 250 ps fails the report"
 
-# The sign-off DRC windows that hold the fix's changed wires, each judged by one of the runs
-# listed in runs/r17_drc_windows.txt (written by checks/drc_windows.py from the runs' clips).
-ECO1_WINDOWS := runs/r17_drc_windows.txt
+# The sign-off DRC windows that hold a fix's changed wires must each be judged by one of the
+# listed runs (checks/drc_windows.py writes the list from the runs' clips). The trial is not
+# run through DRC, so only the self-test runs on it: the default seed alone leaves windows
+# of its changed wires unjudged.
+ECO_WINDOWS ?= runs/r19_drc_windows.txt
 .PHONY: eco-windows eco-windows-selftest
-eco-windows: $(ECO1_DIR)/xsa_final.def
-	$(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO1_DIR)/xsa_final.def \
-	  --judged $(ECO1_WINDOWS)
+eco-windows: $(ECO_TRIAL_DIR)/xsa_final.def
+	$(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO_TRIAL_DIR)/xsa_final.def \
+	  --judged $(ECO_WINDOWS)
 
-# Self-test: the default seed alone leaves windows of the changed wires unjudged.
-eco-windows-selftest: $(ECO1_DIR)/xsa_final.def
-	@mkdir -p $(ECO1_DIR)/checks
-	grep -m 1 '^default ' $(ECO1_WINDOWS) > $(ECO1_DIR)/checks/default_windows.txt
-	! $(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO1_DIR)/xsa_final.def \
-	  --judged $(ECO1_DIR)/checks/default_windows.txt
+eco-windows-selftest: $(ECO_TRIAL_DIR)/xsa_final.def
+	@mkdir -p $(ECO_TRIAL_DIR)/checks
+	grep -m 1 '^default ' $(ECO_WINDOWS) > $(ECO_TRIAL_DIR)/checks/default_windows.txt
+	! $(PYTHON) checks/eco_windows.py --start $(PNR_DIR)/xsa_final.def --fixed $(ECO_TRIAL_DIR)/xsa_final.def \
+	  --judged $(ECO_TRIAL_DIR)/checks/default_windows.txt
 	@echo "eco-windows-selftest: the default seed alone fails the check"
-
-.PHONY: eco-trial-signoff
-eco-trial-signoff: eco-trial eco-trial-clock-dropin
-	@test -f $(ECO_SYNTH_DIR)/xsa.v || { echo "eco-trial-signoff: run make eco-synth first"; exit 1; }
-	for grade in $(GRADES); do \
-	  signoff run signoff/$${grade}_trial.toml --only frozen,equiv,timing -j 3 --out build/signoff/trial_$$grade \
-	  || exit 1; done
 
 # SELF-TEST
 # A register's clock pin moved from its leaf net onto the clk port's net rewires two clock
 # nets, and the stage must stop on exactly that.
-METAL_ECO_SELFTEST_DIR ?= $(METAL_ECO_DIR)/selftest
+METAL_ECO_SELFTEST_DIR ?= $(ECO_TRIAL_DIR)/selftest
 METAL_ECO_SELFTEST_PIN ?= u_ingress.s_axis_tready$$_DFF_P_ CLK
 
-metal-eco-selftest: $(METAL_ECO_RECORD) flow/metal_eco.tcl
+metal-eco-selftest: $(ECO_TRIAL_RECORD) flow/metal_eco.tcl
 	@mkdir -p $(METAL_ECO_SELFTEST_DIR)
 	rm -f $(METAL_ECO_SELFTEST_DIR)/xsa_final.*
 	printf '%s\n' '# clock pin onto the port net' 'connect $(METAL_ECO_SELFTEST_PIN) clk' > $(METAL_ECO_SELFTEST_DIR)/clock.conn
-	! XSA_ECO_START=$(METAL_ECO_START) XSA_ECO_LIST=$(METAL_ECO_SELFTEST_DIR)/clock.conn XSA_ECO_RECORD=$(METAL_ECO_RECORD) \
+	! XSA_ECO_START=$(METAL_ECO_START) XSA_ECO_LIST=$(METAL_ECO_SELFTEST_DIR)/clock.conn XSA_ECO_RECORD=$(ECO_TRIAL_RECORD) \
 	  XSA_PNR_DIR=$(METAL_ECO_SELFTEST_DIR) XSA_THREADS=$(METAL_ECO_THREADS) \
 	  $(LAYPNR_METAL_ECO) -log $(METAL_ECO_SELFTEST_DIR)/metal_eco.log flow/metal_eco.tcl > /dev/null
 	@grep '^metal eco: .* nets rewired' $(METAL_ECO_SELFTEST_DIR)/metal_eco.log
