@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD  := build/xsa
 CONFIG := signoff/xsa.toml
 
-.PHONY: all cases model-test bench function functions early check ci signoff clean
+.PHONY: all cases model-test bench function early check ci signoff clean
 
 all: signoff
 
@@ -41,7 +41,7 @@ GRADES := xsa xsa_1ghz
 GRADE_PERIOD_xsa := 1111
 GRADE_PERIOD_xsa_1ghz := 1000
 
-include tools/synth.mk tools/pnr.mk tools/checks.mk tools/eco.mk tools/eco_logic.mk
+include tools/synth.mk tools/pnr.mk tools/checks.mk tools/eco.mk
 
 # MODEL AND CASES
 cases:
@@ -58,26 +58,15 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The early run of each grade and of the release 2.2 fix also compares its lock. The fix
-# keeps the release 2.1 placement, so its early run reads that placed DEF with the patched
-# copy's design. The runs go side by side, each with a log of its own.
-ECO_CONFIGS := xsa_eco1 xsa_1ghz_eco1
-
-early: place eco-copy
-	pids=""; for config in $(GRADES) $(ECO_CONFIGS); do \
+# The early run of each grade also compares its lock. The runs go side by side, each with a
+# log of its own.
+early: place
+	pids=""; for config in $(GRADES); do \
 	  signoff run signoff/$$config.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$config \
 	    > build/signoff/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for config in $(GRADES) $(ECO_CONFIGS); do tail -n 3 build/signoff/early_$$config.log; done; \
+	for config in $(GRADES); do tail -n 3 build/signoff/early_$$config.log; done; \
 	test $$failed -eq 0
-
-# The function group of the frozen design and of the patched copy, side by side.
-functions:
-	mkdir -p build/signoff
-	$(MAKE) eco-function ECO_CORES=8-14 ECO_THREADS=4 > build/signoff/eco_function.log 2>&1 & eco=$$!; \
-	$(MAKE) function || failed=1; \
-	wait $$eco || { tail -n 30 build/signoff/eco_function.log; failed=1; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF)' build/signoff/eco_function.log; test -z "$$failed"
 
 check: check-floorplan check-floorplan-selftest check-spares check-spares-selftest scan-stitch-selftest constrained-selftest
 
@@ -100,23 +89,21 @@ doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_p
 signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
 
-ci: tools-check model-test functions place equiv early check
+ci: tools-check model-test function place equiv early check
 
-# Both layouts, release 2.1's and the fix of release 2.2 in metal on it, then the whole
-# sign-off of each grade on the first and of each ECO configuration on the second, one after
-# the other. Beside them run the own checks, the drop-in checks against release 1.1 and the
-# power report of each grade on both layouts, and the mask compare of the two GDS files; all
-# of them always run.
-signoff: gds views signoff/xsa_power.toml eco eco-synth
+# The layout, then the whole sign-off of each grade, one after the other. Beside them run the
+# own checks, the drop-in checks against release 1.1, the power report of each grade, and the
+# trial fix in metal with its checks; all of them always run.
+signoff: gds views signoff/xsa_power.toml eco-trial
 	{ failed=0; \
 	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
 	  $(MAKE) clock-dropin lef-dropin || failed=1; \
 	  for grade in $(GRADES); do \
 	    $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
-	  $(MAKE) eco-checks || failed=1; \
+	  $(MAKE) eco-trial-checks || failed=1; \
 	  test $$failed -eq 0; } & checks=$$!; \
 	failed=0; \
-	for config in $(GRADES) $(ECO_CONFIGS); do signoff run signoff/$$config.toml -j 8 || failed=1; done; \
+	for config in $(GRADES); do signoff run signoff/$$config.toml -j 8 || failed=1; done; \
 	wait $$checks || failed=1; \
 	test $$failed -eq 0
 

@@ -2,7 +2,7 @@ include = ["signoff/xsa.limits.toml", "signoff/xsa_power.toml"]
 design = "design.json"
 
 [files]
-synth = "build/eco1/synth/xsa.v"
+synth = "build/xsa/synth/xsa.v"
 def = "build/xsa/eco/trial/xsa_final.def"
 gds = "build/xsa/eco/trial/xsa_final.gds"
 
@@ -32,9 +32,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flip-flops on clk"
 
-# The trial of the metal-only fix on the release 2.1 layout: a reserved packet of one beat
-# flags the next query window. It is judged against that layout, and is not released.
+# The trial of a fix in metal alone on the release 3.0 layout, with one spare flip-flop and one
+# spare gate wired in. It is judged against that layout, and is not released.
 [frozen]
 start = "build/xsa/pnr/xsa_final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-reason = "a metal-only fix in spare cells on the release 2.1 layout keeps every cell, place, fill, pin and the clock tree"
+reason = "a metal-only fix in spare cells on the release 3.0 layout keeps every cell, place, fill, pin and the clock tree"
