@@ -20,7 +20,8 @@ check at hand. Row D52 was found by reasoning over the error table, rows D53
 and D54 in the same reading as D48 to D51, and rows D55 to D60 by a reader who
 had no part in the change, who read the interface note, the patch and the list
 of pin connections of release 2.2 against the requirements and worked packet
-sequences through the patched bench.
+sequences through the patched bench. Rows D61 to D63 come from a reading of the
+release 3.0 plan (the change folded in, power, clocked spares and DRC windows).
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +582,37 @@ sequences through the patched bench.
        to its synthesis; the unedited netlist and HEAD's RTL fail on
        ``pending_q`` alone.
      - ``make eco-prove``, run r17
+   * - D61
+     - A spare flip-flop whose clock pin joins ``clk`` at the floorplan is
+       still marked do-not-touch there with the rest of its cluster, and the
+       tree builder stops at a do-not-touch sink, so the tree never reaches
+       it. The spare check and the power report would also fail a clocked
+       spare, one for a pin off its tie net and the other for dynamic power.
+     - major
+     - The spare flip-flops are marked do-not-touch only after the tree is
+       built, and the tie cells keep the mark from the floorplan. The spare
+       check expects the clock pin on the tree, and the power report gives
+       the idle spare flip-flops' clock power as a line of its own. Both
+       self-tests were changed so that each still fails on a bad input.
+     - tree stage of the release 3.0 layout, ``make check-spares``, the power
+       report and both self-tests, run r19
+   * - D62
+     - Forty seeds of the sign-off's DRC were taken to judge every window,
+       on the belief that each run draws windows evenly. The draw favours
+       windows with more wires, so in the seven runs of r17 157 of 360
+       windows were never drawn, and the windows lying wholly on an SRAM come
+       up about once in 50 runs.
+     - moderate
+     - Distinct seeds are run until every window that holds standard cells or
+       signal wires is judged, at most 40. A window left after that is listed
+       with its seeds, and the windows on an SRAM alone are listed with what
+       they hold and the seeds that judged them.
+     - window table of run r19
+   * - D63
+     - The bench and cases now locked carry the fix of release 2.2, so a
+       later sign-off at the commit of release 2.1 or 2.2 (the product, or one
+       more fix in metal on it) fails the lock check in every configuration.
+     - moderate
+     - Such a sign-off runs in a folder whose lock is the copy kept from the
+       sign-off of release 2.2. The README gives the command.
+     - none until such a sign-off is asked for

@@ -223,19 +223,15 @@ standard-cell power by group (sequential, combinational, clock) with leakage,
 the SRAMs' power from their one typical view as an estimate, the corner, the
 window and the share of annotated pins, and it ends with both ratios.
 
-ECO 1 testbench
----------------
+Reserved packets of one beat
+----------------------------
 
-Release 2.2 changes one rule in metal alone. A reserved packet of one beat
-flags the next query window, as an ignored configuration word does, and a
-longer one still flags none. The RTL, testbench, model and cases at HEAD stay
-those of release 2.1, and ``eco/xsa_eco1.patch`` holds the change to all of
-them: the new term of the ingress's ``pending_set``, the model's rule, the new
-cases of the generator with the case files it writes, and the testbench.
-``make eco-copy`` applies the patch to a copy of HEAD in ``build/eco1/src``,
-and ``designs/xsa_1ghz_eco1.json`` names that copy's files. The testbench runs from
-the repository root, so the JSON gives it the copy's case folder through the
-define ``XSA_CASE_FOLDER`` (``tests/cases/`` when it is not set).
+A reserved packet of one beat flags the next query window, as an ignored
+configuration word does, and a longer one flags none. The rule came in with
+release 2.2 as a fix in metal alone on the release 2.1 layout, with the RTL
+term, model, cases and testbench as a patch beside the frozen design, and from
+release 3.0 it is part of the RTL, model, cases and testbench of the project.
+The testbench and cases are those that the patch left.
 
 The four new cases are played at the end of run ``malformed``, after
 ``lost``, with the same random gaps and ready. ``+test=case +case=NAME`` plays
@@ -267,17 +263,18 @@ The last packet of ``reserved_query`` tests the reset. The malformed run
 resets the block before ``reserved_long`` with ``pending_q`` still set, and
 the reset must clear it, or window 0 of ``reserved_long`` leaves flagged.
 
-The patched testbench ran in the simulator at 1 GHz on three RTLs:
+At release 2.2 the testbench with these cases ran in the simulator at 1 GHz on
+three RTLs:
 
 =====================  ==========================  ====================================
 RTL                    run                         result
 =====================  ==========================  ====================================
-release 2.1 (HEAD)     case ``reserved_config``    fails at window 1, flag 0 for 1
-release 2.1 (HEAD)     case ``reserved_kv``        fails at window 2, flag 0 for 1
-release 2.1 (HEAD)     case ``reserved_query``     fails at window 1, flag 0 for 1
-release 2.1 (HEAD)     case ``reserved_long``      windows 0 to 7 match, fails at
+release 2.1            case ``reserved_config``    fails at window 1, flag 0 for 1
+release 2.1            case ``reserved_kv``        fails at window 2, flag 0 for 1
+release 2.1            case ``reserved_query``     fails at window 1, flag 0 for 1
+release 2.1            case ``reserved_long``      windows 0 to 7 match, fails at
                                                    window 8, flag 0 for 1
-release 2.1 (HEAD)     ``malformed``               fails at window 34 of
+release 2.1            ``malformed``               fails at window 34 of
                                                    ``malformed``, flag 0 for 1
 release 2.2 mutant     ``malformed``               fails at window 0 of
                                                    ``reserved_long``, flag 1 for 0
@@ -293,8 +290,8 @@ starts from a clear flag. Every failure on release 2.1 is a flag alone, and
 the data of the beat matches. An RTL whose new term leaves out ``head_last``
 fails ``reserved_long`` at window 1, the first with long reserved packets.
 
-``make eco-function`` runs the copy's model self-test and then the sign-off's
-function group on the copy. Its figures are those of release 2.1:
+The sign-off's function group on the release 2.2 copy gave the figures of
+release 2.1:
 
 ==================================  =======================================
 figure                              value
@@ -324,5 +321,6 @@ ones, and the priority shows at no pin. ``take`` is not gated by ``reset_q``,
 so in the first cycle of reset a beat still in the skid buffer is decoded and
 can raise ``pending_set``. But ``reset_q`` stays high for about 8 cycles and
 clears ``pending_q`` again, so no window after the reset can take the flag.
-The equivalence check of the edited netlist against the patched RTL is the
-test of the priority.
+The equivalence check of the edited netlist against the patched RTL was the
+test of the priority in release 2.2, and the sign-off's equivalence check of
+each netlist against the RTL is its test from release 3.0.
