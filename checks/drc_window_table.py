@@ -336,7 +336,7 @@ def judge(layout, judged_paths, runs_max=None, table=None):
     if empty:
         print(f"empty windows: {len(empty)} ({' '.join(f'{c},{r}' for c, r in empty)})")
     for name, centre, window, offset in off_grid:
-        print(f"  off grid: {name} centre {centre} is {offset:.2f} um from the centre of window {window[0]},{window[1]}")
+        print(f"  off grid: {name} centre {centre} is {offset:.3f} um from the centre of window {window[0]},{window[1]}")
 
     # VERDICT
     failures = []
