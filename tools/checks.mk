@@ -248,3 +248,40 @@ mask-compare: $(call content,checks/mask_compare.py)
 mask-compare-selftest: $(call content,checks/mask_compare.py checks/test_mask_compare.py)
 	$(PYTHON) checks/test_mask_compare.py --base $(MASK_BASE) --fixed $(MASK_FIXED) --platform $(PLATFORM_DIR) \
 	  --work $(CHECKS_MASK_DIR)/selftest
+
+# DRC WINDOWS
+# The sign-off's DRC judges 72 of the die's 360 windows a run, and --seed draws others.
+# drc-seeds runs the DRC group once for each of SEEDS (default is the run without --seed)
+# and appends the centres of the windows each run judged to DRC_WINDOWS. drc-window-table
+# then classes every window from the DEF and fails on one with cells or wires that no run
+# judged. The DEF is no prerequisite, so that the table never rebuilds the layout.
+DRC_CONFIG ?= signoff/xsa_1ghz.toml
+DRC_JOBS ?= 2
+SEEDS ?= default
+DRC_WINDOWS ?= runs/r19_drc_windows.txt
+DRC_DEF ?= $(PNR_DIR)/xsa_final.def
+DRC_RUNS_MAX ?= 40
+DRC_TABLE_DIR := $(CHECKS_DIR)/drc_windows
+
+.PHONY: drc-seeds drc-window-table drc-window-table-selftest
+drc-seeds:
+	@test -n "$(PYTHON_EXE)" || { echo "drc-seeds: PYTHON_EXE (the Python with the klayout module) is not set"; exit 1; }
+	@mkdir -p build/signoff
+	for seed in $(SEEDS); do \
+	  out=build/signoff/drc_seed_$$seed; \
+	  if [ $$seed = default ]; then option=; name=default; else option="--seed $$seed"; name=seed_$$seed; fi; \
+	  signoff run $(DRC_CONFIG) --only drc $$option -j $(DRC_JOBS) --out $$out > $$out.log 2>&1; status=$$?; \
+	  tail -n 5 $$out.log; \
+	  test $$status -eq 0 && grep -q '^PASS  *drc ' $$out.log || { echo "drc-seeds: the DRC run of seed $$seed did not pass"; exit 1; }; \
+	  $(PYTHON_EXE) checks/drc_windows.py $$out > $$out.windows || exit 1; \
+	  sed "s/^drc_seed_$$seed /$$name /" $$out.windows >> $(DRC_WINDOWS); \
+	done
+
+drc-window-table: $(call content,checks/drc_window_table.py)
+	@mkdir -p $(DRC_TABLE_DIR)
+	$(PYTHON) checks/drc_window_table.py --def $(DRC_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) --judged $(DRC_WINDOWS) \
+	  --runs-max $(DRC_RUNS_MAX) --table $(DRC_TABLE_DIR)/drc_window_table.txt
+
+drc-window-table-selftest: $(call content,checks/drc_window_table.py checks/test_drc_window_table.py)
+	$(PYTHON) checks/test_drc_window_table.py --def $(DRC_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) --judged $(DRC_WINDOWS) \
+	  --work $(DRC_TABLE_DIR)/selftest
