@@ -86,12 +86,10 @@ class Layout:
     # COMPONENTS
     def read_components(self, items, masters):
         pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
-        self.unplaced = 0
         for item in items:
             match = pattern.search(item)
             if not match:
-                self.unplaced += 1
-                continue
+                raise InputError(f"component {item.split()[1]} is not placed")
             name, master, x, y, orient = match.groups()
             if master not in masters or masters[master]["size"] is None:
                 raise InputError(f"{name}: cell {master} is in none of the LEFs")
@@ -100,12 +98,12 @@ class Layout:
                 width, height = height, width
             box = (int(x), int(y), int(x) + width, int(y) + height)
             kind = masters[master]["class"]
-            # Fill, decap, tap and tie cells count as cells. Fill, decap and taps are also
-            # counted apart, so that a window of fill alone can be told.
+            # Fill, decap, tap, end cap and tie cells count as cells. All but the tie cells are
+            # also counted apart, so that a window of fill alone can be told.
             if kind.startswith("BLOCK"):
                 target = self.macros
-            elif kind.startswith("CORE"):
-                target = self.fill if kind in FILL_CLASSES else self.cells
+            elif kind.startswith(("CORE", "ENDCAP")):
+                target = self.fill if kind in FILL_CLASSES or kind.startswith("ENDCAP") else self.cells
             else:
                 continue
             for window in self.windows_of(box):
@@ -177,8 +175,8 @@ def wire_boxes(tokens):
             end = tokens.index(")", index)
             x, y = tokens[index + 1], tokens[index + 2]
             point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
-            yield (point if last is None else (min(last[0], point[0]), min(last[1], point[1]))) + \
-                (point if last is None else (max(last[0], point[0]), max(last[1], point[1])))
+            start = last or point
+            yield (min(start[0], point[0]), min(start[1], point[1]), max(start[0], point[0]), max(start[1], point[1]))
             last = point
             index = end + 1
         elif token == "RECT":
@@ -268,9 +266,11 @@ def classes_of(layout, window):
 def write_table(layout, runs, out):
     um = layout.units
     out.write(f"# {layout.columns} x {layout.rows} windows of {layout.pitch[0] / um:.3f} x {layout.pitch[1] / um:.3f} um\n")
-    out.write("# class cells: any row cell (CLASS CORE) with area in the window, fill, decap, tap and tie cells included\n")
-    out.write("# column cells: row cells other than fill, decap and tap; fill_tap: CLASS CORE SPACER and CORE WELLTAP\n")
+    out.write("# class cells: any row cell (CLASS CORE or ENDCAP) with area in the window, "
+              "fill, decap, tap, end cap and tie cells included\n")
+    out.write("# column cells: row cells but fill, decap, taps and end caps; fill_tap: CLASS CORE SPACER, CORE WELLTAP, ENDCAP\n")
     out.write("# nets: non-supply nets with routed wiring on or in the window, any layer\n")
+    out.write("# sram: block macros (CLASS BLOCK) with area in the window; blockages: entries of BLOCKAGES\n")
     out.write("# col row centre_um box_um classes cells fill_tap nets sram blockages judged_by\n")
     for row in range(layout.rows):
         for column in range(layout.columns):
