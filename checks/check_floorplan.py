@@ -595,7 +595,7 @@ def check(args):
                 break
         if chain["flops"] and fnmatch.fnmatchcase(chain["flops"][-1], sync_pattern):
             faults.append(f"chain {chain['index']} ends on the synchronizer flop {chain['flops'][-1]}")
-    # Spare flops stay out of the chains: their clock is tied low until a fix in metal uses them.
+    # Spare flops stay out of the chains until a fix in metal uses them.
     if "spare_prefix" not in settings:
         raise KeyError("settings have no spare_prefix")
     spare_pattern = f"{settings['spare_prefix']}_*"

@@ -9,7 +9,7 @@ file mkdir $pnr_dir
 require_constrained
 puts "self-test: the placed design passes"
 
-# A functional flop whose clock is tied low, as a spare's is, must still fail.
+# A functional flop whose clock is tied low must still fail.
 set victim [$block findInst {u_ingress.pending_q$_DFFE_PP_}]
 set tie_name [lindex [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
   ${spare_prefix}_*_tie0]] 0]

@@ -61,6 +61,29 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
+# SPARE FLIP-FLOPS
+# The spare flip-flops join the rest of their cluster under do-not-touch once the tree
+# clocks them, so that no repair resizes, moves or buffers them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match ${spare_prefix}_* [$inst getName]] || $clock_pin eq "NULL"} { continue }
+  set net [$clock_pin getNet]
+  set drivers {}
+  if {$net ne "NULL"} {
+    set drivers [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+    }]
+  }
+  if {[llength $drivers] != 1 || ![regexp {^(BUF|INV)} [lindex $drivers 0]]} {
+    error "spare [$inst getName] is not clocked by the tree ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+if {$spare_flops == 0} { error "no spare flip-flop named ${spare_prefix}_* on the tree" }
+puts "clock tree: $spare_flops spare flip-flops clocked by the tree, now do-not-touch"
+
 
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,

@@ -286,7 +286,8 @@ if {$untapped > 0} { error "$untapped row wells lack a tap within $tap_rule um" 
 # Clusters of spare gates sit on a regular grid as fixed cells, so that a later fix can be
 # made in metal alone. A grid point in a macro, its halo, a channel or the keep-out moves to
 # the nearest free stretch of row within spare_reach, or is dropped. Every input is tied low
-# by a tie cell of the cluster, so the spares draw leakage only, and the outputs stay open.
+# by a tie cell of the cluster and the outputs stay open, except that the flip-flop's clock
+# pin joins clk. The tree then clocks the flip-flop, which a fix in metal cannot do later.
 set spare_masters {}
 set spare_width 0
 foreach {kind name} $spare_cells {
@@ -359,6 +360,8 @@ proc spare_spot {centre_x centre_y} {
   return $best
 }
 
+set clock_net [[$block findBTerm clk] getNet]
+if {$clock_net eq "NULL"} { error "port clk has no net for the spare flip-flops" }
 lassign $spare_pitch pitch_x pitch_y
 lassign $spare_first first_x first_y
 set spare_count 0
@@ -391,10 +394,16 @@ for {set column 0} {$first_x + $column * $pitch_x < $core_width} {incr column} {
     # Each tie cell holds an equal share of the inputs.
     set ties [lsearch -all -inline -glob [lmap inst $members {$inst getName}] *_tie*]
     set inputs {}
+    set clocked {}
     foreach inst $members {
       if {[string match *_tie* [$inst getName]]} { continue }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend inputs $iterm }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+          lappend clocked $inst
+        } elseif {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
       }
     }
     set share [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
@@ -412,12 +421,18 @@ for {set column 0} {$first_x + $column * $pitch_x < $core_width} {incr column} {
       $net setDoNotTouch 1
       incr tie_index
     }
-    foreach inst $members { $inst setDoNotTouch 1 }
+    # A clocked spare takes do-not-touch only after the tree (flow/cts.tcl), because the tree
+    # builder stops on a do-not-touch sink.
+    foreach inst $members {
+      if {$inst ni $clocked} { $inst setDoNotTouch 1 }
+    }
     incr spare_count
   }
 }
 puts [format "spare cells: %d clusters of %d cells, %.3f um wide, %d grid points dropped, moved %.2f um at most" \
   $spare_count [expr {[llength $spare_masters] / 2}] [microns $spare_width] $spare_dropped $spare_moved]
+set spare_clocks [llength [lsearch -all -glob [lmap iterm [$clock_net getITerms] {[$iterm getInst] getName}] ${spare_prefix}_*]]
+puts "spare cells: $spare_clocks flip-flop clock pins on [$clock_net getName]"
 
 # PINS
 # Vertical edges take the horizontal layers (M4, M6) and the south edge a vertical one (M5).

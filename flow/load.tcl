@@ -59,8 +59,8 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-# The spare flip-flops have their clock tied low and are left out of the count, since
-# they join the design only by a fix in metal. Any other pin that check_setup lists fails.
+# The spare cells are left out of the count, since their inputs are tied low until a fix
+# in metal uses them. Any other pin that check_setup lists fails.
 proc require_constrained {} {
   global pnr_dir spare_prefix
   file mkdir $pnr_dir/reports

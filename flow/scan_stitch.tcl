@@ -60,8 +60,8 @@ if {$selftest} {
   puts "self-test: [$victim getName] now clocked by [$tie_net getName]"
 }
 
-# Spare flops stay out of the chains. Their clock is tied low, and they join the design
-# only by a fix in metal.
+# Spare flops stay out of the chains. They are clocked, but join the design only by a fix
+# in metal.
 set flops {}
 set branch_sums [dict create]
 set spare_flops 0
