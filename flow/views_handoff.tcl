@@ -78,7 +78,7 @@ if {$clock eq ""} { error "$views_sdc: no port clock from at_mean_arrival" }
 
 # INSERTION DELAY
 # Mean late and early arrival of the rising edge at the clock pins of the registers that
-# the clock-skew check counts, the SRAMs left out.
+# the clock-skew check counts, the SRAMs and the spare flip-flops left out.
 set blocks {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -89,7 +89,8 @@ set late_sum 0.0
 set early_sum 0.0
 set register_count 0
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} { continue }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $blocks || [string match ${spare_prefix}_* [get_full_name $cell]]} { continue }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early]
