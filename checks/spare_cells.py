@@ -8,6 +8,8 @@ from check_floorplan import read_settings, number
 
 NAME = r"^{prefix}_(\d+)_(\d+)_([a-z]+)(\d+)$"
 OUTPUT_DIRECTIONS = {"OUTPUT", "INOUT"}
+TREE_CELL = re.compile(r"^(BUF|INV)")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 # LEF
@@ -112,6 +114,38 @@ def distance(point, box):
     return dx + dy
 
 
+# CLOCK
+def clock_fault(name, pin, net, design, masters, driver_of, clock_port, tree):
+    """Why a spare's clock pin is not on the ungated branch of the tree, or None."""
+    if net is None:
+        return f"spare clock {name}/{pin} is open"
+    stages = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if ("PIN", clock_port) in design["nets"][net]:
+            if tree and stages == 0:
+                return f"spare clock {name}/{pin} is on {net} straight from the port, not on the tree"
+            return None
+        driver = driver_of.get(net)
+        if driver is None:
+            return f"spare clock {name}/{pin} is on {net}, which nothing drives"
+        inst, master = driver
+        if master.startswith("TIE"):
+            return f"spare clock {name}/{pin} is tied by {inst} on {net}, not on the tree"
+        if CLOCK_GATE.match(master):
+            return f"spare clock {name}/{pin} is behind the clock gate {inst}"
+        if not TREE_CELL.match(master):
+            return f"spare clock {name}/{pin} is on {net}, driven by {inst} ({master}), not by the tree"
+        inputs = [pin for pin, info in masters[master]["pins"].items()
+                  if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
+        net = design["net_of"].get((inst, inputs[0])) if len(inputs) == 1 else None
+        if net is None:
+            return f"spare clock {name}/{pin} leads to {inst}, whose input is open"
+        stages += 1
+    return f"spare clock {name}/{pin} leads into a loop at {net}"
+
+
 # CHECK
 def check(args):
     faults, notes = [], []
@@ -177,12 +211,19 @@ def check(args):
             faults.append(f"{name} lies in {hit}")
 
     # Connections
-    # Every input of a spare is on a net driven by a tie cell of its own cluster, a tie net
-    # holds nothing else, and no spare output is connected.
+    # Every input of a spare but a clock pin is on a net driven by a tie cell of its own
+    # cluster, a tie net holds nothing else, and no spare output is connected. A clock pin is
+    # on the ungated branch of clk, through buffers and inverters alone.
     net_of = {}
+    driver_of = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             net_of[(inst, pin)] = net
+            master = components.get(inst, {}).get("master")
+            if master in masters and masters[master]["pins"].get(pin, {}).get("direction") in OUTPUT_DIRECTIONS:
+                driver_of[net] = (inst, master)
+    design["net_of"] = net_of
+    spare_clocks = 0
     for key, members in clusters.items():
         label = f"{prefix}_{key[0]}_{key[1]}_"
         tie_nets = set()
@@ -205,8 +246,16 @@ def check(args):
                 if info["direction"] in OUTPUT_DIRECTIONS:
                     if net is not None:
                         faults.append(f"spare output {name}/{pin} drives {net}")
+                elif info["use"] == "CLOCK":
+                    fault = clock_fault(name, pin, net, design, masters, driver_of, args.clock, args.tree)
+                    if fault:
+                        faults.append(fault)
+                    else:
+                        spare_clocks += 1
                 elif net not in tie_nets:
                     faults.append(f"spare input {name}/{pin} is on {net}, not on a tie of its cluster")
+    notes.append(f"{spare_clocks} spare clock pins on {args.clock}"
+                 f"{' through the tree' if args.tree else ''}, no clock gate on the way")
 
     # Area
     spare_area = 0.0
@@ -266,6 +315,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--list")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--tree", action="store_true")
     args = parser.parse_args()
     try:
         faults, notes = check(args)

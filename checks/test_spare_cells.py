@@ -8,14 +8,51 @@ from pathlib import Path
 CHECK = Path(__file__).with_name("spare_cells.py")
 
 
-def run_check(def_file, settings):
-    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--settings", str(settings)],
-                            capture_output=True, text=True)
+def run_check(def_file, settings, extra=()):
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--settings", str(settings),
+                             *extra], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
 def first_cluster(text):
     return re.search(r"^\s*- (u_spare_\d+_\d+)_inv0 ", text, re.M).group(1)
+
+
+# NETS
+def split_nets(text):
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    if not start:
+        raise ValueError("the DEF has no NETS section")
+    return text[:start.start()], text[start.start():]
+
+
+def net_with(text, pin):
+    """The raw name of the net that holds the pin, given as it stands in the DEF."""
+    found = re.search(rf"^\s*- (\S+) [^;]*?\( {re.escape(pin)} \)", split_nets(text)[1], re.M)
+    if not found:
+        raise ValueError(f"no net holds ( {pin} )")
+    return found.group(1)
+
+
+def move_pin(text, inst, pin, net):
+    """The pin taken off its net and, unless net is None, put on net."""
+    head, nets = split_nets(text)
+    nets, count = re.subn(rf"\( {re.escape(inst)} {pin} \) ?", "", nets, count=1)
+    if count != 1:
+        raise ValueError(f"{inst}/{pin} is on no net")
+    if net is not None:
+        nets, count = re.subn(rf"^(\s*- {re.escape(net)} )", lambda m: f"{m[1]}( {inst} {pin} ) ", nets, count=1,
+                              flags=re.M)
+        if count != 1:
+            raise ValueError(f"no net {net}")
+    return head + nets
+
+
+def component_of(text, master_pattern, skip_prefix="u_spare_"):
+    for found in re.finditer(rf"^\s*- (\S+) ({master_pattern}) ", text, re.M):
+        if not found.group(1).startswith(skip_prefix):
+            return found.group(1)
+    raise ValueError(f"no cell of {master_pattern} outside the spares")
 
 
 # BAD INPUTS
@@ -27,6 +64,43 @@ def kind_missing(text, settings_text):
 def input_untied(text, settings_text):
     cluster = first_cluster(text)
     return text.replace(f"( {cluster}_nand0 A ) ", "", 1), settings_text
+
+
+def input_on_functional_net(text, settings_text):
+    cluster = first_cluster(text)
+    gate = component_of(text, r"ICGx\d+_ASAP7_75t_\w+")
+    return move_pin(text, f"{cluster}_nand0", "A", net_with(text, f"{gate} ENA")), settings_text
+
+
+def clock_on_cluster_tie(text, settings_text):
+    cluster = first_cluster(text)
+    return move_pin(text, f"{cluster}_flop0", "CLK", f"{cluster}_tie0_low"), settings_text
+
+
+def clock_on_other_tie(text, settings_text):
+    cluster = first_cluster(text)
+    tie = component_of(text, r"TIELOx\d+_ASAP7_75t_\w+")
+    return move_pin(text, f"{cluster}_flop0", "CLK", net_with(text, f"{tie} L")), settings_text
+
+
+def clock_gated(text, settings_text):
+    cluster = first_cluster(text)
+    gate = component_of(text, r"ICGx\d+_ASAP7_75t_\w+")
+    return move_pin(text, f"{cluster}_flop0", "CLK", net_with(text, f"{gate} GCLK")), settings_text
+
+
+def clock_open(text, settings_text):
+    cluster = first_cluster(text)
+    return move_pin(text, f"{cluster}_flop0", "CLK", None), settings_text
+
+
+def clock_from_port(text, settings_text):
+    """On a layout with its tree, a spare clocked straight from the port; before the tree, the
+    same layout judged as if the tree were built."""
+    if TREE:
+        cluster = first_cluster(text)
+        return move_pin(text, f"{cluster}_flop0", "CLK", net_with(text, "PIN clk")), settings_text
+    return text, settings_text
 
 
 def output_used(text, settings_text):
@@ -59,9 +133,17 @@ def share_too_small(text, settings_text):
     return text, re.sub(r"^set spare_share_min \S+", "set spare_share_min 1.5", settings_text, flags=re.M)
 
 
+TREE = False
+
 CASES = [
     (kind_missing, "not the set in the settings"),
     (input_untied, "not on a tie of its cluster"),
+    (input_on_functional_net, "not on a tie of its cluster"),
+    (clock_on_cluster_tie, "is tied by"),
+    (clock_on_other_tie, "is tied by"),
+    (clock_gated, "behind the clock gate"),
+    (clock_open, "is open"),
+    (clock_from_port, "straight from the port"),
     (output_used, "drives"),
     (spare_not_fixed, "is not a fixed cell"),
     (spare_in_halo, "lies in the halo of"),
@@ -76,11 +158,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--tree", action="store_true")
     args = parser.parse_args()
+    global TREE
+    TREE = args.tree
+    tree_flag = ["--tree"] if args.tree else []
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    code, output = run_check(args.def_file, args.settings)
+    code, output = run_check(args.def_file, args.settings, tree_flag)
     if code != 0:
         print(output)
         print("selftest: FAIL, the check does not pass the layout, so bad inputs prove nothing")
@@ -92,7 +178,10 @@ def main():
     failures = 0
     for make_bad, expected in CASES:
         bad_def, bad_settings = make_bad(text, settings_text)
-        if (bad_def, bad_settings) == (text, settings_text):
+        extra = tree_flag
+        if make_bad is clock_from_port and not args.tree:
+            extra = ["--tree"]
+        elif (bad_def, bad_settings) == (text, settings_text):
             print(f"selftest: FAIL {make_bad.__name__} changed nothing")
             failures += 1
             continue
@@ -100,7 +189,7 @@ def main():
         settings_path = work / f"spares_{make_bad.__name__}.settings.tcl"
         def_path.write_text(bad_def)
         settings_path.write_text(bad_settings)
-        code, output = run_check(def_path, settings_path)
+        code, output = run_check(def_path, settings_path, extra)
         if code != 0 and expected in output:
             print(f"selftest: {make_bad.__name__} is refused ({expected})")
         else:
