@@ -84,10 +84,10 @@ VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIE
 views: $(VIEW_FILES)
 
 # The spare list (instance, cell, place, cluster) is taken from the final DEF, which the
-# check also holds to the clusters' rules.
+# check also holds to the clusters' rules, the spare flip-flops' clocks on the tree included.
 $(VIEWS_DIR)/xsa_spares.txt: $(call content,$(PNR_DIR)/xsa_final.def checks/spare_cells.py flow/settings.tcl)
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_final.def --settings flow/settings.tcl --list $@ \
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_final.def --settings flow/settings.tcl --tree --list $@ \
 	  || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
@@ -166,12 +166,18 @@ check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
 	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
 
 # SPARE CELLS
-check-spares: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
-	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl
+# The spare flip-flops' clock pins sit on clk from the floorplan on, and on a buffer of the
+# tree from the tree's stage on.
+SPARE_TREE_STAGES := cts global_route routed eco final
+SPARE_TREE = $(if $(filter $(FLOORPLAN_CHECK_STAGE),$(SPARE_TREE_STAGES)),--tree)
 
-check-spares-selftest: $(PNR_DIR)/xsa_placed.def
-	$(PYTHON) checks/test_spare_cells.py --def $(PNR_DIR)/xsa_placed.def --settings flow/settings.tcl \
-	  --work $(PNR_SELFTEST_DIR)
+check-spares: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
+	  $(SPARE_TREE)
+
+check-spares-selftest: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/test_spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
+	  $(SPARE_TREE) --work $(PNR_SELFTEST_DIR)
 
 # The stitch and the endpoint check leave the spare flops out, and must still refuse a
 # functional flop whose clock is tied low. The stitch's self-test writes no database.
