@@ -39,25 +39,60 @@ foreach run $runs {
     [expr {$macro * 1e3}]]
   lappend figures "activity $run $file $annotated $pins"
 
-  # An idle spare has every pin on a tie net of its cluster or open, so the power report holds it to
-  # leakage alone. A spare that a fix in metal has wired in drives or reads another net, and its
-  # power is that of the logic it joined; it is counted apart.
+  # An idle spare has every pin on a tie net of its cluster or open, but for a flip-flop's
+  # clock pin, which is on the tree. The power report holds idle gates to leakage alone and
+  # gives the idle flip-flops' power, which comes from the clock pin, a line of its own. A
+  # spare that a fix in metal has wired in drives or reads another net, and its power is that
+  # of the logic it joined; it is counted apart.
   set spares [get_cells -quiet $spare_pattern]
   if {[llength $spares] == 0} { error "$run: no spare cells match $spare_pattern" }
   set idle_spares {}
+  set idle_flops {}
   set used_spares {}
+  set flop_pins {}
+  set gate_pins {}
   foreach spare $spares {
     set used 0
+    set clocked 0
+    set held {}
     foreach pin [get_pins -quiet -of_objects $spare] {
       set net [get_nets -quiet -of_objects $pin]
       # An open pin gives no net, which the timer spells NULL.
       if {$net in {"" NULL}} { continue }
-      if {![string match $spare_tie_pattern [get_full_name $net]]} { set used 1 }
+      if {[string match $spare_tie_pattern [get_full_name $net]]} {
+        lappend held $pin
+      } elseif {[get_property $pin is_register_clock] && [get_property $pin is_clock]} {
+        set clocked 1
+      } else {
+        set used 1
+      }
     }
-    if {$used} { lappend used_spares $spare } else { lappend idle_spares $spare }
+    if {$used} {
+      lappend used_spares $spare
+    } else {
+      if {$clocked} {
+        lappend idle_flops $spare
+        lappend flop_pins {*}$held
+      } else {
+        lappend idle_spares $spare
+        lappend gate_pins {*}$held
+      }
+    }
   }
-  if {[llength $idle_spares] == 0} { error "$run: every spare cell is wired in" }
-  foreach {kind cells} [list spares $idle_spares spares_used $used_spares] {
+  if {[llength $idle_spares] == 0} { error "$run: every spare gate is wired in" }
+
+  # Idle inputs hold still
+  set moving {}
+  foreach pin [concat $flop_pins $gate_pins] {
+    set density [lindex [get_property $pin activity] 0]
+    if {![string is double -strict $density]} { error "$run: no activity of [get_full_name $pin]" }
+    if {$density != 0} { lappend moving "[get_full_name $pin] ($density/s)" }
+  }
+  if {[llength $moving] > 0} {
+    error "$run: [llength $moving] tied inputs of idle spares toggle, such as [join [lrange $moving 0 2] {, }]"
+  }
+
+  foreach {kind cells} [list spares $idle_spares spare_flops $idle_flops spares_used $used_spares] {
     set rows 0
     set dynamic 0.0
     set leakage_sum 0.0
@@ -73,8 +108,8 @@ foreach run $runs {
     }
     if {$rows != [llength $cells]} { error "$run: report_power gave $rows rows for [llength $cells] cells ($kind)" }
     puts [format "%-10s %s %d, leakage %.4f uW, dynamic %.4f uW" $run \
-      [expr {$kind eq "spares" ? "idle spare cells" : "spare cells in use"}] $rows \
-      [expr {$leakage_sum * 1e6}] [expr {$dynamic * 1e6}]]
+      [dict get {spares "idle spare gates" spare_flops "idle spare flip-flops" spares_used "spare cells in use"} $kind] \
+      $rows [expr {$leakage_sum * 1e6}] [expr {$dynamic * 1e6}]]
     lappend figures [format "%s %s %d %.6e %.6e" $kind $run $rows $dynamic $leakage_sum]
   }
   foreach spare $used_spares { lappend figures "spare_used $run [get_full_name $spare]" }

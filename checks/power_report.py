@@ -28,8 +28,8 @@ def number(text, what):
 
 # FIGURES
 def read_figures(path):
-    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}, "spares": {}, "spares_used": {},
-               "spare_used": {run: [] for run in RUNS}}
+    figures = {"libraries": [], "activity": {}, "power": {}, "ratio": {}, "spares": {}, "spare_flops": {},
+               "spares_used": {}, "spare_used": {run: [] for run in RUNS}}
     for index, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         where = f"{path}:{index}"
@@ -54,7 +54,7 @@ def read_figures(path):
             figures["activity"][words[1]] = (words[2], annotated, pins)
         elif kind == "power" and len(words) == 5 and words[1] in RUNS and words[3] in PARTS:
             figures["power"][(words[1], words[2], words[3])] = number(words[4], where)
-        elif kind in ("spares", "spares_used") and len(words) == 5 and words[1] in RUNS:
+        elif kind in ("spares", "spare_flops", "spares_used") and len(words) == 5 and words[1] in RUNS:
             figures[kind][words[1]] = (int(words[2]), number(words[3], where), number(words[4], where))
         elif kind == "spare_used" and len(words) == 3 and words[1] in RUNS:
             figures["spare_used"][words[1]].append(words[2])
@@ -84,7 +84,17 @@ def read_figures(path):
         if count <= 0 or leakage <= 0:
             raise ReportError(f"{path}: {count} spare cells with {leakage} W of leakage in the run {run}")
         if dynamic != 0:
-            raise ReportError(f"{path}: the idle spare cells draw {dynamic} W of dynamic power in the run {run}")
+            raise ReportError(f"{path}: the idle spare gates draw {dynamic} W of dynamic power in the run {run}")
+        # An idle spare flip-flop draws dynamic power from its clock pin alone, since its other
+        # inputs are tied low and its output is open.
+        if run not in figures["spare_flops"]:
+            raise ReportError(f"{path}: no idle spare flip-flops in the run {run}")
+        flops, flop_dynamic, flop_leakage = figures["spare_flops"][run]
+        if flops == 0 and (flop_dynamic != 0 or flop_leakage != 0):
+            raise ReportError(f"{path}: no idle spare flip-flop draws {flop_dynamic + flop_leakage} W in the run {run}")
+        if flops > 0 and (flop_leakage <= 0 or flop_dynamic < 0):
+            raise ReportError(f"{path}: {flops} idle spare flip-flops with {flop_leakage} W of leakage "
+                              f"and {flop_dynamic} W of dynamic power in the run {run}")
         if run not in figures["spares_used"]:
             raise ReportError(f"{path}: no count of spare cells in use in the run {run}")
         used, used_dynamic, used_leakage = figures["spares_used"][run]
@@ -186,12 +196,15 @@ def report(figures, windows, voltage, temperature):
         ]
         lines += table
 
-    lines += ["", "SPARE CELLS (counted in the standard cells above; idle ones have their inputs tied low)",
-              f"{'run':12s}{'spares':14s}{'cells':>8s}{'leakage (uW)':>14s}{'dynamic (uW)':>14s}"]
+    lines += ["", "SPARE CELLS (counted in the standard cells above)",
+              "Idle gates have their inputs tied low and draw leakage alone. Idle flip-flops have D, SI and SE",
+              "tied low and their clock pin on the tree, which gives their dynamic power.",
+              "",
+              f"{'run':12s}{'spares':22s}{'cells':>8s}{'leakage (uW)':>14s}{'dynamic (uW)':>14s}"]
     for run in RUNS:
-        for kind, label in (("spares", "idle"), ("spares_used", "in use")):
+        for kind, label in (("spares", "idle gates"), ("spare_flops", "idle flip-flops"), ("spares_used", "in use")):
             count, dynamic, leakage = figures[kind][run]
-            lines.append(f"{run:12s}{label:14s}{count:8d}{leakage * 1e6:14.3f}{dynamic * 1e6:14.3f}")
+            lines.append(f"{run:12s}{label:22s}{count:8d}{leakage * 1e6:14.3f}{dynamic * 1e6:14.3f}")
     in_use = sorted(figures["spare_used"][RUNS[0]])
     lines.append(f"in use       {', '.join(in_use) if in_use else 'none'}")
 

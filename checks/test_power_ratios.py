@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -49,6 +50,38 @@ def empty_dump(idle_vcd, work):
     return copy
 
 
+def spare_tie_toggling(idle_vcd, work):
+    """The idle dump with both tie nets of one spare cluster switching with the clock, as if the
+    cluster's flip-flop had D on a functional net and were still counted as idle."""
+    copy = work / "spare_tie_toggling.vcd"
+    clock = None
+    cluster = None
+    ties = []
+    with open(idle_vcd, "rb") as source, open(copy, "wb") as target:
+        for line in source:
+            target.write(line)
+            words = line.split()
+            if words[:1] == [b"$var"] and len(words) >= 6:
+                if words[4] == b"clk" and clock is None:
+                    clock = words[3]
+                found = re.fullmatch(rb"(u_spare_\d+_\d+)_tie\d+_low", words[4])
+                if found and cluster in (None, found[1]):
+                    cluster = found[1]
+                    ties.append(words[3])
+            if words[:2] == [b"$enddefinitions", b"$end"]:
+                break
+        if clock is None or not ties:
+            raise ValueError(f"{idle_vcd}: no clk or no spare tie net in its definitions")
+        # Every change of the clock is written for the tie nets too.
+        changes = {value + clock: [value + tie + b"\n" for tie in ties] for value in (b"0", b"1")}
+        for line in source:
+            target.write(line)
+            copies = changes.get(line.rstrip())
+            if copies:
+                target.writelines(copies)
+    return copy, cluster.decode()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--idle-vcd", required=True, type=Path)
@@ -64,6 +97,7 @@ def main():
     idle = args.idle_vcd
     slow = slow_timescale(idle, args.work)
     empty = empty_dump(idle, args.work)
+    toggling, cluster = spare_tie_toggling(idle, args.work)
     cases = [
         ("every_run_idle", {"sustained": idle, "idle": idle, "quarter": idle}, None,
          "power_ratios: FAIL idle is 100.0% of sustained"),
@@ -73,6 +107,8 @@ def main():
         ("wrong_scope", {"sustained": idle, "idle": idle, "quarter": idle}, "xsa_tb/dut", "no activity read from"),
         ("missing_dump", {"sustained": args.work / "missing.vcd", "idle": idle, "quarter": idle}, None,
          "cannot read"),
+        ("spare_tie_toggling", {"sustained": toggling, "idle": idle, "quarter": idle}, None,
+         f"{cluster}_flop0/D ("),
     ]
 
     passed = failed = 0
@@ -87,6 +123,7 @@ def main():
             print(f"NOT refused {name}: exit {code}, expected '{expected}'")
     slow.unlink()
     empty.unlink()
+    toggling.unlink()
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -44,6 +44,18 @@ def spare_power_case(text):
             None, "W of leakage")
 
 
+def spare_flop_case(text):
+    """Idle spare flip-flops with a power that cannot be: some with none idle, none with some idle."""
+    found = re.search(r"^spare_flops sustained (\d+) \S+ \S+$", text, re.M)
+    if not found:
+        raise ValueError("no line spare_flops sustained")
+    if int(found[1]) == 0:
+        return ("spare_flops_without_flops", edit_line(text, r"^(spare_flops sustained 0 )\S+", r"\g<1>1.0e-09"),
+                None, "no idle spare flip-flop draws")
+    return ("spare_flops_without_leakage", edit_line(text, r"^(spare_flops sustained \d+ \S+) \S+$", r"\1 0.0"),
+            None, "idle spare flip-flops with 0.0 W of leakage")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--figures", required=True, type=Path)
@@ -71,7 +83,11 @@ def main():
          "does not follow from"),
         ("no_spares", drop_line(text, r"spares idle .*"), None, "no spare cells in the run idle"),
         ("spares_switching", edit_line(text, r"^(spares sustained \S+) \S+ (\S+)$", r"\1 1.0e-06 \2"), None,
-         "draw 1e-06 W of dynamic power"),
+         "spare gates draw 1e-06 W of dynamic power"),
+        ("no_spare_flops", drop_line(text, r"spare_flops idle .*"), None, "no idle spare flip-flops in the run idle"),
+        ("spare_flops_drawing_back", edit_line(text, r"^(spare_flops quarter \S+) \S+ (\S+)$", r"\1 -1.0e-06 \2"),
+         None, "-1e-06 W of dynamic power in the run quarter"),
+        spare_flop_case(text),
         ("no_spares_used", drop_line(text, r"spares_used quarter .*"), None,
          "no count of spare cells in use in the run quarter"),
         ("unnamed_spare_used", edit_line(text, r"^(spares_used idle) (\d+) ", lambda m: f"{m[1]} {int(m[2]) + 1} "),
