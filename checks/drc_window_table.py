@@ -6,7 +6,10 @@ import sys
 from pathlib import Path
 
 WINDOW_UM = 10.0
-CENTRE_SLACK_UM = 1.0
+# A window beside an SRAM has shapes on one side only, which moves the centre that
+# checks/drc_windows.py reads by up to about 2.3 um. A window is about 9.9 um, so a
+# centre within 3 um of the grid still names one window.
+CENTRE_SLACK_UM = 3.0
 FILL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 ROTATED = ("E", "W", "FE", "FW")
 

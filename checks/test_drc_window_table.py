@@ -65,7 +65,7 @@ def drop_window(runs, window):
 def shift_centre(lines):
     name, count, first, *rest = lines[1].split()
     x, y = (float(v) for v in first.strip("()").split(","))
-    lines[1] = run_line(name, [f"({x + 1.5:.1f},{y:.1f})", *rest])
+    lines[1] = run_line(name, [f"({x + 3.5:.1f},{y:.1f})", *rest])
     return lines
 
 
@@ -121,7 +121,7 @@ def main():
         (f"window {dropped[0]},{dropped[1]} with cells left unjudged",
          write_runs(layout, drop_window(runs, dropped), args.work / "unjudged.txt"),
          f"not judged: window {dropped[0]},{dropped[1]} "),
-        ("a centre 1.5 um off the grid", write_runs(layout, runs, args.work / "off_grid.txt", shift_centre), "off grid:"),
+        ("a centre 3.5 um off the grid", write_runs(layout, runs, args.work / "off_grid.txt", shift_centre), "off grid:"),
         ("a count one more than the centres", write_runs(layout, runs, args.work / "count.txt", wrong_count),
          "gives a count of"),
         ("a centre written (x;y)", write_runs(layout, runs, args.work / "centre.txt", bad_centre), "is not (x,y)"),
