@@ -61,6 +61,28 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
+# REGISTER BRANCH DELAY
+# The spare flip-flops spread the tree's sinks over the whole core, and the tree comes out
+# a level shallower, so the registers' mean arrival drops below release 1.1's. A chain of
+# buffers between the clock port and the root buffer puts it back. The port then drives
+# the chain's first buffer in place of the root, and the SRAM branch may still tap the
+# port's net above the chain.
+set clock_net [[$block findBTerm clk] getNet]
+set root_loads [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $root_loads] != 1} { error "the clock port drives [llength $root_loads] pins, the root buffer alone expected" }
+set root_box [[[lindex $root_loads 0] getInst] getBBox]
+set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+foreach cell [lreverse $register_branch_delay] {
+  insert_buffer -buffer_cell $cell -net [$clock_net getName] -location $root_location \
+    -buffer_name clock_delay -net_name clock_delay_net
+}
+set delay_cells [lmap inst [$block getInsts] { expr {[string match clock_delay* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $delay_cells] != [llength $register_branch_delay]} {
+  error "[llength $delay_cells] buffers ahead of the root, [llength $register_branch_delay] set"
+}
+foreach inst $delay_cells { $inst setDoNotTouch 1 }
+puts "clock tree: [llength $delay_cells] buffers ahead of the root ($register_branch_delay)"
+
 # SPARE FLIP-FLOPS
 # The spare flip-flops join the rest of their cluster under do-not-touch once the tree
 # clocks them, so that no repair resizes, moves or buffers them.
