@@ -148,7 +148,7 @@ proc trace_back {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
       incr scan_buffers
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       incr scan_inverters
       incr inversions
     } else {
