@@ -198,6 +198,37 @@ power-ratios-selftest: $(CHECKS_POWER_DIR)/idle.vcd $(call content,$(CHECKS_DB) 
 	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_ratios.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
 	  --work $(CHECKS_SELFTEST_DIR)/power --tool "$(CHECKS_LAYPNR)"
 
+# POWER SPLIT AND REGISTER ACTIVITY
+# Both read a kept dump of one run (CHECKS_KEEP_VCD=1), the sustained one by default.
+CHECKS_SPLIT_RUN ?= sustained
+CHECKS_SPLIT_VCD := $(CHECKS_POWER_DIR)/$(CHECKS_SPLIT_RUN).vcd
+CHECKS_SPLIT_OUT := $(CHECKS_POWER_DIR)/power_split_$(CHECKS_SPLIT_RUN)
+CHECKS_ACTIVITY_OUT := $(CHECKS_POWER_DIR)/register_activity_$(CHECKS_SPLIT_RUN).txt
+
+.PHONY: power-split power-split-selftest register-activity register-activity-selftest
+
+power-split: $(CHECKS_SPLIT_VCD) $(call content,$(CHECKS_DB) $(CHECKS_SPEF) $(CHECKS_POWER_DIR)/$(CHECKS_SPLIT_RUN).window \
+  checks/power_split.tcl checks/load_design.tcl constraints/xsa_func.sdc)
+	$(CHECKS_POWER_ENV) XSA_VCD=$(CHECKS_SPLIT_VCD) XSA_POWER_WINDOW=$(CHECKS_POWER_DIR)/$(CHECKS_SPLIT_RUN).window \
+	  XSA_POWER_RUN=$(CHECKS_SPLIT_RUN) XSA_POWER_SPLIT=$(CHECKS_SPLIT_OUT).txt \
+	  $(CHECKS_LAYPNR) -log $(CHECKS_SPLIT_OUT).log checks/power_split.tcl > /dev/null \
+	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_SPLIT_OUT).log | tail -n 40; exit 1; }
+	@cat $(CHECKS_SPLIT_OUT).txt
+	@grep '^power_split: PASS' $(CHECKS_SPLIT_OUT).log
+
+power-split-selftest: $(CHECKS_POWER_DIR)/idle.vcd $(call content,$(CHECKS_DB) $(CHECKS_SPEF) \
+  $(CHECKS_POWER_DIR)/idle.window checks/power_split.tcl checks/load_design.tcl checks/test_power_split.py \
+  constraints/xsa_func.sdc)
+	$(CHECKS_POWER_ENV) $(PYTHON) checks/test_power_split.py --idle-vcd $(CHECKS_POWER_DIR)/idle.vcd \
+	  --idle-window $(CHECKS_POWER_DIR)/idle.window --work $(CHECKS_SELFTEST_DIR)/power_split --tool "$(CHECKS_LAYPNR)"
+
+register-activity: $(CHECKS_SPLIT_VCD) $(call content,$(CHECKS_NETLIST) checks/register_activity.py)
+	$(PYTHON) checks/register_activity.py --netlist $(CHECKS_NETLIST) --vcd $(CHECKS_SPLIT_VCD) \
+	  --scope $(CHECKS_POWER_SCOPE) > $(CHECKS_ACTIVITY_OUT); status=$$?; cat $(CHECKS_ACTIVITY_OUT); exit $$status
+
+register-activity-selftest: $(call content,checks/register_activity.py checks/test_register_activity.py)
+	$(PYTHON) checks/test_register_activity.py --work $(CHECKS_SELFTEST_DIR)/register_activity
+
 # HOLD BUFFERS BY CLASS
 CHECKS_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
