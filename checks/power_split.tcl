@@ -195,10 +195,14 @@ proc dump_span {file} {
     }
     if {[regexp {^#(\d+)} $line -> first]} { break }
   }
-  seek $channel [expr {max(0, [file size $file] - 65536)}]
-  set tail [read $channel]
+  # A time stamp of the sustained run carries some 250 kB of changes, so the tail is read in growing steps.
+  set stamps {}
+  foreach step {1 8 64} {
+    seek $channel [expr {max(0, [file size $file] - $step * 1048576)}]
+    set stamps [regexp -all -inline -line {^#(\d+)\s*$} [read $channel]]
+    if {[llength $stamps] > 0} { break }
+  }
   close $channel
-  set stamps [regexp -all -inline -line {^#(\d+)\s*$} $tail]
   if {$scale eq "" || $first eq "" || [llength $stamps] == 0} { error "$file: no timescale or no time stamps" }
   return [list [expr {$first * $scale}] [expr {[lindex $stamps end] * $scale}]]
 }
@@ -328,6 +332,31 @@ foreach class $classes {
 }
 append line [format " %9.3f %5.1f%%" [expr {$split_sum * 1e3}] 100.0]
 lappend lines $line $shares
+
+# REGISTER GROUPS
+# A group is a register of the RTL, its flops' names without the bit index.
+set register_groups [dict create]
+foreach name $registers {
+  regsub {\$.*$} $name {} group
+  regsub {\[\d+\]$} $group {[*]} group
+  lassign [dict get $rows $name] internal switching leakage
+  set clock_pin [lindex [dict get $clock_rows $name] 0]
+  if {![dict exists $register_groups $group]} { dict set register_groups $group {0 0.0 0.0} }
+  lassign [dict get $register_groups $group] bits clock_sum data_sum
+  dict set register_groups $group [list [incr bits] [expr {$clock_sum + $clock_pin}] \
+    [expr {$data_sum + $internal + $switching + $leakage - $clock_pin}]]
+}
+set ranked {}
+dict for {group values} $register_groups {
+  lassign $values bits clock_sum data_sum
+  lappend ranked [list $group $bits $clock_sum $data_sum [expr {$clock_sum + $data_sum}]]
+}
+lappend lines "" "register groups (bits, mW clock pin, data, total, unit)"
+foreach entry [lrange [lsort -real -decreasing -index 4 $ranked] 0 [expr {$top_count - 1}]] {
+  lassign $entry group bits clock_sum data_sum total
+  lappend lines [format "%5d %8.4f %8.4f %8.4f  %-14s %s" $bits [expr {$clock_sum * 1e3}] [expr {$data_sum * 1e3}] \
+    [expr {$total * 1e3}] [unit_of_name $group] $group]
+}
 
 # HIGHEST CELLS AND NETS
 # A cell's switching power is that of the nets it drives.

@@ -35,12 +35,14 @@ def run_split(tool, work, name, vcd, window, scope=None, database=None):
 
 # BAD INPUTS
 def truncated_dump(idle_vcd, work):
-    """The idle dump cut at a line about two thirds in, as a simulation that stopped early."""
+    """The idle dump cut at a line two thirds into its changes, as a simulation that stopped early."""
     copy = work / "truncated.vcd"
-    size = idle_vcd.stat().st_size
-    with open(idle_vcd, "rb") as source, open(copy, "wb") as target:
-        target.write(source.read(size * 2 // 3))
-        target.write(source.readline())
+    data = idle_vcd.read_bytes()
+    start = data.find(b"$enddefinitions")
+    if start < 0:
+        raise ValueError(f"{idle_vcd}: no $enddefinitions")
+    cut = data.index(b"\n", start + (len(data) - start) * 2 // 3) + 1
+    copy.write_bytes(data[:cut])
     return copy
 
 
@@ -93,7 +95,7 @@ def main():
     for name, vcd, window, scope, database, expected in cases:
         code, output = run_split(args.tool, args.work, name, vcd, window, scope, database)
         if code != 0 and expected in output:
-            lines = [line for line in output.splitlines() if "power_split" in line or "Error" in line]
+            lines = [line for line in output.splitlines() if line.startswith(("power_split:", "Error"))]
             print(f"refused {name}: {lines[0] if lines else 'exit ' + str(code)}")
         else:
             failed += 1
