@@ -13,11 +13,26 @@ SLVT_MAX_PCT := 28
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call content,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl)
+# ACTIVITY
+# The sustained run on the RTL at the flow's period, dumped from time zero with reset,
+# through its measurement window to the end of the test. Synthesis reads its ports.
+SYNTH_ACTIVITY := build/xsa/activity/sustained.vcd
+SYNTH_ACTIVITY_NS := $(shell awk 'BEGIN { printf "%.3f", $(FLOW_PERIOD) / 1000 }')
+
+$(SYNTH_ACTIVITY): $(call content,$(SYNTH_RTL) tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram7_64x256.sv tb/xsa_tb.sv \
+  tb/xsa_power_tb.sv tests/cases/sustained.in tests/cases/sustained.out $(PERIOD_STAMP))
+	@mkdir -p $(@D)
+	poppy sim --threads 1 --top xsa_power_tb tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram7_64x256.sv $(SYNTH_RTL) \
+	  tb/xsa_tb.sv tb/xsa_power_tb.sv +test=sustained +period_ns=$(SYNTH_ACTIVITY_NS) +dump_start_ns=0 \
+	  +dump_end_ns=1000000 +dump_file=$@.tmp > $(@D)/sustained.log 2>&1 || { tail -n 5 $(@D)/sustained.log; rm -f $@.tmp; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/sustained.log || { tail -n 5 $(@D)/sustained.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(SYNTH_NETLIST): $(call content,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_ACTIVITY))
 	@test -n "$(SYNTH_RTL)" || { echo "synth: no rtl/*.sv"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_STAGES)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_STAGES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_STAGES) $(SYNTH_ACTIVITY) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[02]|SEQ-011|PROOF-001' $(SYNTH_DIR)/synth.log
 	@! grep -q FLOW-042 $(SYNTH_DIR)/synth.log \

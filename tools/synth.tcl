@@ -1,5 +1,6 @@
 set out_dir [lindex $argv 0]
 set stage_dir [lindex $argv 1]
+set activity_file [lindex $argv 2]
 set platform /opt/orfs/flow/platforms/asap7
 
 set_thread_count 4
@@ -48,7 +49,12 @@ set_keep_hierarchy -all -across
 read_rtl -top xsa [lsort [glob rtl/*.sv]]
 read_sdc -read_dir /opt/signoff constraints/xsa_func.sdc
 
-synthesize -stages $stage_dir
+# POWER
+# The sustained run of the testbench on the RTL gives the activity, and 1% of power
+# is worth 1% of area, so gates, clock gates and sizes follow what switches
+# (run r19). Clock gates then serve whole enables, with a tree behind each.
+read_activity -scope xsa_power_tb/bench/dut $activity_file
+synthesize -stages $stage_dir -power 1
 write_hints $stage_dir
 
 # REPORTS
