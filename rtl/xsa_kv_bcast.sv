@@ -51,7 +51,10 @@ module xsa_kv_bcast #(
   logic [LANES-1:0]   key_last_q;
   logic [LANES-1:0][127:0] key_q;
   logic [5:0]         line_valid;
-  logic [6:0][127:0]  line_q;
+  logic [6:0][127:0]  slot_q;
+  logic [2:0]         write_slot;
+  logic [2:0]         read_slot;
+  logic [127:0]       value_q;
 
   // RESET AND CLOCK GATE
   always_ff @(posedge clk) reset_q <= ~reset_sync_n;
@@ -214,7 +217,11 @@ module xsa_kv_bcast #(
     assign key[128*i +: 128] = key_q[i];
   end
 
-  // VALUE DELAY LINE
+  // VALUE BUFFER
+  // A value is written once into one of seven slots and copied to the broadcast
+  // register six valid edges later, where a delay line would shift all seven
+  // stages on every key. Seven slots cover the values in flight, so a slot is
+  // written again only after its value has been read.
   always_ff @(posedge gated_clock) begin
     if (reset_q)
       line_valid <= '0;
@@ -223,21 +230,35 @@ module xsa_kv_bcast #(
   end
 
   always_ff @(posedge gated_clock) begin
-    if (select_valid)
-      line_q[0] <= select_q[255:128];
+    if (reset_q)
+      write_slot <= 3'd0;
+    else if (select_valid)
+      write_slot <= (write_slot == 3'd6) ? 3'd0 : write_slot + 3'd1;
   end
 
-  for (genvar k = 1; k < 7; k++) begin : gen_line
+  for (genvar k = 0; k < 7; k++) begin : gen_slot
     always_ff @(posedge gated_clock) begin
-      if (line_valid[k-1])
-        line_q[k] <= line_q[k-1];
+      if (select_valid & (write_slot == 3'(k)))
+        slot_q[k] <= select_q[255:128];
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (reset_q)
+      read_slot <= 3'd0;
+    else if (line_valid[5])
+      read_slot <= (read_slot == 3'd6) ? 3'd0 : read_slot + 3'd1;
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (line_valid[5])
+      value_q <= slot_q[read_slot];
   end
 
   assign key_valid  = key_valid_q;
   assign key_first  = key_first_q;
   assign key_last   = key_last_q;
-  assign value      = line_q[6];
+  assign value      = value_q;
   assign query_swap = swap_q;
 
 endmodule
