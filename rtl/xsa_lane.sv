@@ -82,7 +82,10 @@ module xsa_lane (
   logic [15:0] weight;
   logic        accumulate_valid;
   logic        accumulate_clear;
+  logic        accumulate_last;
   logic [5:0]  accumulate_rise;
+  logic [23:0] sum;
+  logic [687:0] accumulator;
 
   xsa_softmax u_softmax (
     .clk              (gated_clock),
@@ -95,9 +98,10 @@ module xsa_lane (
     .weight           (weight),
     .accumulate_valid (accumulate_valid),
     .accumulate_clear (accumulate_clear),
+    .accumulate_last  (accumulate_last),
     .accumulate_rise  (accumulate_rise),
     .row_done         (row_done),
-    .row_sum          (row_sum),
+    .row_sum          (sum),
     .active           (softmax_active)
   );
 
@@ -110,7 +114,24 @@ module xsa_lane (
     .accumulate_valid (accumulate_valid),
     .accumulate_clear (accumulate_clear),
     .accumulate_rise  (accumulate_rise),
-    .row_acc          (row_acc)
+    .row_acc          (accumulator)
   );
+
+  // RESULT ISOLATION
+  // A finished row stays in the accumulators until the first key of the next
+  // pass, and the normalizer copies it in that time. The outputs are zero
+  // while a row is being accumulated, so the long nets to the normalizer and
+  // their hold buffers switch once a row instead of on every key.
+  logic row_held;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset_q)
+      row_held <= 1'b0;
+    else if (accumulate_valid)
+      row_held <= accumulate_last;
+  end
+
+  assign row_acc = row_held ? accumulator : '0;
+  assign row_sum = row_held ? sum : '0;
 
 endmodule

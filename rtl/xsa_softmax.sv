@@ -10,6 +10,7 @@ module xsa_softmax (
   output logic [15:0] weight,
   output logic        accumulate_valid,
   output logic        accumulate_clear,
+  output logic        accumulate_last,
   output logic [5:0]  accumulate_rise,
   output logic        row_done,
   output logic [23:0] row_sum,
@@ -183,6 +184,7 @@ module xsa_softmax (
 
   assign accumulate_valid = a1_valid;
   assign accumulate_clear = a1_clear;
+  assign accumulate_last = a1_last;
   assign accumulate_rise = a1_rise;
   assign row_sum = sum;
 
