@@ -51,7 +51,7 @@ module xsa_kv_bcast #(
   logic [LANES-1:0]   key_last_q;
   logic [LANES-1:0][127:0] key_q;
   logic [5:0]         line_valid;
-  logic [6:0][127:0]  slot_q;
+  logic [5:0][127:0]  slot_q;
   logic [2:0]         write_slot;
   logic [2:0]         read_slot;
   logic [127:0]       value_q;
@@ -218,10 +218,10 @@ module xsa_kv_bcast #(
   end
 
   // VALUE BUFFER
-  // A value is written once into one of seven slots and copied to the broadcast
-  // register six valid edges later, where a delay line would shift all seven
-  // stages on every key. Seven slots cover the values in flight, so a slot is
-  // written again only after its value has been read.
+  // A value is written once into one of six slots and copied to the broadcast
+  // register six valid edges later, where a delay line would shift seven stages
+  // on every key. A slot is written again at the earliest on the edge that
+  // copies its value out, and that edge still reads the old value.
   always_ff @(posedge gated_clock) begin
     if (reset_q)
       line_valid <= '0;
@@ -233,10 +233,10 @@ module xsa_kv_bcast #(
     if (reset_q)
       write_slot <= 3'd0;
     else if (select_valid)
-      write_slot <= (write_slot == 3'd6) ? 3'd0 : write_slot + 3'd1;
+      write_slot <= (write_slot == 3'd5) ? 3'd0 : write_slot + 3'd1;
   end
 
-  for (genvar k = 0; k < 7; k++) begin : gen_slot
+  for (genvar k = 0; k < 6; k++) begin : gen_slot
     always_ff @(posedge gated_clock) begin
       if (select_valid & (write_slot == 3'(k)))
         slot_q[k] <= select_q[255:128];
@@ -247,7 +247,7 @@ module xsa_kv_bcast #(
     if (reset_q)
       read_slot <= 3'd0;
     else if (line_valid[5])
-      read_slot <= (read_slot == 3'd6) ? 3'd0 : read_slot + 3'd1;
+      read_slot <= (read_slot == 3'd5) ? 3'd0 : read_slot + 3'd1;
   end
 
   always_ff @(posedge gated_clock) begin
