@@ -16,10 +16,12 @@ module xsa_score (
 );
 
   // PRODUCTS
-  // Each term is held in one's complement with its bit 36 inverted. The
-  // missing ones of the negation and the removed sign extension come back
-  // through the correction row of the tree (count of negatives, plus 2^40).
-  logic [15:0][36:0] d1_term;
+  // Each element keeps its significand product, shift and sign in the first
+  // stage, and the shifted term is formed in front of the tree, so that 14
+  // bits an element are registered instead of 37.
+  logic [15:0][7:0]  d1_product;
+  logic [15:0][4:0]  d1_shift;
+  logic [15:0]       d1_negative;
   logic [15:0]       negative;
   logic [4:0]        d1_count;
   logic              d1_valid;
@@ -32,21 +34,19 @@ module xsa_score (
     logic [3:0] query_significand;
     logic [3:0] key_significand;
     logic [4:0] shift;
-    logic [7:0] significand_product;
-    logic [35:0] magnitude;
 
     assign query_exponent = query[8*j+6 -: 4];
     assign key_exponent = key[8*j+6 -: 4];
     assign query_significand = (query[8*j+6 -: 7] == 7'h7f) ? 4'd0 : {query_exponent != 4'd0, query[8*j+2 -: 3]};
     assign key_significand = (key[8*j+6 -: 7] == 7'h7f) ? 4'd0 : {key_exponent != 4'd0, key[8*j+2 -: 3]};
     assign shift = 5'(query_exponent - (query_exponent != 4'd0)) + 5'(key_exponent - (key_exponent != 4'd0));
-    assign significand_product = query_significand * key_significand;
-    assign magnitude = 36'(significand_product) << shift;
     assign negative[j] = query[8*j+7] ^ key[8*j+7];
 
     always_ff @(posedge clk) begin
       if (key_valid) begin
-        d1_term[j] <= {~negative[j], magnitude ^ {36{negative[j]}}};
+        d1_product[j] <= query_significand * key_significand;
+        d1_shift[j] <= shift;
+        d1_negative[j] <= negative[j];
       end
     end
   end
@@ -85,8 +85,14 @@ module xsa_score (
   logic [2:0][40:0]  level5;
   logic [1:0][40:0]  level6;
 
+  // Each term is held in one's complement with its bit 36 inverted. The
+  // missing ones of the negation and the removed sign extension come back
+  // through the correction row of the tree (count of negatives, plus 2^40).
   for (genvar j = 0; j < 16; j++) begin : row
-    assign level0[j] = 41'(d1_term[j]);
+    logic [35:0] magnitude;
+
+    assign magnitude = 36'(d1_product[j]) << d1_shift[j];
+    assign level0[j] = 41'({~d1_negative[j], magnitude ^ {36{d1_negative[j]}}});
   end
   assign level0[16] = {1'b1, 35'd0, d1_count};
 
