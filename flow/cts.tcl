@@ -61,16 +61,30 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
-# REGISTER BRANCH DELAY
-# The spare flip-flops spread the tree's sinks over the whole core, and the tree comes out
-# a level shallower, so the registers' mean arrival drops below release 1.1's. A chain of
-# buffers between the clock port and the root buffer puts it back. The port then drives
-# the chain's first buffer in place of the root, and the SRAM branch may still tap the
-# port's net above the chain.
+# REGISTERS' MEAN ARRIVAL
+# The registers' mean arrival is to stay that of release 1.1 (architecture note,
+# "Insertion delay"). It is set below the root, so that the port's load, and with it the
+# ideal-edge figure that the chip balances to, stays one buffer input: the buffers that the
+# root drives may take another size (clock_first_level_buffer), and a chain of buffers
+# between the port and the root (register_branch_delay) adds delay. The SRAM branch may
+# still tap the port's net above the chain.
 set clock_net [[$block findBTerm clk] getNet]
 set root_loads [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 if {[llength $root_loads] != 1} { error "the clock port drives [llength $root_loads] pins, the root buffer alone expected" }
-set root_box [[[lindex $root_loads 0] getInst] getBBox]
+set root [[lindex $root_loads 0] getInst]
+if {$clock_first_level_buffer ne ""} {
+  set master [[ord::get_db] findMaster $clock_first_level_buffer]
+  if {$master eq "NULL"} { error "no master $clock_first_level_buffer" }
+  set resized 0
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+    $inst swapMaster $master
+    incr resized
+  }
+  puts "clock tree: $resized buffers of the first level are $clock_first_level_buffer"
+}
+set root_box [$root getBBox]
 set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
 foreach cell [lreverse $register_branch_delay] {
   insert_buffer -buffer_cell $cell -net [$clock_net getName] -location $root_location \
