@@ -61,42 +61,6 @@ puts "clock tree: [llength $srams] SRAM clock pins taken off"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts
 
-# REGISTERS' MEAN ARRIVAL
-# The registers' mean arrival is to stay that of release 1.1 (architecture note,
-# "Insertion delay"). It is set below the root, so that the port's load, and with it the
-# ideal-edge figure that the chip balances to, stays one buffer input: the buffers that the
-# root drives may take another size (clock_first_level_buffer), and a chain of buffers
-# between the port and the root (register_branch_delay) adds delay. The SRAM branch may
-# still tap the port's net above the chain.
-set clock_net [[$block findBTerm clk] getNet]
-set root_loads [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-if {[llength $root_loads] != 1} { error "the clock port drives [llength $root_loads] pins, the root buffer alone expected" }
-set root [[lindex $root_loads 0] getInst]
-if {$clock_first_level_buffer ne ""} {
-  set master [[ord::get_db] findMaster $clock_first_level_buffer]
-  if {$master eq "NULL"} { error "no master $clock_first_level_buffer" }
-  set resized 0
-  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
-    $inst swapMaster $master
-    incr resized
-  }
-  puts "clock tree: $resized buffers of the first level are $clock_first_level_buffer"
-}
-set root_box [$root getBBox]
-set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
-foreach cell [lreverse $register_branch_delay] {
-  insert_buffer -buffer_cell $cell -net [$clock_net getName] -location $root_location \
-    -buffer_name clock_delay -net_name clock_delay_net
-}
-set delay_cells [lmap inst [$block getInsts] { expr {[string match clock_delay* [$inst getName]] ? $inst : [continue]} }]
-if {[llength $delay_cells] != [llength $register_branch_delay]} {
-  error "[llength $delay_cells] buffers ahead of the root, [llength $register_branch_delay] set"
-}
-foreach inst $delay_cells { $inst setDoNotTouch 1 }
-puts "clock tree: [llength $delay_cells] buffers ahead of the root ($register_branch_delay)"
-
 # SPARE FLIP-FLOPS
 # The spare flip-flops join the rest of their cluster under do-not-touch once the tree
 # clocks them, so that no repair resizes, moves or buffers them.
@@ -309,6 +273,58 @@ proc branch_arrivals {} {
   return [list [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff] $reg_ff \
                [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] $reg_ss]
 }
+# REGISTERS' MEAN ARRIVAL
+# The registers' mean arrival is to stay that of release 1.1 (architecture note,
+# "Insertion delay"), and the tree comes out some 15 ps earlier or later from one netlist
+# to the next. It is set below the root, so that the port's load, and with it the
+# ideal-edge figure that the chip balances to, stays one buffer input: each option sizes
+# the buffers that the root drives or puts a chain of buffers ahead of the root, and the
+# one whose mean lies nearest the targets at this stage is kept. The targets sit above
+# release 1.1's figures by what routing and extraction took off in runs r17 and r19.
+set root {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} { lappend root [$iterm getInst] }
+}
+if {[llength $root] != 1} { error "the clock port drives [llength $root] cells besides the SRAM branch, the root alone expected" }
+set root [lindex $root 0]
+set root_box [$root getBBox]
+set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+proc apply_mean_option {first_level chain} {
+  global root root_location block clock_net
+  if {$first_level ne ""} {
+    set master [[ord::get_db] findMaster $first_level]
+    if {$master eq "NULL"} { error "no master $first_level" }
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} { $inst swapMaster $master }
+    }
+  }
+  foreach cell $chain {
+    set first $root
+    foreach inst [$block getInsts] {
+      if {[string match clock_delay* [$inst getName]] && [[$inst findITerm A] getNet] eq $clock_net} { set first $inst }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$first getName]/A] -location $root_location \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
+}
+set mean_best {}
+foreach option $register_mean_options {
+  begin_trial
+  apply_mean_option {*}$option
+  lassign [branch_arrivals] - - reg_ff - - reg_ss
+  end_trial -undo
+  set miss [expr {abs($reg_ss - $register_mean_target_ss) + abs($reg_ff - $register_mean_target_ff)}]
+  puts [format "registers' mean with %s: SS %.1f ps, FF %.1f ps, %.1f ps off the targets" \
+    [expr {$option eq {{} {}} ? "the tree as built" : $option}] $reg_ss $reg_ff $miss]
+  if {$mean_best eq {} || $miss < [lindex $mean_best 1]} { set mean_best [list $option $miss] }
+}
+apply_mean_option {*}[lindex $mean_best 0]
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "registers' mean: kept [lindex $mean_best 0]"
+
 # Taps: the clock port's net and the root buffer's net. A tap deeper in the tree would load
 # one subtree and move its registers against the others.
 set candidates [list $clock_net]

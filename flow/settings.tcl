@@ -94,10 +94,19 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# The size of the buffers that the root drives, and buffers between the clock port and the
-# root, first at the port, which set the registers' mean arrival to release 1.1's (run r19).
-set clock_first_level_buffer BUFx24_ASAP7_75t_SL
-set register_branch_delay {}
+# Ways to set the registers' mean arrival: the size of the buffers that the root drives,
+# and buffers ahead of the root. The targets are the tree stage's SS late and FF late means
+# that end at release 1.1's figures on the final layout (run r19).
+set register_mean_options {
+  {{} {}}
+  {BUFx16f_ASAP7_75t_SL {}}
+  {BUFx24_ASAP7_75t_SL {}}
+  {{} BUFx12_ASAP7_75t_SL}
+  {{} BUFx24_ASAP7_75t_SL}
+  {{} {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}}
+}
+set register_mean_target_ss 282.0
+set register_mean_target_ff 186.5
 set clock_max_skew 30
 # The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
 # derived in the architecture note for a bare register-to-pin write path, and no pin more
