@@ -43,7 +43,7 @@ Units
      - buffer ownership, window start, pass and key counters, read addresses, lane query loads
    * - key-value broadcast
      - ``xsa_kv_bcast``
-     - the six key-value SRAMs, read select of the current level, select register, broadcast registers at the lanes, value delay line
+     - the six key-value SRAMs, read select of the current level, select register, broadcast registers at the lanes, value buffer
    * - lane
      - ``xsa_lane``
      - one query lane: score, softmax and accumulator, with the lane's query and shadow registers
@@ -101,9 +101,9 @@ R0     sequencer              address and chip enable registers drive the SRAM
 R1     kv_bcast               SRAM read (218 ps) and the 6:1 level select into the select
                               register beside the SRAMs; missing tokens are zeroed here
 R2     kv_bcast               broadcast register at the lanes: key to the lanes, value
-                              into the delay line
-D1     score                  16 products, aligned
-D2     score                  carry-save tree
+                              into a slot of the value buffer
+D1     score                  16 significand products, with their shifts and signs
+D2     score                  terms shifted into place, carry-save tree
 D3     score                  final add
 S1     score                  scale and saturation
 M1     softmax                running maximum (the loop), rise and distance
@@ -113,7 +113,10 @@ A2     accum, softmax         accumulators and sum: shift by the rise, then add 
 =====  =====================  ==========================================================
 
 The value of a token reaches the lane six cycles after its key, in the cycle in
-which the key's exponent is in the E1 register. The loops are the maximum
+which the key's exponent is in the E1 register. The value buffer writes each
+value once into one of six slots and copies it to the broadcast register six
+valid cycles later. A delay line would shift seven stages of 128 bits on every
+key, and the buffer clocks two (run r19). The loops are the maximum
 (compare and select on the integer part, one cycle) and each accumulator and
 the sum (shift right by the registered rise, then add, one cycle). Their enables
 are clock gates, never a recirculating multiplexer in front of the loop.
@@ -138,8 +141,9 @@ signal            dir  width  meaning
                               cycle before a pass's first key is at the input
 ``row_done``      out  1      one-cycle pulse: ``row_acc`` and ``row_sum`` hold the
                               finished row of the pass
-``row_acc``       out  688    accumulator i in bits ``43i+42:43i``
-``row_sum``       out  24     the sum
+``row_acc``       out  688    accumulator i in bits ``43i+42:43i``, zero while a row
+                              is being accumulated
+``row_sum``       out  24     the sum, zero while a row is being accumulated
 ================  ===  =====  ==========================================================
 
 The lane applies to every key the scale that was loaded with its query, so a
@@ -148,7 +152,9 @@ bubble. A key at the input in cycle c updates the accumulators at the end of cyc
 c+7, so ``row_done`` comes in cycle c+8 after the last key. When passes run
 back to back the next pass's first key overwrites the row at the end of that
 same cycle, so the normalizer copies the row in the cycle of ``row_done`` or,
-when no new pass has started, later.
+when no new pass has started, later. Outside that time the lane holds both
+outputs at zero, so that the long nets to the normalizer switch once a row
+and not on every key (run r19).
 
 Normalizer interface
 --------------------
