@@ -85,6 +85,83 @@ if {$spare_flops == 0} { error "no spare flip-flop named ${spare_prefix}_* on th
 puts "clock tree: $spare_flops spare flip-flops clocked by the tree, now do-not-touch"
 
 
+# REGISTERS' MEAN ARRIVAL
+# The registers' mean arrival is to stay that of release 1.1 (architecture note,
+# "Insertion delay"), and the tree comes out some 15 ps earlier or later from one netlist
+# to the next. It is set below the root, so that the port's load, and with it the
+# ideal-edge figure that the chip balances to, stays one buffer input: each option sizes
+# the buffers that the root drives or puts a chain of buffers ahead of the root, and the
+# one whose mean lies nearest the targets at this stage is kept. The targets sit above
+# release 1.1's figures by what routing and extraction took off in runs r17 and r19.
+set clock_net [[$block findBTerm clk] getNet]
+set root [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+if {[llength $root] != 1} { error "the clock port drives [llength $root] cells, the root alone expected" }
+set root [lindex $root 0]
+proc mean {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / [llength $values]}]
+}
+proc register_clock_pins {} {
+  global sram_master spare_prefix
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getName] eq $sram_master} { continue }
+    if {[string match ${spare_prefix}_* [$inst getName]]} { continue }
+    if {[$inst findITerm CLK] eq "NULL"} { continue }
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  return $pins
+}
+set register_pins [register_clock_pins]
+# In a session with both corners the timer gives a pin the SS late and the FF early
+# arrival, and the FF late arrival is the early one scaled by clock_late_over_early_ff.
+set late_over_early $clock_late_over_early_ff
+proc register_means {} {
+  global register_pins late_over_early
+  estimate_parasitics -placement
+  return [list [mean [lmap pin $register_pins { get_property $pin arrival_max_rise }]] \
+    [expr {$late_over_early * [mean [lmap pin $register_pins { get_property $pin arrival_min_rise }]]}]]
+}
+set root_box [$root getBBox]
+set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+proc apply_mean_option {first_level chain} {
+  global root root_location block clock_net
+  if {$first_level ne ""} {
+    set master [[ord::get_db] findMaster $first_level]
+    if {$master eq "NULL"} { error "no master $first_level" }
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} { $inst swapMaster $master }
+    }
+  }
+  foreach cell $chain {
+    set first $root
+    foreach inst [$block getInsts] {
+      if {[string match clock_delay* [$inst getName]] && [[$inst findITerm A] getNet] eq $clock_net} { set first $inst }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$first getName]/A] -location $root_location \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
+}
+set mean_best {}
+foreach option $register_mean_options {
+  begin_trial
+  apply_mean_option {*}$option
+  lassign [register_means] reg_ss reg_ff
+  end_trial -undo
+  set miss [expr {abs($reg_ss - $register_mean_target_ss) + abs($reg_ff - $register_mean_target_ff)}]
+  puts [format "registers' mean with %s: SS %.1f ps, FF %.1f ps, %.1f ps off the targets" \
+    [expr {$option eq {{} {}} ? "the tree as built" : $option}] $reg_ss $reg_ff $miss]
+  if {$mean_best eq {} || $miss < [lindex $mean_best 1]} { set mean_best [list $option $miss] }
+}
+apply_mean_option {*}[lindex $mean_best 0]
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "registers' mean: kept [lindex $mean_best 0]"
+
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,
 # "Clock tree"): a buffer beside a net of the free clock's tree taps it, a feed of
@@ -117,11 +194,6 @@ proc pin_centre {iterm} {
 proc pin_centre_bterm {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc mean {values} {
-  set sum 0.0
-  foreach value $values { set sum [expr {$sum + $value}] }
-  return [expr {$sum / [llength $values]}]
 }
 proc um {value} {
   global dbu
@@ -249,20 +321,6 @@ proc build_feed {tap_net repeaters} {
 # the earliest no more than sram_clock_lead_max_ff, for the read path's hold at SS. In a
 # session with both corners the timer gives a pin the SS late and the FF early arrival,
 # and the FF late arrival is the early one scaled by clock_late_over_early_ff.
-set late_over_early $clock_late_over_early_ff
-proc register_clock_pins {} {
-  global sram_master spare_prefix
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getName] eq $sram_master} { continue }
-    if {[string match ${spare_prefix}_* [$inst getName]]} { continue }
-    if {[$inst findITerm CLK] eq "NULL"} { continue }
-    lappend pins [get_pins [$inst getName]/CLK]
-  }
-  return $pins
-}
-set register_pins [register_clock_pins]
 proc branch_arrivals {} {
   global srams register_pins late_over_early
   estimate_parasitics -placement
@@ -273,58 +331,6 @@ proc branch_arrivals {} {
   return [list [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff] $reg_ff \
                [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] $reg_ss]
 }
-# REGISTERS' MEAN ARRIVAL
-# The registers' mean arrival is to stay that of release 1.1 (architecture note,
-# "Insertion delay"), and the tree comes out some 15 ps earlier or later from one netlist
-# to the next. It is set below the root, so that the port's load, and with it the
-# ideal-edge figure that the chip balances to, stays one buffer input: each option sizes
-# the buffers that the root drives or puts a chain of buffers ahead of the root, and the
-# one whose mean lies nearest the targets at this stage is kept. The targets sit above
-# release 1.1's figures by what routing and extraction took off in runs r17 and r19.
-set root {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} { lappend root [$iterm getInst] }
-}
-if {[llength $root] != 1} { error "the clock port drives [llength $root] cells besides the SRAM branch, the root alone expected" }
-set root [lindex $root 0]
-set root_box [$root getBBox]
-set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
-proc apply_mean_option {first_level chain} {
-  global root root_location block clock_net
-  if {$first_level ne ""} {
-    set master [[ord::get_db] findMaster $first_level]
-    if {$master eq "NULL"} { error "no master $first_level" }
-    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} { $inst swapMaster $master }
-    }
-  }
-  foreach cell $chain {
-    set first $root
-    foreach inst [$block getInsts] {
-      if {[string match clock_delay* [$inst getName]] && [[$inst findITerm A] getNet] eq $clock_net} { set first $inst }
-    }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [$first getName]/A] -location $root_location \
-      -buffer_name clock_delay -net_name clock_delay_net
-  }
-}
-set mean_best {}
-foreach option $register_mean_options {
-  begin_trial
-  apply_mean_option {*}$option
-  lassign [branch_arrivals] - - reg_ff - - reg_ss
-  end_trial -undo
-  set miss [expr {abs($reg_ss - $register_mean_target_ss) + abs($reg_ff - $register_mean_target_ff)}]
-  puts [format "registers' mean with %s: SS %.1f ps, FF %.1f ps, %.1f ps off the targets" \
-    [expr {$option eq {{} {}} ? "the tree as built" : $option}] $reg_ss $reg_ff $miss]
-  if {$mean_best eq {} || $miss < [lindex $mean_best 1]} { set mean_best [list $option $miss] }
-}
-apply_mean_option {*}[lindex $mean_best 0]
-foreach inst [$block getInsts] {
-  if {[string match clock_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-puts "registers' mean: kept [lindex $mean_best 0]"
-
 # Taps: the clock port's net and the root buffer's net. A tap deeper in the tree would load
 # one subtree and move its registers against the others.
 set candidates [list $clock_net]
