@@ -124,10 +124,13 @@ proc register_means {} {
   return [list [mean [lmap pin $register_pins { get_property $pin arrival_max_rise }]] \
     [expr {$late_over_early * [mean [lmap pin $register_pins { get_property $pin arrival_min_rise }]]}]]
 }
-set root_box [$root getBBox]
-set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+# The chain stands at the clock pin, so that the port drives a short net and the chain's
+# first buffer drives the wire to the root.
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set chain_location [list [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2.0 / $dbu + 1.0}]]
 proc apply_mean_option {first_level chain} {
-  global root root_location block clock_net
+  global root chain_location block clock_net
   if {$first_level ne ""} {
     set master [[ord::get_db] findMaster $first_level]
     if {$master eq "NULL"} { error "no master $first_level" }
@@ -141,7 +144,7 @@ proc apply_mean_option {first_level chain} {
     foreach inst [$block getInsts] {
       if {[string match clock_delay* [$inst getName]] && [[$inst findITerm A] getNet] eq $clock_net} { set first $inst }
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [$first getName]/A] -location $root_location \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$first getName]/A] -location $chain_location \
       -buffer_name clock_delay -net_name clock_delay_net
   }
 }
