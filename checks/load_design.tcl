@@ -9,7 +9,7 @@ proc require_file {path} {
 }
 
 set platform_dir /opt/orfs/flow/platforms/asap7
-set spare_pattern u_spare_*  ;# spare cells, clock and inputs tied low until a fix in metal
+set spare_pattern u_spare_*  ;# spare cells, inputs tied low until a fix in metal
 set spare_tie_pattern u_spare_*_tie*_low  ;# the tie nets of the spare clusters
 set lib_dir $platform_dir/lib/NLDM
 set db_file [require_file [require_env XSA_DB]]

@@ -702,11 +702,15 @@ tie     ``TIELOx1``                 2      hold the 28 inputs low, 14 each
 
 All are LVT (``_ASAP7_75t_L``). The instances are named
 ``u_spare_<column>_<row>_<kind><n>`` and the tie nets
-``u_spare_<column>_<row>_tie<n>_low``. Every input, the flip-flop's clock
-included, is on a tie net of its own cluster, so the spares draw leakage only,
-and every output is open. The cells and tie nets are marked dont-touch, since
-the repairs would otherwise give each input a tie cell of its own away from
-the cluster.
+``u_spare_<column>_<row>_tie<n>_low``. Every input is on a tie net of its own
+cluster and every output is open, so the gates draw leakage only. From
+release 3.0 the flip-flop's clock pin is on ``clk`` from the floorplan on, so
+that the tree clocks it as a sink of the ungated branch and a fix in metal can
+use it by rewiring D and Q alone; its D, SI and SE stay tied low. The tie
+cells and tie nets are marked dont-touch from the floorplan, since the repairs
+would otherwise give each input a tie cell of its own away from the cluster.
+The flip-flops take the mark right after the tree is built, because the tree
+builder stops at a dont-touch sink.
 
 Grid
 ~~~~
@@ -734,8 +738,8 @@ free stretch of row within 10 um, or is dropped.
 Scan and the flow's checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flip-flops are in no scan chain, since their clock is tied low until
-a fix uses them; the interface note's scan section covers every functional
+The spare flip-flops are in no scan chain, since their D and SI are tied low
+until a fix uses them; the interface note's scan section covers every functional
 flip-flop. The flow's scripts that meet every flip-flop leave the spare name
 pattern out and say so in their logs: the scan stitch (which traces each clock
 pin to ``clk``), the constrained-endpoint check (``check_setup -no_clock``,

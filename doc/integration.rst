@@ -274,8 +274,8 @@ Scan
 ----
 
 Every functional flip-flop is a scan flip-flop on one of eight chains from
-``scan_in[c]`` to ``scan_out[c]``. The 50 spare flip-flops have their clock
-tied low and are in no chain. With ``scan_en`` high every clock gate is open, and each
+``scan_in[c]`` to ``scan_out[c]``. The 50 spare flip-flops are clocked by
+the tree but are in no chain. With ``scan_en`` high every clock gate is open, and each
 chain shifts by one stage at each rising edge of ``clk``, at up to 100 MHz.
 ``scan_en`` must be low in functional operation. The shift mode is timed by
 the sign-off at SS with +642.9 ps of setup slack at 100 MHz (run r16).
@@ -358,7 +358,8 @@ after the chip's base masks can be made in the macro's metal alone. Each
 cluster is one stretch of row with two inverters, two buffers, two NAND2, two
 NOR2, an AO21, an OA21, an AO22, an XOR2 and a scan flip-flop (LVT, x1 to
 x2), whose inputs two tie cells of the cluster hold low. Their outputs are
-open, and the flip-flops' clocks are tied low, so they are in no scan chain.
+open. The flip-flops' clock pins are on the clock tree (from release 3.0), and
+the flip-flops are in no scan chain.
 
 ===============================  ==========================================
 item                             value

@@ -332,7 +332,7 @@ Scan
 
 Every functional flip-flop is a scan flip-flop on one of eight chains, from
 ``scan_in[c]`` to ``scan_out[c]``. The spare flip-flops of the layout
-(``u_spare_*_flop0``) are in no chain, since their clock is tied low. With ``scan_en`` high every clock gate is open and each
+(``u_spare_*_flop0``) are in no chain. With ``scan_en`` high every clock gate is open and each
 chain shifts by one flip-flop at each edge, at up to 100 MHz. The chains are
 stitched in layout by clock gate and place, so their order is given by the
 hand-off netlist and not by this note. A chain's output is inverted at some

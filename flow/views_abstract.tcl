@@ -163,7 +163,7 @@ proc trace_back {net} {
   }
 }
 
-# Spare flops are in no chain, since their clock is tied low until a fix in metal.
+# Spare flops are in no chain, since their D and SI are tied low until a fix in metal.
 set flop_by_name [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
