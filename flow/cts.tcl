@@ -92,7 +92,7 @@ puts "clock tree: $spare_flops spare flip-flops clocked by the tree, now do-not-
 # ideal-edge figure that the chip balances to, stays one buffer input: each option sizes
 # the buffers that the root drives or puts a chain of buffers ahead of the root, and the
 # one whose mean lies nearest the targets at this stage is kept. The targets sit above
-# release 1.1's figures by what routing and extraction took off in runs r17 and r19.
+# release 1.1's figures by what routing and extraction took off in run r19.
 set clock_net [[$block findBTerm clk] getNet]
 set root [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
 if {[llength $root] != 1} { error "the clock port drives [llength $root] cells, the root alone expected" }

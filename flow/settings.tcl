@@ -105,8 +105,8 @@ set register_mean_options {
   {{} BUFx24_ASAP7_75t_SL}
   {{} {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}}
 }
-set register_mean_target_ss 282.0
-set register_mean_target_ff 186.5
+set register_mean_target_ss 268.0
+set register_mean_target_ff 178.5
 set clock_max_skew 30
 # The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
 # derived in the architecture note for a bare register-to-pin write path, and no pin more
