@@ -250,9 +250,21 @@ module xsa_kv_bcast #(
       read_slot <= (read_slot == 3'd5) ? 3'd0 : read_slot + 3'd1;
   end
 
+  // The pointer never passes 5, and the select falls back on slot 0 so that
+  // no read lies past the last slot.
+  logic [127:0] slot_value;
+
+  always_comb begin
+    slot_value = slot_q[0];
+    for (int k = 1; k < 6; k++) begin
+      if (read_slot == 3'(k))
+        slot_value = slot_q[k];
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     if (line_valid[5])
-      value_q <= slot_q[read_slot];
+      value_q <= slot_value;
   end
 
   assign key_valid  = key_valid_q;
