@@ -89,9 +89,9 @@ puts "clock tree: $spare_flops spare flip-flops clocked by the tree, now do-not-
 # The registers' mean arrival is to stay that of release 1.1 (architecture note,
 # "Insertion delay"), and the tree comes out some 15 ps earlier or later from one netlist
 # to the next. It is set below the root, so that the port's load, and with it the
-# ideal-edge figure that the chip balances to, stays one buffer input: each option sizes
-# the buffers that the root drives or puts a chain of buffers ahead of the root, and the
-# one whose mean lies nearest the targets at this stage is kept. The targets sit above
+# ideal-edge figure that the chip balances to, stays one buffer input: each option puts a
+# chain of buffers (none at all, too) between the clock pin and the root, and the one
+# whose mean lies nearest the targets at this stage is kept. The targets sit above
 # release 1.1's figures by what routing and extraction took off in run r19.
 set clock_net [[$block findBTerm clk] getNet]
 set root [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
@@ -129,16 +129,8 @@ proc register_means {} {
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set chain_location [list [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}] \
   [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2.0 / $dbu + 1.0}]]
-proc apply_mean_option {first_level chain} {
+proc apply_mean_option {chain} {
   global root chain_location block clock_net
-  if {$first_level ne ""} {
-    set master [[ord::get_db] findMaster $first_level]
-    if {$master eq "NULL"} { error "no master $first_level" }
-    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} { $inst swapMaster $master }
-    }
-  }
   foreach cell $chain {
     set first $root
     foreach inst [$block getInsts] {
@@ -151,19 +143,19 @@ proc apply_mean_option {first_level chain} {
 set mean_best {}
 foreach option $register_mean_options {
   begin_trial
-  apply_mean_option {*}$option
+  apply_mean_option $option
   lassign [register_means] reg_ss reg_ff
   end_trial -undo
   set miss [expr {abs($reg_ss - $register_mean_target_ss) + abs($reg_ff - $register_mean_target_ff)}]
   puts [format "registers' mean with %s: SS %.1f ps, FF %.1f ps, %.1f ps off the targets" \
-    [expr {$option eq {{} {}} ? "the tree as built" : $option}] $reg_ss $reg_ff $miss]
+    [expr {$option eq {} ? "the tree as built" : "a chain of $option"}] $reg_ss $reg_ff $miss]
   if {$mean_best eq {} || $miss < [lindex $mean_best 1]} { set mean_best [list $option $miss] }
 }
-apply_mean_option {*}[lindex $mean_best 0]
+apply_mean_option [lindex $mean_best 0]
 foreach inst [$block getInsts] {
   if {[string match clock_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-puts "registers' mean: kept [lindex $mean_best 0]"
+puts "registers' mean: kept [expr {[lindex $mean_best 0] eq {} ? "the tree as built" : "a chain of [lindex $mean_best 0]"}]"
 
 # SRAM CLOCK BRANCH
 # The SRAMs take a branch of their own, designed for its arrival (architecture note,

@@ -92,18 +92,16 @@ set max_utilization 80
 # CLOCK TREE
 set port_buffer BUFx2_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_buffers {BUFx12_ASAP7_75t_SL}
+# BUFx16f keeps the tree of the power-priced netlist early enough for a chain ahead of
+# the root to set the registers' mean (run r19).
+set clock_buffers {BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# Ways to set the registers' mean arrival: the size of the buffers that the root drives,
-# and buffers ahead of the root. The targets are the tree stage's SS late and FF late means
-# that end at release 1.1's figures on the final layout (run r19).
+# Chains of buffers between the clock pin and the root that are tried to set the registers'
+# mean arrival, the empty chain first. The targets are the tree stage's SS late and FF
+# late means that end at release 1.1's figures on the final layout (run r19).
 set register_mean_options {
-  {{} {}}
-  {BUFx16f_ASAP7_75t_SL {}}
-  {BUFx24_ASAP7_75t_SL {}}
-  {{} BUFx12_ASAP7_75t_SL}
-  {{} BUFx24_ASAP7_75t_SL}
-  {{} {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}}
+  {}
+  {BUFx24_ASAP7_75t_SL}
 }
 set register_mean_target_ss 268.0
 set register_mean_target_ff 178.5
