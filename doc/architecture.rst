@@ -349,8 +349,23 @@ delay are unchanged. Trimming the root's size was tried and taken out: it
 changed the pin's load, so the driver's delay moved by 2.8 ps at SS and the
 two frames parted, and the placement estimate of the tree stage missed the
 final means by 0 to 4 ps at FF and 13 to 18 ps at SS from one layout to the
-next. The tree as built lands within 4 ps of release 1.1 in both frames (run
-r15).
+next. The tree as built landed within 4 ps of release 1.1 in both frames in
+releases 2.0 and 2.1 (runs r15, r16).
+
+From release 3.0 the tree varies more from one netlist to the next: the spare
+flip-flops are sinks spread over the whole core, and the power-priced netlist
+has 98 clock gates with a tree behind each. On the layouts of run r19 the tree
+as built landed from 9 ps early to 20 ps late from an ideal edge. The tree
+stage therefore tries chains of buffers between the clock pin and the root
+(none, or one BUFx24 at the pin) and keeps the one whose mean, read at the
+tree stage, lies nearest its targets. The chain stands at the pin, so the
+``clk`` net keeps two buffer inputs of the same sizes as before (the chain's
+BUFx24 in place of the root, and the SRAM tap), and the driver's share stays
+within 3 ps of release 1.1's. The targets (268.0 ps at SS and 178.5 ps at FF
+late, with the driver, at the tree stage) were read from a layout with the
+chain whose final means matched release 1.1. The tree's buffers are BUFx16f,
+which keeps the tree as built early enough for the chain; with BUFx12 it came
+out 20 ps late on the final netlist.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
