@@ -378,15 +378,14 @@ def key_stream(lane):
 
 
 def zero_query(lane):
-    # A query that is all zeros gives every key a term with no magnitude, so
-    # the score sum of such a key is zero whatever the scale.
+    # A query that is all zeros gives every key a product of zero, so the
+    # score sum of such a key is zero whatever the scale.
     lane_path = f"gen_lane[{lane}].u_lane."
     score = lane_path + "u_score."
     scale_differs = f"({{mutant:{lane_path}scale}} != {{{lane_path}scale}})"
     stored_differs = f"({{mutant:{score}d3_scale}} != {{{score}d3_scale}})"
-    terms = " && ".join(f"{{{score}d1_term}}[{37 * j + 35}:{37 * j}] == {{36{{!{{{score}d1_term}}[{37 * j + 36}]}}}}"
-                        for j in range(16))
-    count = " + ".join(f"5'(!{{{score}d1_term}}[{37 * j + 36}])" for j in range(16))
+    terms = " && ".join(f"{{{score}d1_product}}[{8 * j + 7}:{8 * j}] == 8'd0" for j in range(16))
+    count = " + ".join(f"5'({{{score}d1_negative}}[{j}])" for j in range(16))
     term_pair = (f"({{{score}d1_first}} || ({{{score}d2_valid}} && {{{score}d2_first}})) ? {scale_differs} "
                  f": {stored_differs}")
     row_pair = f"{{{score}d2_first}} ? {scale_differs} : {stored_differs}"
