@@ -164,6 +164,24 @@ stage does not give the figure.
      - no new routing but 8 nets
      - 0
      - 20,390
+   * - r18 power diagnosis
+     - ced6a95
+     - power split of the release 2.1 layout, no new layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r19 release 3.0, the next base
+     - 35a40db (layout and records)
+     - GDS, SIGNOFF PASS of both grades
+     - +36.5 (1 GHz), +147.5 (900 MHz)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 20,155
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -173,5 +191,6 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r10_keepout_edge.rst``, ``r11_rebuilt_signoff.rst``, ``r12_release.rst``,
 ``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``,
 ``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
-``r17_drc_windows.txt``). The sign-off's own figures of r16 for both grades,
-and of r17 for both ECO configurations, are in ``signoff.csv``.
+``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
+(with ``r19_drc_windows.txt``). The sign-off's own figures of r19 for both
+grades, and of r17 for both ECO configurations, are in ``signoff.csv``.

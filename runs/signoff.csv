@@ -2,35 +2,35 @@ name,figure,value
 xsa,bench_measure_end_ns,21099
 xsa,bench_measure_start_ns,5741
 xsa,bench_window_cycles,1536
-xsa,cell_area_um2,9389.9
+xsa,cell_area_um2,9154.75
 xsa,core_area_um2,35540.7
 xsa,die_area_um2,35540.7
-xsa,excepted_endpoints,435
+xsa,excepted_endpoints,388
 xsa,exceptions,10
-xsa,hold_slack_ns,0.008983
+xsa,hold_slack_ns,0.009148
 xsa,max_delays_ns,19.111
 xsa,period_ns,1.111
-xsa,power_mw,52.8251
-xsa,setup_slack_ns,0.161914
-xsa,synth_cells,55755
-xsa,timed_endpoints,46398
-xsa,wire_length_um,532213
+xsa,power_mw,49.2818
+xsa,setup_slack_ns,0.147472
+xsa,synth_cells,56169
+xsa,timed_endpoints,40806
+xsa,wire_length_um,547215
 xsa_1ghz,bench_measure_end_ns,18991
 xsa_1ghz,bench_measure_start_ns,5167
 xsa_1ghz,bench_window_cycles,1536
-xsa_1ghz,cell_area_um2,9389.9
+xsa_1ghz,cell_area_um2,9154.75
 xsa_1ghz,core_area_um2,35540.7
 xsa_1ghz,die_area_um2,35540.7
-xsa_1ghz,excepted_endpoints,435
+xsa_1ghz,excepted_endpoints,388
 xsa_1ghz,exceptions,10
-xsa_1ghz,hold_slack_ns,0.008983
+xsa_1ghz,hold_slack_ns,0.009148
 xsa_1ghz,max_delays_ns,19
 xsa_1ghz,period_ns,1
-xsa_1ghz,power_mw,58.5791
-xsa_1ghz,setup_slack_ns,0.050914
-xsa_1ghz,synth_cells,55755
-xsa_1ghz,timed_endpoints,46398
-xsa_1ghz,wire_length_um,532213
+xsa_1ghz,power_mw,54.6434
+xsa_1ghz,setup_slack_ns,0.036472
+xsa_1ghz,synth_cells,56169
+xsa_1ghz,timed_endpoints,40806
+xsa_1ghz,wire_length_um,547215
 xsa_1ghz_eco1,bench_measure_end_ns,18991
 xsa_1ghz_eco1,bench_measure_start_ns,5167
 xsa_1ghz_eco1,bench_window_cycles,1536
