@@ -328,25 +328,26 @@ for its own corners.
 run           grade  standard cells   of which clock  SRAMs         share of sustained
                                                       (estimate)    (standard cells)
 ============  =====  ===============  ==============  ============  ==================
-sustained     900    29.97 mW         6.03 mW         18.06 mW      100%
-quarter rate  900    8.16 mW          1.99 mW         17.90 mW      27.2% (limit 40%)
-idle          900    0.75 mW          0.59 mW         17.85 mW      2.5% (limit 15%)
-sustained     1 GHz  33.28 mW         6.70 mW         19.96 mW      100%
-quarter rate  1 GHz  9.05 mW          2.20 mW         19.79 mW      27.2% (limit 40%)
-idle          1 GHz  0.81 mW          0.65 mW         19.73 mW      2.4% (limit 15%)
+sustained     900    25.55 mW         4.44 mW         18.08 mW      100%
+quarter rate  900    7.06 mW          1.60 mW         17.91 mW      27.6% (limit 40%)
+idle          900    0.86 mW          0.68 mW         17.85 mW      3.4% (limit 15%)
+sustained     1 GHz  28.37 mW         4.93 mW         19.99 mW      100%
+quarter rate  1 GHz  7.83 mW          1.78 mW         19.80 mW      27.6% (limit 40%)
+idle          1 GHz  0.94 mW          0.75 mW         19.73 mW      3.3% (limit 15%)
 ============  =====  ===============  ==============  ============  ==================
 
 Each run's activity covers its measurement window as printed by the bench on
 the RTL, and every pin of the netlist is annotated from it. Leakage of the
-standard cells is 0.12 mW, of which the spare cells take 0.81 uW. The SRAM
+standard cells is 0.11 mW, of which the spare cells take 0.80 uW; the spare
+flip-flops' clock pins draw 0.064 mW at 1 GHz in every run. The SRAM
 figures rest on the kit's SRAM view, whose clock pin draws the same energy at
 every edge, so the SRAMs seem to draw nearly the same power at every load.
 The ratios are therefore taken over the standard cells. The sign-off's own
-power figure for its workload is 52.8 mW at 900 MHz and 58.6 mW at 1 GHz, of
-which the SRAMs take 28.5 and 31.6 mW. Of these, 18.0 and 19.9 mW are what the
-SRAM view charges, as in the power report, and the rest is the estimate for
-each SRAM that the sign-off adds on top: 1.5 mW at 900 MHz, as the
-specification budgets, and 1.667 mW at 1 GHz, the same scaled with the clock.
+power figure for its workload is 49.3 mW at 900 MHz and 54.6 mW at 1 GHz
+(release 3.0). It holds what the SRAM view charges, about 18.1 and 20.0 mW as
+in the power report, and on top the estimate for each SRAM that the sign-off
+adds: 1.5 mW at 900 MHz, as the specification budgets, and 1.667 mW at 1 GHz,
+the same scaled with the clock.
 The chip's power budget should take these figures until a real SRAM's figures
 replace both.
 
@@ -436,6 +437,42 @@ The block's worst setup and hold figures are release 2.1's (setup at SS
 paths. Timing views, SPEF and hand-off constraints are written from the
 fix's layout in its own views folder; they differ from release 2.1's only
 around the ingress's ``pending_q``.
+
+Release 3.0: the next base
+--------------------------
+
+Release 3.0 is a new base: every mask changes, and the chip takes a new
+netlist, timing views and power figures. The outline, keep-out, pins (names,
+sides, layers, places), SRAMs and their places and the LEF abstract are those
+of release 1.1 (``make lef-dropin``: 227 pins and 44 obstruction shapes
+identical), and the registers' mean clock arrival lies within 5 ps of release
+1.1's in both frames (``make clock-dropin``), so the macro drops into a chip
+balanced to releases 1.1 to 2.2:
+
+=========================  ==================  ==================
+mean register clock        release 1.1         release 3.0
+=========================  ==================  ==================
+SS, ideal edge, late       239.1 ps            240.2 ps
+SS, ideal edge, early      203.1 ps            204.0 ps
+FF, ideal edge, late       160.2 ps            163.8 ps
+FF, ideal edge, early      137.0 ps            139.7 ps
+SS, with the BUFx4         264.9 ps            263.3 ps
+FF, with the BUFx4         172.2 ps            174.8 ps
+=========================  ==================  ==================
+
+The ``clk`` pin drives two cells, as before: a BUFx24 at the pin, which now
+drives the wire to the tree's root, and the SRAM branch's tap. The SRAM clock
+pins lie 36.4 to 63.6 ps ahead of the registers' mean at FF. What else
+changes for the chip:
+
+- The one-beat reserved packet of release 2.2 flags the next query window
+  in the RTL; the function at the pins is that of release 2.2.
+- The sustained standard-cell power at TT is 28.37 mW at 1 GHz (release 2.2:
+  33.28 mW), and the sign-off's power at 1 GHz 54.6 mW (58.6 mW).
+- The spare flip-flops are clocked by the tree, so a fix in metal can use one
+  as a register by rewiring its D and Q alone. Their clock pins draw 0.064 mW
+  at 1 GHz whether or not a fix uses them. They stay out of the scan chains.
+- The scan chains hold 1,149 or 1,150 flip-flops each (9,194 in all).
 
 Hand-off views
 --------------
