@@ -147,6 +147,24 @@ def clock_fault(name, pin, net, design, masters, driver_of, clock_port, tree):
 
 
 # CHECK
+def read_in_use(path, prefix):
+    """The spare cells that a fix's list of pin connections wires in."""
+    names = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "net" and len(words) == 2:
+            continue
+        if words[0] != "connect" or len(words) != 4:
+            raise ValueError(f"{path} line {number} cannot be read: {line}")
+        if words[1].startswith(prefix + "_"):
+            names.add(words[1])
+    if not names:
+        raise ValueError(f"{path} wires in no spare cell")
+    return names
+
+
 def check(args):
     faults, notes = [], []
     settings = read_settings(args.settings)
@@ -154,6 +172,7 @@ def check(args):
         if key not in settings:
             raise KeyError(f"settings have no {key}")
     prefix = settings["spare_prefix"]
+    in_use = read_in_use(args.in_use, prefix) if args.in_use else set()
     flavor = settings["spare_flavor"]
     kinds = settings["spare_cells"]
     wanted = sorted((kinds[i], f"{kinds[i + 1]}_{flavor}") for i in range(0, len(kinds), 2))
@@ -210,10 +229,16 @@ def check(args):
         if hit:
             faults.append(f"{name} lies in {hit}")
 
+    unknown_in_use = sorted(in_use - {name for members in clusters.values() for name in members})
+    if unknown_in_use:
+        faults.append(f"{unknown_in_use[0]} is named in use but is no spare cell of the layout")
+
     # Connections
     # Every input of a spare but a clock pin is on a net driven by a tie cell of its own
     # cluster, a tie net holds nothing else, and no spare output is connected. A clock pin is
-    # on the ungated branch of clk, through buffers and inverters alone.
+    # on the ungated branch of clk, through buffers and inverters alone. A spare that the
+    # fix's list names in use is held to its clock pin alone, and must be wired in: an output
+    # on a net or an input off its cluster's ties.
     net_of = {}
     driver_of = {}
     for net, pins in design["nets"].items():
@@ -237,11 +262,16 @@ def check(args):
             if strangers:
                 faults.append(f"tie net {net} also reaches {strangers[0]}")
         for name, (kind, entry) in members.items():
+            wired = False
             for pin, info in masters[entry["master"]]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
                 net = net_of.get((name, pin))
                 if kind == "tie":
+                    continue
+                if info["use"] != "CLOCK" and name in in_use:
+                    if net is not None and (info["direction"] in OUTPUT_DIRECTIONS or net not in tie_nets):
+                        wired = True
                     continue
                 if info["direction"] in OUTPUT_DIRECTIONS:
                     if net is not None:
@@ -254,6 +284,10 @@ def check(args):
                         spare_clocks += 1
                 elif net not in tie_nets:
                     faults.append(f"spare input {name}/{pin} is on {net}, not on a tie of its cluster")
+            if name in in_use and not wired:
+                faults.append(f"{name} is named in use but is idle: no output on a net, every input on its ties")
+    if args.in_use:
+        notes.append(f"{len(in_use)} spare cells in use by {args.in_use}: {', '.join(sorted(in_use))}")
     notes.append(f"{spare_clocks} spare clock pins on {args.clock}"
                  f"{' through the tree' if args.tree else ''}, no clock gate on the way")
 
@@ -300,11 +334,12 @@ def check(args):
         faults.append(f"{far} registers lie beyond {reach} um of a complete cluster")
 
     if args.list:
-        lines = ["instance cell x_um y_um cluster"]
+        lines = ["instance cell x_um y_um cluster state"]
         for key, members in sorted(clusters.items()):
             for name in sorted(members):
                 entry = members[name][1]
-                lines.append(f"{name} {entry['master']} {entry['x']:.3f} {entry['y']:.3f} {prefix}_{key[0]}_{key[1]}")
+                state = "in_use" if name in in_use else "idle"
+                lines.append(f"{name} {entry['master']} {entry['x']:.3f} {entry['y']:.3f} {prefix}_{key[0]}_{key[1]} {state}")
         Path(args.list).write_text("\n".join(lines) + "\n")
         notes.append(f"spare list written to {args.list}")
     return faults, notes
@@ -317,6 +352,7 @@ def main():
     parser.add_argument("--list")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--tree", action="store_true")
+    parser.add_argument("--in-use", help="a fix's list of pin connections; the spares it wires in are in use")
     args = parser.parse_args()
     try:
         faults, notes = check(args)

@@ -133,6 +133,31 @@ def share_too_small(text, settings_text):
     return text, re.sub(r"^set spare_share_min \S+", "set spare_share_min 1.5", settings_text, flags=re.M)
 
 
+# A fix's list of pin connections handed to the check with --in-use: the cases give it as a
+# third member.
+def in_use_but_idle(text, settings_text):
+    cluster = first_cluster(text)
+    return text, settings_text, f"connect {cluster}_buf0 A some_net\n"
+
+
+def in_use_unknown(text, settings_text):
+    return text, settings_text, "connect u_spare_99_99_buf0 A some_net\n"
+
+
+def in_use_clock_on_tie(text, settings_text):
+    """A spare flip-flop in use is still held to its clock pin."""
+    cluster = first_cluster(text)
+    bad = move_pin(text, f"{cluster}_flop0", "CLK", f"{cluster}_tie0_low")
+    gate = component_of(text, r"ICGx\d+_ASAP7_75t_\w+")
+    bad = move_pin(bad, f"{cluster}_flop0", "D", net_with(text, f"{gate} ENA"))
+    return bad, settings_text, f"connect {cluster}_flop0 D some_net\n"
+
+
+def in_use_list_unreadable(text, settings_text):
+    cluster = first_cluster(text)
+    return text, settings_text, f"join {cluster}_buf0 A some_net\n"
+
+
 TREE = False
 
 CASES = [
@@ -150,6 +175,10 @@ CASES = [
     (wrong_name, "does not follow"),
     (registers_out_of_reach, "from the nearest complete cluster"),
     (share_too_small, "of the standard-cell area, outside"),
+    (in_use_but_idle, "is named in use but is idle"),
+    (in_use_unknown, "is no spare cell of the layout"),
+    (in_use_clock_on_tie, "is tied by"),
+    (in_use_list_unreadable, "cannot be read"),
 ]
 
 
@@ -177,9 +206,14 @@ def main():
     settings_text = Path(args.settings).read_text()
     failures = 0
     for make_bad, expected in CASES:
-        bad_def, bad_settings = make_bad(text, settings_text)
-        extra = tree_flag
-        if make_bad is clock_from_port and not args.tree:
+        bad = make_bad(text, settings_text)
+        bad_def, bad_settings = bad[:2]
+        extra = list(tree_flag)
+        if len(bad) == 3:
+            conn_path = work / f"spares_{make_bad.__name__}.conn"
+            conn_path.write_text(bad[2])
+            extra += ["--in-use", str(conn_path)]
+        elif make_bad is clock_from_port and not args.tree:
             extra = ["--tree"]
         elif (bad_def, bad_settings) == (text, settings_text):
             print(f"selftest: FAIL {make_bad.__name__} changed nothing")

@@ -374,8 +374,12 @@ power at TT                      0.81 uW of leakage, no dynamic power
 names                            ``u_spare_<column>_<row>_<kind><n>``
 ===============================  ==========================================
 
-``make views`` writes the list of spare instances with their cell, place and
-cluster to ``xsa_spares.txt``. A fix is a list of pin connections applied by
+``make views`` writes the list of spare instances with their cell, place,
+cluster and state (``idle``, or ``in_use`` on a mended layout) to
+``xsa_spares.txt``. On a mended layout the spare check reads the fix's list
+of pin connections (``--in-use``): it marks the spares that the list wires
+in, fails on one so named that is still idle, and holds every other spare to
+its ties. A fix is a list of pin connections applied by
 the metal-only stage (``make metal-eco``), which rewires no clock net; the
 masks from M1 up change, and no cell moves.
 
@@ -492,7 +496,8 @@ view                       contents
 ``xsa_ff.lib``             timing at FF
 ``xsa.v``                  the scan-inserted netlist
 ``xsa_scan_chains.txt``    the chains in order, with the polarity at every stage
-``xsa_spares.txt``         the spare cells: instance, cell, place and cluster
+``xsa_spares.txt``         the spare cells: instance, cell, place, cluster and
+                           state (idle or in use)
 ``xsa_ss.spef``,           parasitics at each corner
 ``xsa_ff.spef``
 ``xsa_ss.sdc``,            the hand-off constraints of the 900 MHz grade at each
