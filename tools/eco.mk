@@ -36,8 +36,15 @@ $(5)/xsa_final.gds: $(call content,$(5)/xsa_final.odb $(5)/xsa_final.def flow/st
 	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(5)/xsa_final.def -rd gds_file=$$@ \
 	  > $(5)/stream.log 2>&1 || { tail -n 20 $(5)/stream.log; rm -f $$@; exit 1; }
 
-$(1)-views: $(addprefix $(5)/views/,xsa.lef xsa.v xsa.sdc xsa_scan_chains.txt xsa_ss.lib xsa_ff.lib \
+$(1)-views: $(addprefix $(5)/views/,xsa.lef xsa.v xsa.sdc xsa_scan_chains.txt xsa_spares.txt xsa_ss.lib xsa_ff.lib \
   $(foreach grade,$(GRADES),$(grade)_ss.sdc $(grade)_ff.sdc))
+
+# The spare list of the mended layout, the spares that the connection list wires in marked
+# in use; the check holds the others idle.
+$(5)/views/xsa_spares.txt: $(call content,$(5)/xsa_final.def $(3) checks/spare_cells.py flow/settings.tcl)
+	@mkdir -p $(5)/views
+	$(PYTHON) checks/spare_cells.py --def $(5)/xsa_final.def --settings flow/settings.tcl --tree --in-use $(3) \
+	  --list $$@ || { rm -f $$@; exit 1; }
 
 $(5)/views/xsa_%.lib: $(call content,$(5)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(5)/views
