@@ -261,6 +261,23 @@ seed alone: the trial's wires, which include the long reset net
 ``net2784``, lie in 25 windows that the default draw missed. The trial is not
 run through DRC and is not released.
 
+The spare list view of the trial (``build/xsa/eco/trial/views/xsa_spares.txt``,
+written by ``make eco-trial``) marks the two spares in use; the spare check
+reads the trial's connection list (``--in-use eco/trial.conn``), holds those
+two to their clock pins alone and every other spare to its ties::
+
+    spare_cells: 2 spare cells in use by eco/trial.conn: u_spare_8_3_buf0, u_spare_8_3_flop0
+    spare_cells: 50 spare clock pins on clk through the tree, no clock gate on the way
+    spare_cells: PASS (0 faults)
+
+    u_spare_8_3_buf0 BUFx2_ASAP7_75t_L 218.484 65.880 u_spare_8_3 in_use
+    u_spare_8_3_flop0 SDFHx1_ASAP7_75t_L 222.588 65.880 u_spare_8_3 in_use
+
+Without ``--in-use`` the same layout fails on the four rewired pins. The base's
+list marks all 750 spares idle. The check's self-test refuses a spare named in
+use that is still idle, a name that is no spare, an unreadable list, and a
+spare flip-flop in use whose clock pin is moved onto its tie net.
+
 DRC windows
 -----------
 
