@@ -367,10 +367,13 @@ item                             value
 ===============================  ==========================================
 clusters                         50, on a 26.0 x 18.9 um grid
 cells                            650 spares and 100 tie cells
-area                             83.1 um2, 0.89% of the standard-cell area
-reach                            every functional register within 22.2 um
+area                             83.1 um2, 0.91% of the standard-cell area
+                                 (release 3.0)
+reach                            every functional register within 22.6 um
                                  of a complete cluster, along the axes
-power at TT                      0.81 uW of leakage, no dynamic power
+power at TT                      0.80 uW of leakage; the idle flip-flops'
+                                 clock pins 57.4 uW at 900 MHz and 63.8 uW
+                                 at 1 GHz
 names                            ``u_spare_<column>_<row>_<kind><n>``
 ===============================  ==========================================
 

@@ -174,8 +174,8 @@ stage does not give the figure.
      - -
      - -
    * - r19 release 3.0, the next base
-     - 35a40db (layout and records)
-     - GDS, SIGNOFF PASS of both grades
+     - 35a40db (layout), ec9e208 (clean clone and release)
+     - GDS, SIGNOFF PASS of both grades, released
      - +36.5 (1 GHz), +147.5 (900 MHz)
      - 0
      - +9.1 (FF)
@@ -192,5 +192,5 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``,
 ``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
 ``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
-(with ``r19_drc_windows.txt``). The sign-off's own figures of r19 for both
+(with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``). The sign-off's own figures of r19 for both
 grades, and of r17 for both ECO configurations, are in ``signoff.csv``.

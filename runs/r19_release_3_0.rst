@@ -211,7 +211,9 @@ flip-flops take dont-touch right after the tree (review row D61), and D, SI
 and SE stay tied low::
 
     clock tree: 50 spare flip-flops clocked by the tree, now do-not-touch
-    spare_cells: 50 complete clusters of 50, 750 cells, 0.89% of the standard-cell area
+    spare_cells: 50 spare clock pins on clk through the tree, no clock gate on the way
+    spare_cells: 50 complete clusters of 50, 750 cells, 83.1 um2, 0.91% of 9154.8 um2 of standard cells
+    spare_cells: farthest register u_egress.m_axis_tdata[22]$_DFFE_PP_ at 22.6 um from a complete cluster (reach 25.0 um)
     spare_cells: PASS (0 faults)
 
 The spare check (``--tree`` from the tree stage on) holds every spare
@@ -282,25 +284,32 @@ DRC windows
 -----------
 
 The sign-off's DRC judges 72 of the die's 360 windows a run. Beside the
-default draw of the recorded 1 GHz run, seeds 2 to 7 ran (``make drc-seeds``,
-each ``signoff run signoff/xsa_1ghz.toml --only drc --seed N``), and every
+default draw of the recorded 1 GHz run, seeds 2 to 40 ran (``make drc-seeds``,
+each ``signoff run signoff/xsa_1ghz.toml --only drc --seed N -j 2`` with its
+own ``--out``), 40 runs in all, the most that the release allows, and every
 run passed. ``make drc-window-table`` classes each window from the final DEF
 and lists the runs that judged it (``runs/r19_drc_window_table.txt``, from
 the centres in ``runs/r19_drc_windows.txt``)::
 
-    drc_window_table: 360 windows, 7 runs (default, seed_2, seed_3, seed_4, seed_5, seed_6, seed_7)
-    windows with cells or signal wires: 333, judged 195, not judged 138
-    windows on an SRAM alone (no cell, no signal wire): 27, judged 3
-    drc_window_table: FAIL 138 windows with cells or signal wires not judged
+    drc_window_table: 360 windows, 40 runs (default, seed_2 to seed_40)
+    windows with cells or signal wires: 333, judged 266, not judged 67
+    windows on an SRAM alone (no cell, no signal wire): 27, judged 10
+    drc_window_table: FAIL 67 windows with cells or signal wires not judged
 
 The target, every window with standard cells or signal wires judged, is not
-met. A run took 23 to 60 minutes on two cores beside the other runs, and
-seeds 8 to 13, started late, were stopped before they ended, so 7 of the 40
-seeds allowed ran. By run r17's rates about 30 seeds would be needed; the
-missed windows are listed in the table with the runs that missed them, and
-the item stands in ``signoff/pending``. The 27 windows that lie wholly on an
-SRAM are listed in the table with the SRAM they hold; three of them were
-judged.
+met. The judged count grew slowly with the runs, taking them in the order of
+the windows file: 212 after 10 runs, 240 after 20, 254 after 30 and 266
+after 40. The draw favours windows with more in them: the 67 missed windows
+each hold at most 27 cells besides fill, taps and end caps (median 0) and at
+most 201 wired nets (median 22), against a median of 272 cells and 460 nets
+in the judged ones. 41 of them lie partly over an SRAM, 13 in the south and
+north edge rows, and 13 at the west edge, in the keep-out or in the escape
+channels. Each is listed in the table with the runs that missed it, and the
+item stands in ``signoff/pending``. The 27 windows that lie wholly on an
+SRAM are listed in the table with the SRAM they hold and the runs that
+judged them; 10 of them were judged, and they were not chased further.
+Seeds 17 to 40 ran in 19 to 27 minutes each on two cores, beside the clean
+clone's runs.
 
 Figures
 -------
@@ -358,17 +367,77 @@ from ``d1_shift`` through the shifter and the carry-save tree to ``d2_rows``
      3    37.7  43.4  29.2      22  gen_lane[1].u_lane.u_accum.product[372] <- u_kv_bcast.value_q[87]
      9    41.6  37.9   8.6      18  gen_lane[0].u_lane.u_score.d2_rows[30] <- u_score.d1_shift[65]
 
+Clean clone and release
+-----------------------
+
+``make signoff`` ran from a clean clone of commit ec9e208 (empty build
+folder, beside the locked limits, 8 cores for each sign-off run, with three
+and then four of the DRC seeds above on the same machine). It rebuilt the
+layout from synthesis to GDS and the views (final DEF sha1 fe435154, byte-identical to
+the layout judged above and to the trial's base record), ran both grades
+whole and the project's checks beside them, and ended without error in 76
+minutes::
+
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed      (each grade)
+    SCAN PASS 8 chains
+    RESET PASS s_axis_tready, m_axis_tvalid, m_axis_tlast and m_axis_tuser known from edge 4 of reset over 3052 cycles   (RTL and netlist)
+    slvt_share: PASS SLVT share 2.71% (1639 of 60583 cells), limit 28%
+    clock_skew: PASS every port register lies inside the window
+    spare_cells: PASS (0 faults)      (the base, and the trial with 2 spare cells in use)
+    idle/sustained 3.4% (limit 15%), quarter/sustained 27.6% (limit 40%)   (900 MHz)
+    idle/sustained 3.3% (limit 15%), quarter/sustained 27.6% (limit 40%)   (1 GHz)
+    sustained  standard cells 25.549 mW   (900 MHz),   28.373 mW   (1 GHz)
+    clock_dropin: PASS register means within 5 ps of the reference, SRAM pins 29 to 75 ps ahead at FF
+    LEF DROP-IN PASS: 227 pins, 44 obstruction shapes identical
+    mask_compare: PASS, 13 layers differ, none below M1, 37.7 s
+    eco_paths: PASS 4 nets      (each grade at SS and FF)
+    PASS  frozen       4 of 4 items passed      (the trial, each grade)
+
+Both grades' sign-off figures (setup +147.5 ps at 900 MHz and +36.5 ps at
+1 GHz at SS, hold +9.1 ps at FF, cell area 9,154.8 um2, power 49.28 and
+54.64 mW) are those of the working build's runs above: the 16 figures of
+each grade in ``runs/signoff.csv`` are equal, and the record check passed.
+The self-tests of the trial's checks refused their bad inputs: the mask
+compare's ten (a cell moved by one site, a cell swapped for another size,
+fill removed, an SLVT shape, an unknown layer, a renamed top, a new cell,
+another database unit, a missing and a truncated GDS), the path check at a
+period of 250 ps, the window check on the default draw alone, and the
+metal-only stage on a list that rewires a clock net.
+
+Then ``signoff run CONFIG --release -j 8 --out build/signoff/release_CONFIG``
+ran on that build in the clone, one grade at a time (21 and 19 minutes,
+beside four or five DRC seeds)::
+
+    PASS  lock         3 of 3 items passed      (each grade)
+    PASS  goals        2 of 2 items passed      (each grade)
+    PASS  record       18 of 18 items passed    (each grade)
+    SIGNOFF PASS xsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xsa_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each report (``report.json``) marks the run as a release run with no check
+left unrun. Setup at SS is +147.5 ps (900 MHz) and +36.5 ps (1 GHz), at TT
++340.5 and +229.5 ps, at FF +383.9 and +272.9 ps; hold is +27.6 ps at SS,
++15.7 ps at TT and +9.1 ps at FF in both, the figures of the record above.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 3.0 was not released. ``make signoff`` ran from a clean clone of
-  commit b1a7bfd (empty build folder): the layout came out byte-identical
-  (final DEF sha1 fe435154, the trial's base record), and its whole run of
-  ``signoff/xsa.toml`` gave every figure of the working build (90 of 90 but
-  the simulator's run time) and 28 passed checks, but failed the record
-  check, because the r19 record was committed after that commit. The run was
-  stopped there, so the clean clone's 1 GHz run and ``--release`` of both
-  grades were not run.
+- Two earlier clean clones did not lead to the release. The one of commit
+  b1a7bfd rebuilt the layout byte-identical (final DEF sha1 fe435154) and its
+  whole run of ``signoff/xsa.toml`` gave every figure of the working build
+  (90 of 90 but the simulator's run time) and 28 passed checks, but failed
+  the record check, because the r19 record was committed after that commit;
+  it was stopped there. The one of commit 4ad95fa gave the same DEF sha1,
+  SIGNOFF PASS 29 for both grades and passing own checks, drop-in checks and
+  power ratios, but the machine was replaced while the trial's checks were
+  still running, and its build folder was lost before ``--release`` ran. So
+  the clean clone above and the release ran again from commit ec9e208, which
+  differs from 4ad95fa in DRC window lines alone. The clean clone's
+  figures are compared with the working build's by the 16 figures a grade
+  in ``runs/signoff.csv`` and by the record check alone, since the working
+  build's reports were lost with the machine too.
 - The power split by unit (``make power-split``) ran on the final layout at
   1 GHz only, for the sustained run; the 900 MHz run, the quarter-rate and
   idle runs were split by the timer's groups alone (power reports).
@@ -377,9 +446,8 @@ What failed or went unchecked
   and so did a run with the reset named in the job after 1,000 s (stopped).
   The read select was fixed in the RTL, and the layouts before it are not
   kept.
-- Two power runs and one DRC run of the helpers failed as the disk filled
-  early in the run; they were run again after old build folders were
-  deleted.
+- Two power runs and one DRC run failed as the disk filled early in the
+  run; they were run again after old build folders were deleted.
 - The tree-stage targets of the registers' mean were read off one layout
   with the chain, and the layouts without a chain do not follow them. A
   later netlist whose tree comes out later than the chain can correct would
