@@ -255,10 +255,15 @@ check-liberty: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/layout_$(tag).tsv $(VIEWS_
 	    > $(VIEWS_CHECK_DIR)/compare_$$tag.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/compare_$$tag.txt; \
 	  test $$status -eq 0 || failed=1; done; test -z "$$failed"
 
-# The fast view in the slow top, a shifted and a missing figure and an unreadable line must be refused.
-check-liberty-selftest: $(VIEWS_CHECK_DIR)/layout_ss.tsv $(VIEWS_CHECK_DIR)/model_ss.tsv $(VIEWS_CHECK_DIR)/model_ff.tsv
+# At each corner, the other corner's view, a shifted and a missing figure and an unreadable line
+# must be refused. At FF the other view is the slow one given as the fast view, which would hide
+# hold misses at the top.
+check-liberty-selftest: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/layout_$(tag).tsv $(VIEWS_CHECK_DIR)/model_$(tag).tsv)
 	$(PYTHON) checks/test_views_compare.py --corner ss --layout $(VIEWS_CHECK_DIR)/layout_ss.tsv \
 	  --model $(VIEWS_CHECK_DIR)/model_ss.tsv --other-model $(VIEWS_CHECK_DIR)/model_ff.tsv \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
+	$(PYTHON) checks/test_views_compare.py --corner ff --layout $(VIEWS_CHECK_DIR)/layout_ff.tsv \
+	  --model $(VIEWS_CHECK_DIR)/model_ff.tsv --other-model $(VIEWS_CHECK_DIR)/model_ss.tsv \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest
 
 # Port slacks of the block's own constraints on its final layout, and of each hand-off SDC
