@@ -515,7 +515,9 @@ view                       contents
 
 Each Liberty view and hand-off SDC is written in a session of its own with one
 corner loaded, from constraints without the driving-cell lines, so that the
-fast view keeps the fast clock-to-output delays.
+fast view keeps the fast clock-to-output delays. ``make check-liberty-selftest``
+gives each corner's check the other corner's view, and both are refused (863
+of 872 figures outside 5 ps at SS and at FF on the release 3.0 layout).
 
 Estimates
 ---------
