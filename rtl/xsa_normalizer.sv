@@ -117,6 +117,25 @@ module xsa_normalizer #(
         row_q <= row_q + 1'b1;
     end
 
+  // ROW SELECT
+  // At three lanes the row index has a fourth code, which is never reached. The
+  // select falls back on row 0 there, so that no read lies past the last row.
+  logic [687:0] selected_accumulator;
+  logic [23:0]  selected_sum;
+
+  if (LANES > 2) begin : g_row_select
+    always_comb begin
+      selected_accumulator = accumulator_q[0];
+      selected_sum = sum_q[0];
+      for (int row = 1; row < LANES; row++) begin
+        if (row_q == ROW_BITS'(row)) begin
+          selected_accumulator = accumulator_q[row];
+          selected_sum = sum_q[row];
+        end
+      end
+    end
+  end
+
   // DIVISION
   logic        quotient_valid;
   logic [15:0] quotient;
@@ -128,8 +147,8 @@ module xsa_normalizer #(
     .reset          (reset_q),
     .advance        (advance),
     .in_valid       (~empty_q),
-    .in_accumulator (accumulator_q[row_q][43*element_q +: 43]),
-    .in_sum         (sum_q[row_q]),
+    .in_accumulator ((LANES > 2) ? selected_accumulator[43*element_q +: 43] : accumulator_q[row_q][43*element_q +: 43]),
+    .in_sum         ((LANES > 2) ? selected_sum : sum_q[row_q]),
     .in_last        (window_end_q & issue_last),
     .in_error       (error_q),
     .busy           (divider_busy),
