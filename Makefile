@@ -1,10 +1,31 @@
 # Elpasolite-XSA build
 
 PYTHON ?= python3
-BUILD  := build/xsa
-CONFIG := signoff/xsa.toml
 
-.PHONY: all cases model-test bench function early check ci signoff clean
+# LEVELS
+# Each macro is a level with a build folder of its own: the base xsa at two lanes, and
+# the derivative xsa_l3 at three. LEVEL picks the one that the targets below make.
+LEVELS := xsa xsa_l3
+LEVEL  ?= xsa
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+export XSA_LEVEL := $(LEVEL)
+BUILD  := build/$(LEVEL)
+CONFIG := signoff/$(LEVEL).toml
+
+# The derivative's benches are derived from the base's by tb/derive_benches.py.
+BENCH_DIR_xsa := tb
+BENCH_DIR_xsa_l3 := tb/xsa_l3
+BENCH_DIR := $(BENCH_DIR_$(LEVEL))
+
+# Its top wraps the base's, and the base's synthesis must not read it.
+LEVEL_RTL_xsa_l3 := $(sort $(wildcard rtl/*.sv))
+LEVEL_RTL_xsa := $(filter-out rtl/xsa_l3.sv,$(LEVEL_RTL_xsa_l3))
+LEVEL_RTL := $(LEVEL_RTL_$(LEVEL))
+
+.PHONY: all cases model-test derived-benches derived-benches-check bench function early check ci ci-level signoff \
+  signoff-level clean
 
 all: signoff
 
@@ -24,22 +45,28 @@ $(STAMPS)/%.sum: % FORCE
 .PRECIOUS: $(STAMPS)/%.sum
 
 # FUNCTIONAL PERIOD
-# The layout closes at the 1 GHz grade, and the sign-off of each grade judges that one
-# build. The constraints read the period from FUNC_PERIOD (ps). Stages that read them
-# depend on the period stamp, which changes only with the value.
-FLOW_PERIOD := 1000
+# The base's layout closes at the 1 GHz grade, and the sign-off of each grade judges that
+# one build. The derivative has the specification's grade alone. The constraints read the
+# period from FUNC_PERIOD (ps). Stages that read them depend on the level's period stamp,
+# which changes only with the value.
+FLOW_PERIOD_xsa := 1000
+FLOW_PERIOD_xsa_l3 := 1111
+FLOW_PERIOD := $(FLOW_PERIOD_$(LEVEL))
 export FUNC_PERIOD := $(FLOW_PERIOD)
-PERIOD_STAMP := $(STAMPS)/flow_period
+PERIOD_STAMP := $(STAMPS)/$(LEVEL)/flow_period
 
 $(PERIOD_STAMP): FORCE
 	@mkdir -p $(@D)
 	@echo $(FLOW_PERIOD) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # GRADES
-# Each grade is a sign-off configuration with its period in ps.
-GRADES := xsa xsa_1ghz
+# Each grade is a sign-off configuration of its level's build, with its period in ps.
+GRADES_xsa := xsa xsa_1ghz
+GRADES_xsa_l3 := xsa_l3
+GRADES := $(GRADES_$(LEVEL))
 GRADE_PERIOD_xsa := 1111
 GRADE_PERIOD_xsa_1ghz := 1000
+GRADE_PERIOD_xsa_l3 := 1111
 
 include tools/synth.mk tools/pnr.mk tools/checks.mk tools/eco.mk
 
@@ -50,19 +77,26 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
+# DERIVED BENCHES
+derived-benches:
+	$(PYTHON) tb/derive_benches.py
+
+derived-benches-check:
+	$(PYTHON) tb/derive_benches.py --check
+
 # SIGN-OFF
-# Both grades share the RTL and the bench, so the function group runs once.
+# A level's grades share the RTL and the bench, so the function group runs once a level.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL)_bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)_function
 
 # The early run of each grade also compares its lock. The runs go side by side, each with a
 # log of its own.
 early: place
 	pids=""; for config in $(GRADES); do \
-	  signoff run signoff/$$config.toml --early $(BUILD)/pnr/xsa_placed.def --out build/signoff/early_$$config \
+	  signoff run signoff/$$config.toml --early $(BUILD)/pnr/$(LEVEL)_placed.def --out build/signoff/early_$$config \
 	    > build/signoff/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for config in $(GRADES); do tail -n 3 build/signoff/early_$$config.log; done; \
@@ -72,35 +106,52 @@ check: check-floorplan check-floorplan-selftest check-spares check-spares-selfte
 
 # README PICTURE
 # Generated from the final layout by make picture-final, reduced for the README.
-doc/images/xsa_layout.png: $(call content,$(BUILD)/pnr/xsa_final.png)
-	convert $(BUILD)/pnr/xsa_final.png -resize 800x -colors 64 $@
+doc/images/$(LEVEL)_layout.png: $(call content,$(BUILD)/pnr/$(LEVEL)_final.png)
+	convert $(BUILD)/pnr/$(LEVEL)_final.png -resize 800x -colors 64 $@
 
 # UNIT PICTURE
 # Generated from the placed DEF by flow/unit_picture.py, for the architecture note.
 UNIT_PICTURE_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
 
-doc/images/xsa_units.png: $(call content,$(BUILD)/pnr/xsa_placed.def flow/unit_picture.py)
-	$(PYTHON) flow/unit_picture.py --def $(BUILD)/pnr/xsa_placed.def $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
-	  --out $(BUILD)/pnr/xsa_units.svg
-	convert +antialias $(BUILD)/pnr/xsa_units.svg -filter point -resize 900x $@
+doc/images/$(LEVEL)_units.png: $(call content,$(BUILD)/pnr/$(LEVEL)_placed.def flow/unit_picture.py)
+	$(PYTHON) flow/unit_picture.py --def $(BUILD)/pnr/$(LEVEL)_placed.def $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
+	  --out $(BUILD)/pnr/$(LEVEL)_units.svg
+	convert +antialias $(BUILD)/pnr/$(LEVEL)_units.svg -filter point -resize 900x $@
 
 # IR FEED POINTS
-signoff/xsa_power.toml: $(call content,$(BUILD)/pnr/xsa_final.odb checks/ir_sources.py)
-	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/xsa_final.def --out $@
+signoff/$(LEVEL)_power.toml: $(call content,$(BUILD)/pnr/$(LEVEL)_final.odb checks/ir_sources.py)
+	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/$(LEVEL)_final.def --out $@
 
-ci: tools-check model-test function place equiv early check
+# CI
+# Both levels go side by side, each with a log of its own.
+ci: tools-check model-test derived-benches-check
+	@mkdir -p build/ci
+	$(MAKE) LEVEL=xsa_l3 ci-level > build/ci/xsa_l3.log 2>&1 & derived=$$!; \
+	$(MAKE) LEVEL=xsa ci-level > build/ci/xsa.log 2>&1; base=$$?; \
+	wait $$derived; derived=$$?; \
+	for level in xsa xsa_l3; do echo "== $$level"; tail -n 40 build/ci/$$level.log; done; \
+	test $$base -eq 0 -a $$derived -eq 0
+
+ci-level: function place equiv early check
+
+# SIGN-OFF OF EVERY LEVEL
+signoff:
+	failed=0; for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || failed=1; done; test $$failed -eq 0
 
 # The layout, then the whole sign-off of each grade, one after the other. Beside them run the
-# own checks, the drop-in checks against release 1.1, the power report of each grade, and the
-# trial fix in metal with its checks; all of them always run.
-signoff: gds views signoff/xsa_power.toml eco-trial
+# own checks, the power report of each grade and the level's extra checks: for the base the
+# drop-in checks against release 1.1 and the trial fix in metal with its checks. All of them
+# always run.
+LEVEL_BUILDS_xsa := eco-trial
+LEVEL_CHECKS_xsa := clock-dropin lef-dropin eco-trial-checks
+
+signoff-level: gds views signoff/$(LEVEL)_power.toml $(LEVEL_BUILDS_$(LEVEL))
 	{ failed=0; \
 	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
-	  $(MAKE) clock-dropin lef-dropin || failed=1; \
+	  for target in $(LEVEL_CHECKS_$(LEVEL)); do $(MAKE) $$target || failed=1; done; \
 	  for grade in $(GRADES); do \
 	    $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
-	  $(MAKE) eco-trial-checks || failed=1; \
 	  test $$failed -eq 0; } & checks=$$!; \
 	failed=0; \
 	for config in $(GRADES); do signoff run signoff/$$config.toml -j 8 || failed=1; done; \
@@ -108,4 +159,4 @@ signoff: gds views signoff/xsa_power.toml eco-trial
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/xsa build/signoff $(STAMPS)
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/ci $(STAMPS)

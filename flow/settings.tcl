@@ -2,11 +2,12 @@
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
 set design xsa
-set netlist_file build/xsa/synth/xsa.v
+if {[info exists ::env(XSA_LEVEL)]} { set design $::env(XSA_LEVEL) }
+set netlist_file build/$design/synth/$design.v
 if {[info exists ::env(XSA_NETLIST)]} { set netlist_file $::env(XSA_NETLIST) }
 set sdc_file constraints/xsa_flow.sdc
 if {[info exists ::env(XSA_SDC)]} { set sdc_file $::env(XSA_SDC) }
-set pnr_dir build/xsa/pnr
+set pnr_dir build/$design/pnr
 if {[info exists ::env(XSA_PNR_DIR)]} { set pnr_dir $::env(XSA_PNR_DIR) }
 set thread_count 4
 if {[info exists ::env(XSA_THREADS)]} { set thread_count $::env(XSA_THREADS) }
@@ -28,7 +29,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set site asap7sc7p5t
 set aspect_ratio 1.6
 set start_utilization 0.53
-set frozen_outline {238.464 149.040}  ;# die width and height in um, fixed at RTL freeze
 set sram_names {u_sram_l0a u_sram_l0b u_sram_l1a u_sram_l1b u_sram_l2a u_sram_l2b u_sram_query}
 set channel_width 20.0
 set macro_halo 2.0
@@ -45,6 +45,9 @@ set edge_margins {M1 0.031 M2 0.031 M3 0.031 M4 0.072 M5 0.072 M6 0.072 M7 0.072
 set pin_layers_side {M4 M6}
 set pin_layers_south {M5}
 set south_pin_pitch 1.0
+# The stream pins' plan was drawn on release 1.1's die, this wide in um. A wider die moves
+# its east pins to the new edge.
+set pin_plan_width 238.464
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_rule 30.0
@@ -96,15 +99,6 @@ set clock_wire_layer M5
 # the root to set the registers' mean (run r19).
 set clock_buffers {BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# Chains of buffers between the clock pin and the root that are tried to set the registers'
-# mean arrival, the empty chain first. The targets are the tree stage's SS late and FF
-# late means that end at release 1.1's figures on the final layout (run r19).
-set register_mean_options {
-  {}
-  {BUFx24_ASAP7_75t_SL}
-}
-set register_mean_target_ss 268.0
-set register_mean_target_ff 178.5
 set clock_max_skew 30
 # The SRAM pins' late arrival at FF is to lie this far before the registers' mean, as
 # derived in the architecture note for a bare register-to-pin write path, and no pin more
@@ -142,6 +136,10 @@ set eco_hold_margin 7
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # VIEWS
-set views_dir build/xsa/views
+set views_dir build/$design/views
 if {[info exists ::env(XSA_VIEWS_DIR)]} { set views_dir $::env(XSA_VIEWS_DIR) }
 set views_sdc constraints/xsa_func.sdc
+
+# LEVEL
+# What differs between the macros stands in the level's own file.
+source [file join [file dirname [info script]] levels $design.tcl]
