@@ -1,22 +1,22 @@
 # OWN CHECKS
 PYTHON ?= python3
-CHECKS_DIR := build/xsa/checks
-CHECKS_PNR_DIR := build/xsa/pnr
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_PNR_DIR := $(BUILD)/pnr
 CHECKS_STAGE ?= placed
-CHECKS_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).odb
-CHECKS_DEF ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).def
-CHECKS_STAGE_NETLIST := $(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).v
-CHECKS_NETLIST ?= $(if $(filter placed,$(CHECKS_STAGE))$(wildcard $(CHECKS_STAGE_NETLIST)),$(CHECKS_STAGE_NETLIST),$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v)
+CHECKS_DB ?= $(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_STAGE).odb
+CHECKS_DEF ?= $(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_STAGE).def
+CHECKS_STAGE_NETLIST := $(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_STAGE).v
+CHECKS_NETLIST ?= $(if $(filter placed,$(CHECKS_STAGE))$(wildcard $(CHECKS_STAGE_NETLIST)),$(CHECKS_STAGE_NETLIST),$(CHECKS_DIR)/netlist/$(LEVEL)_$(CHECKS_STAGE).v)
 CHECKS_EXTRACTED := routed eco final
-CHECKS_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_STAGE)),$(CHECKS_PNR_DIR)/xsa_$(CHECKS_STAGE).spef)
-CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/xsa_scan_chains.txt
+CHECKS_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_STAGE)),$(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_STAGE).spef)
+CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/$(LEVEL)_scan_chains.txt
 CHECKS_CLOCK_STAGE ?= cts
-CHECKS_CLOCK_DB ?= $(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).odb
-CHECKS_CLOCK_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_CLOCK_STAGE)),$(CHECKS_PNR_DIR)/xsa_$(CHECKS_CLOCK_STAGE).spef)
+CHECKS_CLOCK_DB ?= $(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_CLOCK_STAGE).odb
+CHECKS_CLOCK_SPEF ?= $(if $(filter $(CHECKS_EXTRACTED),$(CHECKS_CLOCK_STAGE)),$(CHECKS_PNR_DIR)/$(LEVEL)_$(CHECKS_CLOCK_STAGE).spef)
 CHECKS_CLOCK_CORNER ?= SS
 CHECKS_POWER_CORNER := TT
 CHECKS_THREADS ?= 4
-CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
+CHECKS_RTL := $(LEVEL_RTL)
 CHECKS_RTL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram7_64x256.sv
 CHECKS_KIT_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell
 CHECKS_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
@@ -51,7 +51,7 @@ $(CHECKS_CELL_MODELS): $(call content,$(CHECKS_KIT_FILES))
 
 # NETLIST FROM DATABASE
 # Stages after placement leave no netlist, so one is written from their database.
-$(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(call content,$(CHECKS_DB) checks/write_netlist.tcl checks/load_design.tcl \
+$(CHECKS_DIR)/netlist/$(LEVEL)_$(CHECKS_STAGE).v: $(call content,$(CHECKS_DB) checks/write_netlist.tcl checks/load_design.tcl \
   constraints/xsa_func.sdc)
 	@mkdir -p $(dir $@)
 	XSA_DB=$(CHECKS_DB) XSA_CORNER=$(CHECKS_POWER_CORNER) XSA_NETLIST_OUT=$@ \
@@ -59,21 +59,21 @@ $(CHECKS_DIR)/netlist/xsa_$(CHECKS_STAGE).v: $(call content,$(CHECKS_DB) checks/
 	  || { tail -n 20 $(CHECKS_DIR)/netlist/write_netlist.log; exit 1; }
 
 # SCAN SHIFT
-scan-shift: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv)
+scan-shift: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) $(BENCH_DIR)/scan_shift_tb.sv)
 	@mkdir -p $(CHECKS_RUN_DIR)
 	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top scan_shift_tb $(CHECKS_NETLIST) \
-	  tb/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_RUN_DIR)/scan_shift.log 2>&1 \
+	  $(BENCH_DIR)/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_RUN_DIR)/scan_shift.log 2>&1 \
 	  || { grep -v warning $(CHECKS_RUN_DIR)/scan_shift.log | tail -n 20; exit 1; }
 	@grep -v warning $(CHECKS_RUN_DIR)/scan_shift.log
 	@grep -q '^SCAN PASS' $(CHECKS_RUN_DIR)/scan_shift.log
 
-scan-shift-selftest: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) tb/scan_shift_tb.sv \
+scan-shift-selftest: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELL_MODELS) $(BENCH_DIR)/scan_shift_tb.sv \
   checks/break_scan_chain.py)
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
 	$(PYTHON) checks/break_scan_chain.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --chain 3 \
 	  --out $(CHECKS_SELFTEST_DIR)/broken_chain.v
 	! $(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top scan_shift_tb $(CHECKS_SELFTEST_DIR)/broken_chain.v \
-	  tb/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_SELFTEST_DIR)/broken_chain.log 2>&1
+	  $(BENCH_DIR)/scan_shift_tb.sv +chains=$(CHECKS_CHAINS) > $(CHECKS_SELFTEST_DIR)/broken_chain.log 2>&1
 	@grep '^chain 3\|SCAN FAIL' $(CHECKS_SELFTEST_DIR)/broken_chain.log
 	@grep -q '^SCAN FAIL 1 of 8' $(CHECKS_SELFTEST_DIR)/broken_chain.log
 	@echo "scan-shift-selftest: the broken chain is refused"
@@ -83,13 +83,13 @@ scan-shift-selftest: $(call content,$(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_
 # Both runs start from X, the netlist with the kit's cell models.
 CHECKS_RESET_CASE := tests/cases/single.in
 
-reset-x: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/reset_x_tb.sv \
+reset-x: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(BENCH_DIR)/reset_x_tb.sv \
   $(CHECKS_RESET_CASE))
 	@mkdir -p $(CHECKS_RUN_DIR)
-	$(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/reset_x_tb.sv \
+	$(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) $(BENCH_DIR)/reset_x_tb.sv \
 	  +case=$(CHECKS_RESET_CASE) > $(CHECKS_RUN_DIR)/reset_x_rtl.log 2>&1; \
 	  rtl=$$?; grep -v warning $(CHECKS_RUN_DIR)/reset_x_rtl.log | sed 's/^/rtl: /'; \
-	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top reset_x_tb $(CHECKS_NETLIST) tb/reset_x_tb.sv \
+	$(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) --top reset_x_tb $(CHECKS_NETLIST) $(BENCH_DIR)/reset_x_tb.sv \
 	  +case=$(CHECKS_RESET_CASE) > $(CHECKS_RUN_DIR)/reset_x_netlist.log 2>&1; \
 	  netlist=$$?; grep -v warning $(CHECKS_RUN_DIR)/reset_x_netlist.log | sed 's/^/netlist: /'; \
 	  test $$rtl -eq 0 -a $$netlist -eq 0
@@ -97,12 +97,12 @@ reset-x: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(CHECKS_NETLIST) $(C
 	@grep -q '^RESET PASS' $(CHECKS_RUN_DIR)/reset_x_netlist.log
 
 # The copy loses the reset of the m_axis_tvalid flop, which must then be reported.
-reset-x-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/reset_x_tb.sv $(CHECKS_RESET_CASE) \
+reset-x-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/reset_x_tb.sv $(CHECKS_RESET_CASE) \
   checks/break_reset.py)
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
 	$(PYTHON) checks/break_reset.py --rtl rtl --out $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
 	! $(CHECKS_SIM) --top reset_x_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset/*.sv \
-	  tb/reset_x_tb.sv +case=$(CHECKS_RESET_CASE) > $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log 2>&1
+	  $(BENCH_DIR)/reset_x_tb.sv +case=$(CHECKS_RESET_CASE) > $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log 2>&1
 	@grep 'unknown' $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log
 	@grep -q '^m_axis_tvalid unknown' $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log
 	@echo "reset-x-selftest: the flop without reset is reported"
@@ -136,7 +136,7 @@ clock-skew-selftest: $(call content,$(CHECKS_CLOCK_DB) checks/clock_skew.tcl che
 # gate holds m_axis_tvalid unknown past the bench's third-edge check, and a
 # random start can offer a beat before the first edge.
 # Each grade's runs are made at its own period, in the bench and in the constraints.
-GRADE ?= xsa_1ghz
+GRADE ?= $(lastword $(GRADES))
 CHECKS_POWER_PERIOD := $(GRADE_PERIOD_$(GRADE))
 ifeq ($(CHECKS_POWER_PERIOD),)
 $(error GRADE $(GRADE) has no period; the grades are $(GRADES))
@@ -155,19 +155,19 @@ ifneq ($(CHECKS_KEEP_VCD),1)
 .INTERMEDIATE: $(CHECKS_POWER_VCDS)
 endif
 
-$(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) tb/xsa_tb.sv \
+$(CHECKS_POWER_WINDOWS): $(CHECKS_POWER_DIR)/%.window: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb.sv \
   checks/power_window.py)
 	@mkdir -p $(CHECKS_POWER_DIR)
-	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) tb/xsa_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) \
+	poppy sim --threads 1 --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) $(BENCH_DIR)/xsa_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) \
 	  > $(CHECKS_POWER_DIR)/$*_rtl.log 2>&1 || { tail -n 5 $(CHECKS_POWER_DIR)/$*_rtl.log; exit 1; }
 	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_rtl.log > $@.tmp
 	mv $@.tmp $@
 
 $(CHECKS_POWER_VCDS): $(CHECKS_POWER_DIR)/%.vcd: $(call content,$(CHECKS_POWER_DIR)/%.window $(CHECKS_NETLIST) \
-  $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv tb/xsa_tb.sv tb/xsa_power_tb.sv checks/power_window.py)
+  $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv $(BENCH_DIR)/xsa_tb.sv $(BENCH_DIR)/xsa_power_tb.sv checks/power_window.py)
 	read start end < $(CHECKS_POWER_DIR)/$*.window; \
-	$(CHECKS_NETLIST_SIM) --threads 1 -initreg 1 --top xsa_power_tb $(CHECKS_NETLIST) tb/xsa_tb.sv \
-	  tb/xsa_power_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
+	$(CHECKS_NETLIST_SIM) --threads 1 -initreg 1 --top xsa_power_tb $(CHECKS_NETLIST) $(BENCH_DIR)/xsa_tb.sv \
+	  $(BENCH_DIR)/xsa_power_tb.sv +test=$* +period_ns=$(CHECKS_POWER_NS) +dump_start_ns=$$start +dump_end_ns=$$end +dump_file=$@ \
 	  > $(CHECKS_POWER_DIR)/$*_netlist.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_POWER_DIR)/$*_netlist.log; rm -f $@; exit 1; }
 	$(PYTHON) checks/power_window.py window --log $(CHECKS_POWER_DIR)/$*_netlist.log \
@@ -266,7 +266,7 @@ endif
 # MASK COMPARE
 # The layouts are no prerequisites, so that the compare never rebuilds one.
 # A missing GDS fails the check.
-MASK_BASE ?= $(CHECKS_PNR_DIR)/xsa_final.gds
+MASK_BASE ?= $(CHECKS_PNR_DIR)/$(LEVEL)_final.gds
 MASK_FIXED ?= build/xsa/eco/trial/xsa_final.gds
 CHECKS_MASK_DIR := $(CHECKS_DIR)/mask
 
@@ -286,11 +286,11 @@ mask-compare-selftest: $(call content,checks/mask_compare.py checks/test_mask_co
 # and appends the centres of the windows each run judged to DRC_WINDOWS. drc-window-table
 # then classes every window from the DEF and fails on one with cells or wires that no run
 # judged. The DEF is no prerequisite, so that the table never rebuilds the layout.
-DRC_CONFIG ?= signoff/xsa_1ghz.toml
+DRC_CONFIG ?= signoff/$(lastword $(GRADES)).toml
 DRC_JOBS ?= 2
 SEEDS ?= default
 DRC_WINDOWS ?= runs/r19_drc_windows.txt
-DRC_DEF ?= $(PNR_DIR)/xsa_final.def
+DRC_DEF ?= $(PNR_DIR)/$(LEVEL)_final.def
 DRC_RUNS_MAX ?= 40
 DRC_TABLE_DIR := $(CHECKS_DIR)/drc_windows
 

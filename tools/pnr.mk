@@ -1,13 +1,13 @@
 # PLACE AND ROUTE
-PNR_DIR := build/xsa/pnr
-PNR_NETLIST ?= build/xsa/synth/xsa.v
+PNR_DIR := $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 PNR_SDC ?= constraints/xsa_flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) constraints/xsa_ports.sdc constraints/xsa_drivers.sdc $(PERIOD_STAMP)
 PNR_THREADS ?= 4
 PNR_COMMON := flow/settings.tcl flow/load.tcl
 LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
   laypnr -threads $(PNR_THREADS) -no_splash -exit
-PNR_PICTURE := $(PNR_DIR)/xsa_placed.png
+PNR_PICTURE := $(PNR_DIR)/$(LEVEL)_placed.png
 PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
 
 .PHONY: floorplan place picture picture-final check-floorplan check-floorplan-selftest check-spares check-spares-selftest \
@@ -16,26 +16,26 @@ PNR_SELFTEST_DIR := $(PNR_DIR)/selftest
   handoff-sdc check-handoff-sdc check-handoff-sdc-selftest worst-paths worst-paths-selftest hold-drift hold-gap \
   hold-gap-selftest sram-clocks clock-dropin clock-dropin-selftest release11-lef lef-dropin lef-dropin-selftest pin-plan
 
-floorplan: $(PNR_DIR)/xsa_floorplan.odb
-place: $(PNR_DIR)/xsa_placed.odb
+floorplan: $(PNR_DIR)/$(LEVEL)_floorplan.odb
+place: $(PNR_DIR)/$(LEVEL)_placed.odb
 picture: $(PNR_PICTURE)
 
 # Each stage reads the database of the one before it and writes its own with a DEF.
 define pnr_stage
-$(PNR_DIR)/xsa_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_COMMON))
+$(PNR_DIR)/$(LEVEL)_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(LAYPNR) -log $(PNR_DIR)/$(3).log flow/$(3).tcl > /dev/null \
 	  || { tail -n 40 $(PNR_DIR)/$(3).log; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call pnr_stage,floorplan,$(PNR_NETLIST) $(PNR_SDC_FILES),floorplan))
-$(eval $(call pnr_stage,pdn,$(PNR_DIR)/xsa_floorplan.odb,pdn))
-$(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/xsa_pdn.odb,scan_swap))
-$(eval $(call pnr_stage,global_place,$(PNR_DIR)/xsa_scan_swap.odb,global_place))
-$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/xsa_global_place.odb,scan_stitch))
-$(eval $(call pnr_stage,placed,$(PNR_DIR)/xsa_scan_stitch.odb,detail_place))
+$(eval $(call pnr_stage,pdn,$(PNR_DIR)/$(LEVEL)_floorplan.odb,pdn))
+$(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/$(LEVEL)_pdn.odb,scan_swap))
+$(eval $(call pnr_stage,global_place,$(PNR_DIR)/$(LEVEL)_scan_swap.odb,global_place))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/$(LEVEL)_global_place.odb,scan_stitch))
+$(eval $(call pnr_stage,placed,$(PNR_DIR)/$(LEVEL)_scan_stitch.odb,detail_place))
 
-$(PNR_DIR)/xsa_placed.def $(PNR_DIR)/xsa_placed.v $(PNR_DIR)/xsa_scan_chains.txt: $(PNR_DIR)/xsa_placed.odb
+$(PNR_DIR)/$(LEVEL)_placed.def $(PNR_DIR)/$(LEVEL)_placed.v $(PNR_DIR)/$(LEVEL)_scan_chains.txt: $(PNR_DIR)/$(LEVEL)_placed.odb
 
 # CLOCK TREE TO GDS
 # From the clock tree on, every run takes eight threads pinned to eight cores.
@@ -44,65 +44,65 @@ PNR_WIDE_CORES ?= 0-7
 LAYPNR_WIDE = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) XSA_THREADS=$(PNR_WIDE_THREADS) \
   taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 PNR_LATE_COMMON := $(PNR_COMMON) $(PNR_SDC_FILES)
-VIEWS_DIR := build/xsa/views
+VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 define pnr_wide_stage
-$(PNR_DIR)/xsa_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_LATE_COMMON))
+$(PNR_DIR)/$(LEVEL)_$(1).odb: $(call content,$(2) flow/$(3).tcl $(PNR_LATE_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(LAYPNR_WIDE) -log $(PNR_DIR)/$(3).log flow/$(3).tcl > /dev/null \
 	  || { tail -n 40 $(PNR_DIR)/$(3).log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call pnr_wide_stage,cts,$(PNR_DIR)/xsa_placed.odb,cts))
-$(eval $(call pnr_wide_stage,global_route,$(PNR_DIR)/xsa_cts.odb,global_route))
-$(eval $(call pnr_wide_stage,routed,$(PNR_DIR)/xsa_global_route.odb,detail_route))
-$(eval $(call pnr_wide_stage,eco,$(PNR_DIR)/xsa_routed.odb,eco))
-$(eval $(call pnr_wide_stage,final,$(PNR_DIR)/xsa_eco.odb,finish))
+$(eval $(call pnr_wide_stage,cts,$(PNR_DIR)/$(LEVEL)_placed.odb,cts))
+$(eval $(call pnr_wide_stage,global_route,$(PNR_DIR)/$(LEVEL)_cts.odb,global_route))
+$(eval $(call pnr_wide_stage,routed,$(PNR_DIR)/$(LEVEL)_global_route.odb,detail_route))
+$(eval $(call pnr_wide_stage,eco,$(PNR_DIR)/$(LEVEL)_routed.odb,eco))
+$(eval $(call pnr_wide_stage,final,$(PNR_DIR)/$(LEVEL)_eco.odb,finish))
 
-$(PNR_DIR)/xsa_final.def: $(PNR_DIR)/xsa_final.odb
-$(PNR_DIR)/xsa_routed.spef $(PNR_DIR)/xsa_eco.spef $(PNR_DIR)/xsa_final.spef: %.spef: %.odb
+$(PNR_DIR)/$(LEVEL)_final.def: $(PNR_DIR)/$(LEVEL)_final.odb
+$(PNR_DIR)/$(LEVEL)_routed.spef $(PNR_DIR)/$(LEVEL)_eco.spef $(PNR_DIR)/$(LEVEL)_final.spef: %.spef: %.odb
 
-cts: $(PNR_DIR)/xsa_cts.odb
-route: $(PNR_DIR)/xsa_routed.odb
-final: $(PNR_DIR)/xsa_final.odb
-gds: $(PNR_DIR)/xsa_final.gds
+cts: $(PNR_DIR)/$(LEVEL)_cts.odb
+route: $(PNR_DIR)/$(LEVEL)_routed.odb
+final: $(PNR_DIR)/$(LEVEL)_final.odb
+gds: $(PNR_DIR)/$(LEVEL)_final.gds
 
 # The DEF is written by the final stage, so the stream waits on its database;
 # make does not look at a target again whose rule has no recipe.
-$(PNR_DIR)/xsa_final.gds: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.def flow/stream.py)
+$(PNR_DIR)/$(LEVEL)_final.gds: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb $(PNR_DIR)/$(LEVEL)_final.def flow/stream.py)
 	taskset -c $(PNR_WIDE_CORES) klayout -zz -r flow/stream.py \
-	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/xsa_final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(PNR_DIR)/$(LEVEL)_final.def -rd gds_file=$@ \
 	  > $(PNR_DIR)/stream.log 2>&1 || { tail -n 20 $(PNR_DIR)/stream.log; rm -f $@; exit 1; }
 
 # Each Liberty view and hand-off SDC is written in a session with its corner alone, and the
 # corner-free views in one of their own.
 HANDOFF_SDCS := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_ss.sdc $(VIEWS_DIR)/$(grade)_ff.sdc)
-VIEW_FILES := $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt $(VIEWS_DIR)/xsa_spares.txt \
-  $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ss.spef $(VIEWS_DIR)/xsa_ff.lib $(VIEWS_DIR)/xsa_ff.spef $(HANDOFF_SDCS)
+VIEW_FILES := $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/$(LEVEL).sdc $(VIEWS_DIR)/$(LEVEL)_scan_chains.txt $(VIEWS_DIR)/$(LEVEL)_spares.txt \
+  $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/$(LEVEL)_ss.spef $(VIEWS_DIR)/$(LEVEL)_ff.lib $(VIEWS_DIR)/$(LEVEL)_ff.spef $(HANDOFF_SDCS)
 views: $(VIEW_FILES)
 
 # The spare list (instance, cell, place, cluster) is taken from the final DEF, which the
 # check also holds to the clusters' rules, the spare flip-flops' clocks on the tree included.
-$(VIEWS_DIR)/xsa_spares.txt: $(call content,$(PNR_DIR)/xsa_final.def checks/spare_cells.py flow/settings.tcl)
+$(VIEWS_DIR)/$(LEVEL)_spares.txt: $(call content,$(PNR_DIR)/$(LEVEL)_final.def checks/spare_cells.py flow/settings.tcl)
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_final.def --settings flow/settings.tcl --tree --list $@ \
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/$(LEVEL)_final.def --settings flow/settings.tcl --tree --list $@ \
 	  || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/xsa_ss.spef: $(VIEWS_DIR)/xsa_ss.lib
-$(VIEWS_DIR)/xsa_ff.spef: $(VIEWS_DIR)/xsa_ff.lib
+$(VIEWS_DIR)/$(LEVEL)_ss.spef: $(VIEWS_DIR)/$(LEVEL)_ss.lib
+$(VIEWS_DIR)/$(LEVEL)_ff.spef: $(VIEWS_DIR)/$(LEVEL)_ff.lib
 
-$(VIEWS_DIR)/xsa_%.lib: $(call content,$(PNR_DIR)/xsa_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb flow/views.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
 	  -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null \
 	  || { tail -n 40 $(VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/xsa.v $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa_scan_chains.txt $(VIEWS_CHECK_DIR)/xsa_uncut.lef: \
-  $(VIEWS_DIR)/xsa.lef
+$(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/$(LEVEL).sdc $(VIEWS_DIR)/$(LEVEL)_scan_chains.txt $(VIEWS_CHECK_DIR)/$(LEVEL)_uncut.lef: \
+  $(VIEWS_DIR)/$(LEVEL).lef
 
-$(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef $(PNR_DIR)/xsa_scan_chains.txt flow/views_abstract.tcl \
+$(VIEWS_DIR)/$(LEVEL).lef: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb $(PNR_DIR)/$(LEVEL)_final.spef $(PNR_DIR)/$(LEVEL)_scan_chains.txt flow/views_abstract.tcl \
   $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_DIR)/views_abstract.log flow/views_abstract.tcl > /dev/null \
@@ -114,7 +114,7 @@ $(VIEWS_DIR)/xsa.lef: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_fin
 handoff-sdc: $(HANDOFF_SDCS)
 
 define handoff_sdc
-$(VIEWS_DIR)/$(1)_$(2).sdc: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/views_handoff.tcl \
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb $(PNR_DIR)/$(LEVEL)_final.spef flow/views_handoff.tcl \
   $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	FUNC_PERIOD=$(GRADE_PERIOD_$(1)) XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_VIEWS_DIR=$(VIEWS_DIR) \
@@ -132,18 +132,18 @@ WORST_PATHS_REPORT := $(PNR_DIR)/reports/worst_paths_ss.rpt
 
 worst-paths: $(WORST_PATHS_REPORT)
 
-$(WORST_PATHS_REPORT): $(call content,$(PNR_DIR)/xsa_final.odb flow/worst_paths.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
+$(WORST_PATHS_REPORT): $(call content,$(PNR_DIR)/$(LEVEL)_final.odb flow/worst_paths.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	$(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths.log flow/worst_paths.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/worst_paths.log; rm -f $@; exit 1; }
 
-worst-paths-selftest: $(PNR_DIR)/xsa_final.odb
+worst-paths-selftest: $(PNR_DIR)/$(LEVEL)_final.odb
 	XSA_PATHS_SELFTEST=1 $(LAYPNR_WIDE) -log $(PNR_DIR)/worst_paths_selftest.log flow/worst_paths.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/worst_paths_selftest.log; exit 1; }
 	@grep -q '^self-test: passed' $(PNR_DIR)/worst_paths_selftest.log
 
 # One rule for each stage, since make does not use the stamps' pattern rule twice in one chain.
 define pnr_picture
-$(PNR_DIR)/xsa_$(1).png: $(call content,$(PNR_DIR)/xsa_$(1).def flow/picture.tcl)
+$(PNR_DIR)/$(LEVEL)_$(1).png: $(call content,$(PNR_DIR)/$(LEVEL)_$(1).def flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen XSA_PNR_DIR=$(PNR_DIR) XSA_PICTURE_STAGE=$(1) openroad -threads $(PNR_THREADS) \
 	  -no_splash -exit -log $(PNR_DIR)/picture_$(1).log flow/picture.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_DIR)/picture_$(1).log; exit 1; }
@@ -153,17 +153,17 @@ endef
 $(eval $(call pnr_picture,placed))
 $(eval $(call pnr_picture,final))
 
-picture-final: $(PNR_DIR)/xsa_final.png
+picture-final: $(PNR_DIR)/$(LEVEL)_final.png
 
 FLOORPLAN_CHECK_STAGE ?= placed
 
-check-floorplan: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
-	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def \
-	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl
+check-floorplan: $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def \
+	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl
 
-check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
-	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/xsa_placed.def \
-	  --chains $(PNR_DIR)/xsa_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
+check-floorplan-selftest: $(PNR_DIR)/$(LEVEL)_placed.def
+	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/$(LEVEL)_placed.def \
+	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
 
 # SPARE CELLS
 # The spare flip-flops' clock pins sit on clk from the floorplan on, and on a buffer of the
@@ -171,24 +171,24 @@ check-floorplan-selftest: $(PNR_DIR)/xsa_placed.def
 SPARE_TREE_STAGES := cts global_route routed eco final
 SPARE_TREE = $(if $(filter $(FLOORPLAN_CHECK_STAGE),$(SPARE_TREE_STAGES)),--tree)
 
-check-spares: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
-	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
+check-spares: $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/spare_cells.py --def $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
 	  $(SPARE_TREE)
 
-check-spares-selftest: $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def
-	$(PYTHON) checks/test_spare_cells.py --def $(PNR_DIR)/xsa_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
+check-spares-selftest: $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def
+	$(PYTHON) checks/test_spare_cells.py --def $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def --settings flow/settings.tcl \
 	  $(SPARE_TREE) --work $(PNR_SELFTEST_DIR)
 
 # The stitch and the endpoint check leave the spare flops out, and must still refuse a
 # functional flop whose clock is tied low. The stitch's self-test writes no database.
-scan-stitch-selftest: $(PNR_DIR)/xsa_global_place.odb
+scan-stitch-selftest: $(PNR_DIR)/$(LEVEL)_global_place.odb
 	@mkdir -p $(PNR_SELFTEST_DIR)
 	! XSA_STITCH_SELFTEST=1 $(LAYPNR) -log $(PNR_SELFTEST_DIR)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
 	@grep -q 'clock of .* comes from TIELO' $(PNR_SELFTEST_DIR)/scan_stitch.log \
 	  || { tail -n 20 $(PNR_SELFTEST_DIR)/scan_stitch.log; echo "scan stitch self-test: FAIL"; exit 1; }
 	@echo "scan stitch self-test: passed, a functional flop clocked by a tie cell is refused"
 
-constrained-selftest: $(PNR_DIR)/xsa_placed.odb
+constrained-selftest: $(PNR_DIR)/$(LEVEL)_placed.odb
 	@mkdir -p $(PNR_SELFTEST_DIR)
 	$(LAYPNR) -log $(PNR_SELFTEST_DIR)/constrained.log flow/constrained_selftest.tcl > /dev/null \
 	  || { tail -n 20 $(PNR_SELFTEST_DIR)/constrained.log; exit 1; }
@@ -196,51 +196,51 @@ constrained-selftest: $(PNR_DIR)/xsa_placed.odb
 
 # VIEW CHECKS
 # The abstract is read back beside the technology LEF, and the keep-out taken from the final DEF.
-VIEWS_LEF_CHECK = XSA_DEF=$(PNR_DIR)/xsa_final.def XSA_THREADS=$(PNR_WIDE_THREADS) \
+VIEWS_LEF_CHECK = XSA_DEF=$(PNR_DIR)/$(LEVEL)_final.def XSA_THREADS=$(PNR_WIDE_THREADS) \
   taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
 VIEWS_TOLERANCE_PS := 5
 
 check-views: check-lef check-pins check-liberty check-handoff-sdc
 check-views-selftest: check-lef-selftest check-pins-selftest check-liberty-selftest check-handoff-sdc-selftest
 
-check-lef: $(VIEWS_DIR)/xsa.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl
-	XSA_VIEW_LEF=$(VIEWS_DIR)/xsa.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef.log checks/views_lef.tcl > /dev/null \
+check-lef: $(VIEWS_DIR)/$(LEVEL).lef $(PNR_DIR)/$(LEVEL)_final.def checks/views_lef.tcl
+	XSA_VIEW_LEF=$(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef.log checks/views_lef.tcl > /dev/null \
 	  || { grep -v '^read \|ODB-0' $(VIEWS_CHECK_DIR)/lef.log | tail -n 30; exit 1; }
 	@grep -v '^read \|ODB-0\|ORD-0\|generated-by' $(VIEWS_CHECK_DIR)/lef.log
 
 # The abstract as written, before the keep-out is cut out, must be refused, and so must one
 # that has lost an M2 obstruction beside the keep-out.
-check-lef-selftest: $(VIEWS_DIR)/xsa.lef $(VIEWS_CHECK_DIR)/xsa_uncut.lef $(PNR_DIR)/xsa_final.def checks/views_lef.tcl \
+check-lef-selftest: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_CHECK_DIR)/$(LEVEL)_uncut.lef $(PNR_DIR)/$(LEVEL)_final.def checks/views_lef.tcl \
   checks/break_lef.py
-	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/xsa_uncut.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_uncut.log \
+	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/$(LEVEL)_uncut.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_uncut.log \
 	  checks/views_lef.tcl > /dev/null
 	@grep 'meets the keep-out\|LEF KEEP-OUT' $(VIEWS_CHECK_DIR)/lef_uncut.log
 	@grep -q '^LEF KEEP-OUT FAIL: [1-9]' $(VIEWS_CHECK_DIR)/lef_uncut.log
-	$(PYTHON) checks/break_lef.py --lef $(VIEWS_DIR)/xsa.lef --layer M2 --out $(VIEWS_CHECK_DIR)/xsa_open_m2.lef
-	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/xsa_open_m2.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_open_m2.log \
+	$(PYTHON) checks/break_lef.py --lef $(VIEWS_DIR)/$(LEVEL).lef --layer M2 --out $(VIEWS_CHECK_DIR)/$(LEVEL)_open_m2.lef
+	! XSA_VIEW_LEF=$(VIEWS_CHECK_DIR)/$(LEVEL)_open_m2.lef $(VIEWS_LEF_CHECK) -log $(VIEWS_CHECK_DIR)/lef_open_m2.log \
 	  checks/views_lef.tcl > /dev/null
 	@grep 'open outside\|LEF KEEP-OUT' $(VIEWS_CHECK_DIR)/lef_open_m2.log
 	@grep -q '^LEF KEEP-OUT FAIL: 0 shapes meet the keep-out, [1-9]' $(VIEWS_CHECK_DIR)/lef_open_m2.log
-	rm -f $(VIEWS_CHECK_DIR)/xsa_open_m2.lef
+	rm -f $(VIEWS_CHECK_DIR)/$(LEVEL)_open_m2.lef
 	@echo "check-lef-selftest: the uncut abstract and the one open on M2 are refused"
 
-check-pins: $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa_ff.lib
-	$(PYTHON) checks/views_pins.py --lef $(VIEWS_DIR)/xsa.lef --lib $(VIEWS_DIR)/xsa_ss.lib --lib $(VIEWS_DIR)/xsa_ff.lib
+check-pins: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/$(LEVEL)_ff.lib
+	$(PYTHON) checks/views_pins.py --cell $(LEVEL) --lef $(VIEWS_DIR)/$(LEVEL).lef --lib $(VIEWS_DIR)/$(LEVEL)_ss.lib --lib $(VIEWS_DIR)/$(LEVEL)_ff.lib
 
-check-pins-selftest: $(VIEWS_DIR)/xsa.lef $(VIEWS_DIR)/xsa_ss.lib
-	$(PYTHON) checks/test_views_pins.py --lef $(VIEWS_DIR)/xsa.lef --lib $(VIEWS_DIR)/xsa_ss.lib \
+check-pins-selftest: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib
+	$(PYTHON) checks/test_views_pins.py --lef $(VIEWS_DIR)/$(LEVEL).lef --lib $(VIEWS_DIR)/$(LEVEL)_ss.lib \
 	  --work $(VIEWS_CHECK_DIR)/selftest
 
 # Port figures of the block on its final layout, and of each Liberty view in a top that puts
 # the macro between registers, one corner a session.
-$(VIEWS_CHECK_DIR)/layout_%.tsv: $(call content,$(PNR_DIR)/xsa_final.odb flow/views_check.tcl $(PNR_LATE_COMMON) \
-  constraints/xsa_func.sdc $(VIEWS_DIR)/xsa.sdc)
+$(VIEWS_CHECK_DIR)/layout_%.tsv: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb flow/views_check.tcl $(PNR_LATE_COMMON) \
+  constraints/xsa_func.sdc $(VIEWS_DIR)/$(LEVEL).sdc)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEW_SOURCE=layout XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
 	  -log $(VIEWS_CHECK_DIR)/layout_$*.log flow/views_check.tcl > /dev/null \
 	  || { tail -n 30 $(VIEWS_CHECK_DIR)/layout_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_CHECK_DIR)/model_%.tsv: $(call content,$(VIEWS_DIR)/xsa_%.lib $(VIEWS_DIR)/xsa.sdc $(VIEWS_DIR)/xsa.lef flow/views_check.tcl \
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(call content,$(VIEWS_DIR)/$(LEVEL)_%.lib $(VIEWS_DIR)/$(LEVEL).sdc $(VIEWS_DIR)/$(LEVEL).lef flow/views_check.tcl \
   $(PNR_COMMON))
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	XSA_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) XSA_VIEW_SOURCE=model XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) \
@@ -269,15 +269,15 @@ check-liberty-selftest: $(foreach tag,ss ff,$(VIEWS_CHECK_DIR)/layout_$(tag).tsv
 # Port slacks of the block's own constraints on its final layout, and of each hand-off SDC
 # read back on the macro's Liberty view alone, one grade and corner a session.
 define handoff_check
-$(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).tsv: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef \
+$(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).tsv: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb $(PNR_DIR)/$(LEVEL)_final.spef \
   checks/handoff_sdc.tcl $(PNR_LATE_COMMON) constraints/xsa_func.sdc)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	FUNC_PERIOD=$(GRADE_PERIOD_$(1)) XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_HANDOFF_SOURCE=block \
 	  XSA_HANDOFF_FIGURES=$$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).log \
 	  checks/handoff_sdc.tcl > /dev/null || { tail -n 30 $(VIEWS_CHECK_DIR)/handoff_block_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).tsv: $(call content,$(VIEWS_DIR)/$(1)_$(2).sdc $(VIEWS_DIR)/xsa_$(2).lib \
-  $(VIEWS_DIR)/xsa.lef checks/handoff_sdc.tcl $(PNR_COMMON))
+$(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).tsv: $(call content,$(VIEWS_DIR)/$(1)_$(2).sdc $(VIEWS_DIR)/$(LEVEL)_$(2).lib \
+  $(VIEWS_DIR)/$(LEVEL).lef checks/handoff_sdc.tcl $(PNR_COMMON))
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	XSA_VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) XSA_HANDOFF_SOURCE=view XSA_HANDOFF_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
 	  XSA_HANDOFF_FIGURES=$$@ XSA_VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR_WIDE) -log $(VIEWS_CHECK_DIR)/handoff_view_$(1)_$(2).log \
@@ -301,11 +301,13 @@ check-handoff-sdc: $(foreach case,$(HANDOFF_CASES),$(VIEWS_CHECK_DIR)/handoff_bl
 # output, the block's own SDC with its inner reference pin, a missing file and an unreadable
 # figure must be refused, and the slow file must pass.
 HANDOFF_SELFTEST_TOOL = taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit
+HANDOFF_SELFTEST_GRADE := $(lastword $(GRADES))
 
-check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_xsa_1ghz_ss.tsv $(HANDOFF_SDCS) $(VIEWS_DIR)/xsa.sdc \
-  $(VIEWS_DIR)/xsa_ss.lib $(VIEWS_DIR)/xsa.lef
-	$(PYTHON) checks/test_handoff_sdc.py --corner ss --block $(VIEWS_CHECK_DIR)/handoff_block_xsa_1ghz_ss.tsv \
-	  --sdc $(VIEWS_DIR)/xsa_1ghz_ss.sdc --other-sdc $(VIEWS_DIR)/xsa_1ghz_ff.sdc --inner-sdc $(VIEWS_DIR)/xsa.sdc \
+check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_$(HANDOFF_SELFTEST_GRADE)_ss.tsv $(HANDOFF_SDCS) $(VIEWS_DIR)/$(LEVEL).sdc \
+  $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/$(LEVEL).lef
+	$(PYTHON) checks/test_handoff_sdc.py --corner ss --block $(VIEWS_CHECK_DIR)/handoff_block_$(HANDOFF_SELFTEST_GRADE)_ss.tsv \
+	  --sdc $(VIEWS_DIR)/$(HANDOFF_SELFTEST_GRADE)_ss.sdc --other-sdc $(VIEWS_DIR)/$(HANDOFF_SELFTEST_GRADE)_ff.sdc \
+	  --inner-sdc $(VIEWS_DIR)/$(LEVEL).sdc \
 	  --views-dir $(VIEWS_DIR) --tolerance $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR)/selftest/handoff \
 	  --tool "$(HANDOFF_SELFTEST_TOOL)"
 
@@ -315,7 +317,7 @@ check-handoff-sdc-selftest: $(VIEWS_CHECK_DIR)/handoff_block_xsa_1ghz_ss.tsv $(H
 HOLD_END_REPORTS := $(foreach stage,global_route final,$(foreach corner,ss ff,\
   $(PNR_DIR)/reports/$(stage)_$(corner)_hold_all_ends.rpt))
 
-$(PNR_DIR)/reports/%_ss_hold_all_ends.rpt $(PNR_DIR)/reports/%_ff_hold_all_ends.rpt: $(PNR_DIR)/xsa_%.odb \
+$(PNR_DIR)/reports/%_ss_hold_all_ends.rpt $(PNR_DIR)/reports/%_ff_hold_all_ends.rpt: $(PNR_DIR)/$(LEVEL)_%.odb \
   flow/hold_ends.tcl $(PNR_LATE_COMMON)
 	XSA_HOLD_STAGE=$* $(LAYPNR_WIDE) -log $(PNR_DIR)/hold_ends_$*.log flow/hold_ends.tcl > /dev/null \
 	  || { tail -n 40 $(PNR_DIR)/hold_ends_$*.log; exit 1; }
@@ -331,9 +333,9 @@ SRAM_CLOCK_LOGS := $(PNR_DIR)/sram_clocks_SS.log $(PNR_DIR)/sram_clocks_FF.log
 sram-clocks: $(SRAM_CLOCK_LOGS)
 	grep -h '^sram clocks' $(SRAM_CLOCK_LOGS)
 
-$(PNR_DIR)/sram_clocks_%.log: $(call content,$(PNR_DIR)/xsa_final.odb $(PNR_DIR)/xsa_final.spef flow/sram_clocks.tcl \
+$(PNR_DIR)/sram_clocks_%.log: $(call content,$(PNR_DIR)/$(LEVEL)_final.odb $(PNR_DIR)/$(LEVEL)_final.spef flow/sram_clocks.tcl \
   checks/load_design.tcl constraints/xsa_func.sdc)
-	XSA_DB=$(PNR_DIR)/xsa_final.odb XSA_CORNER=$* XSA_SPEF=$(PNR_DIR)/xsa_final.spef \
+	XSA_DB=$(PNR_DIR)/$(LEVEL)_final.odb XSA_CORNER=$* XSA_SPEF=$(PNR_DIR)/$(LEVEL)_final.spef \
 	  taskset -c $(PNR_WIDE_CORES) laypnr -threads $(PNR_WIDE_THREADS) -no_splash -exit \
 	  -log $@.tmp flow/sram_clocks.tcl > /dev/null || { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
@@ -357,7 +359,7 @@ clock-dropin-selftest: $(SRAM_CLOCK_LOGS) $(VIEWS_DIR)/xsa_1ghz_ss.sdc $(VIEWS_D
 
 # The gap between the flow's final extraction and the whole sign-off's timer (its
 # SIGNOFF_DIR, both modes), end by end at FF, which the ECO's hold margin covers.
-SIGNOFF_DIR ?= build/signoff/xsa
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv)
 
 hold-gap: $(PNR_DIR)/reports/final_ff_hold_all_ends.rpt
@@ -374,7 +376,7 @@ RELEASE11_COMMIT ?= 857207c
 RELEASE11_DIR := build/release11
 RELEASE11_LEF := $(RELEASE11_DIR)/xsa.lef
 RELEASE11_STAMP := $(STAMPS)/release11.commit
-DROPIN_LEF ?= $(VIEWS_DIR)/xsa.lef
+DROPIN_LEF ?= $(VIEWS_DIR)/$(LEVEL).lef
 
 release11-lef: $(RELEASE11_LEF)
 

@@ -1,6 +1,11 @@
 set out_dir [lindex $argv 0]
 set stage_dir [lindex $argv 1]
 set activity_file [lindex $argv 2]
+set top [lindex $argv 3]
+# A top that only wraps the base names its instance here, and the unit table looks through
+# it; "-" for none.
+set wrapper [lindex $argv 4]
+set rtl_files [lrange $argv 5 end]
 set platform /opt/orfs/flow/platforms/asap7
 
 set_thread_count 4
@@ -46,7 +51,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 # DESIGN
 # Modules are kept across their borders only so that every cell is named by its unit.
 set_keep_hierarchy -all -across
-read_rtl -top xsa [lsort [glob rtl/*.sv]]
+read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff constraints/xsa_func.sdc
 
 # POWER
@@ -83,7 +88,8 @@ proc add_cell {table_name unit cell} {
 set free_clock 0
 foreach cell [get_cells *] {
   set parts [split [get_full_name $cell] /]
-  set unit [expr {[llength $parts] > 1 ? [lindex $parts 0] : "xsa"}]
+  if {[lindex $parts 0] eq $wrapper} { set parts [lrange $parts 1 end] }
+  set unit [expr {[llength $parts] > 1 ? [lindex $parts 0] : $top}]
   add_cell units $unit $cell
   if {[string match *lane* $unit] && [llength $parts] > 2} {
     add_cell units "$unit/[lindex $parts 1]" $cell
@@ -114,7 +120,7 @@ close $report
 # NETLIST
 # Inferred clock gates come with SE tied low. Their test enable is scan_en, like that of
 # the instantiated ones, or the registers behind them would not shift.
-set netlist $out_dir/xsa.v
+set netlist $out_dir/$top.v
 write_netlist -flat -paths $netlist.mapped
 set source [open $netlist.mapped]
 set target [open $netlist w]

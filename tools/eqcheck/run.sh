@@ -4,9 +4,11 @@ set -euo pipefail
 netlist=$1 stages=$2 libs=$3 run=$4
 shift 4
 drop_scan_out=0
+top=xsa
 while [ "$1" != "--" ]; do
   case $1 in
     --drop-scan-out) drop_scan_out=1 ;;
+    --top) top=$2; shift ;;
     *) echo "run.sh: unknown option $1" >&2; exit 5 ;;
   esac
   shift
@@ -33,7 +35,7 @@ while read -r lib; do lib_words+=(--lib "$lib"); done < "$libs"
 # REFERENCE
 remove=()
 [ $drop_scan_out = 1 ] && remove=(--remove-port scan_out)
-gatesyn ref --top xsa "${lib_words[@]}" "${remove[@]}" --threads "$threads" \
+gatesyn ref --top "$top" "${lib_words[@]}" "${remove[@]}" --threads "$threads" \
   --findings "$run/in/ref.findings" -o "$run/in/ref.v" "$@"
 
 # NETLIST
@@ -54,7 +56,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings"; the
   grep -E '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings" >&2
 fi
 liberty=$(sed "s/.*/'&'/" "$libs" | paste -sd, | sed 's/,/, /g')
-sed -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@TOP@|$top|" \
     -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
     "$here/xsa.job.in" > "$run/job.yaml"
 needs=$(sed -n 's/^# the job needs //p' "$run/in/stages/hints.lec")
