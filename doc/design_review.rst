@@ -21,7 +21,9 @@ and D54 in the same reading as D48 to D51, and rows D55 to D60 by a reader who
 had no part in the change, who read the interface note, the patch and the list
 of pin connections of release 2.2 against the requirements and worked packet
 sequences through the patched bench. Rows D61 to D63 come from a reading of the
-release 3.0 plan (the change folded in, power, clocked spares and DRC windows).
+release 3.0 plan (the change folded in, power, clocked spares and DRC windows),
+and rows D64 and D65 from a reading of the release 4.0 plan for the three-lane
+derivative ``xsa_l3`` with the two-lane RTL that it reuses.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +618,27 @@ release 3.0 plan (the change folded in, power, clocked spares and DRC windows).
      - Such a sign-off runs in a folder whose lock is the copy kept from the
        sign-off of release 2.2. The README gives the command.
      - none until such a sign-off is asked for
+   * - D64
+     - At three lanes the normalizer's row index is two bits wide and the
+       result buffer holds three rows, so code 3 indexes past the last row.
+       Operation never reaches it, but the unknown that such a read leaves
+       must be covered by the equivalence proof, and the same construct in
+       the value buffer left that proof undecided in run r19.
+     - major
+     - The row is chosen by an explicit select that falls back on row 0,
+       generated only above two lanes, so the two-lane netlist does not
+       change. No other index sized by ``LANES`` can point past its end
+       (the loader's slot only selects a shift and a compare).
+     - equivalence of the derivative's netlists (``make LEVEL=xsa_l3 equiv``
+       and the sign-off's equiv), and the base's final DEF rebuilt
+       byte-identical, run r20
+   * - D65
+     - The bench spaces the quarter-rate windows by four two-lane windows
+       (6,144 cycles). The derivative sustains a window every 1,152 cycles,
+       so that run would offer 18.75% of its rate, and the power ratio would
+       be judged at the wrong load.
+     - moderate
+     - The derivative's benches are generated from the locked ones and space
+       those windows by four of its own (4,608 cycles); the run record gives
+       the sustained figure that this assumes.
+     - the derivative's quarter-rate power run and power-ratio check, run r20
