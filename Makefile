@@ -23,6 +23,9 @@ BENCH_DIR := $(BENCH_DIR_$(LEVEL))
 LEVEL_RTL_xsa_l3 := $(sort $(wildcard rtl/*.sv))
 LEVEL_RTL_xsa := $(filter-out rtl/xsa_l3.sv,$(LEVEL_RTL_xsa_l3))
 LEVEL_RTL := $(LEVEL_RTL_$(LEVEL))
+LEVEL_LANES_xsa := 2
+LEVEL_LANES_xsa_l3 := 3
+LEVEL_LANES := $(LEVEL_LANES_$(LEVEL))
 
 .PHONY: all cases model-test derived-benches derived-benches-check bench function early check ci ci-level signoff \
   signoff-level clean
@@ -116,7 +119,7 @@ UNIT_PICTURE_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t
 
 doc/images/$(LEVEL)_units.png: $(call content,$(BUILD)/pnr/$(LEVEL)_placed.def flow/unit_picture.py)
 	$(PYTHON) flow/unit_picture.py --def $(BUILD)/pnr/$(LEVEL)_placed.def $(UNIT_PICTURE_LEFS:%=--lef %) --macro fakeram7_64x256 \
-	  --out $(BUILD)/pnr/$(LEVEL)_units.svg
+	  --lanes $(LEVEL_LANES) $(if $(SYNTH_WRAPPER_$(LEVEL)),--wrapper $(SYNTH_WRAPPER_$(LEVEL))) --out $(BUILD)/pnr/$(LEVEL)_units.svg
 	convert +antialias $(BUILD)/pnr/$(LEVEL)_units.svg -filter point -resize 900x $@
 
 # IR FEED POINTS

@@ -10,15 +10,22 @@ set tolerance 1e-3  ;# of the standard-cell total
 set top_count 30
 
 # UNITS
-# A lane's own cells (query registers, its clock gate) form the lane's query unit.
+# A lane's own cells (query registers, its clock gate) form the lane's query unit. A top
+# that wraps the base names its instance, which the names lose first.
+set lanes 2
+if {[info exists ::env(XSA_LANES)] && $::env(XSA_LANES) ne ""} { set lanes $::env(XSA_LANES) }
+set wrapper ""
+if {[info exists ::env(XSA_WRAPPER)] && $::env(XSA_WRAPPER) ne ""} { set wrapper $::env(XSA_WRAPPER). }
 set units {ingress sequencer kv_bcast}
-foreach lane {0 1} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   foreach part {score softmax accum query} { lappend units "lane$lane $part" }
 }
 lappend units normalizer egress top spares
 set classes {tree gate reg_clock reg_data logic hold_scan hold_func repair spare}
 
 proc unit_of_name {name} {
+  global wrapper
+  if {$wrapper ne "" && [string first $wrapper $name] == 0} { set name [string range $name [string length $wrapper] end] }
   if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_(score|softmax|accum)\.} $name -> lane part]} {
     return "lane$lane $part"
   }

@@ -453,15 +453,17 @@ foreach pin $south_pins {
 # The stream pins keep the places of release 1.1, so that the macro stays a drop-in for
 # it. The pin placer chose them there, ingress on the west edge between the SRAM rows and
 # egress on the east, each clear of the M6 strap pairs of the grid. On a wider die the east
-# pins keep their height and move to the new edge; the grid's pitches start at the origin,
-# so they stay on track and clear of the straps.
+# pins move to the new edge, and every pin moves up with the level's M6 straps, so that
+# each stays on its tracks and as clear of the straps as in the base.
 set pin_plan_shift [expr {$core_width - $pin_plan_width}]
 proc plan_pin {name layer x1 y1 x2 y2} {
-  global block tech dbu pin_plan_width pin_plan_shift
+  global block tech dbu pin_plan_width pin_plan_shift pin_plan_lift
   if {$x2 >= $pin_plan_width} {
     set x1 [expr {$x1 + $pin_plan_shift}]
     set x2 [expr {$x2 + $pin_plan_shift}]
   }
+  set y1 [expr {$y1 + $pin_plan_lift}]
+  set y2 [expr {$y2 + $pin_plan_lift}]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { error "pin plan: no port $name" }
   foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }

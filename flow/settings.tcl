@@ -69,7 +69,6 @@ set spare_share_max 2.0
 set macro_pin_layer M4
 set block_pin_layer M7
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0}
 set m6_m7_cut_pitch {0.078 0.078}
 

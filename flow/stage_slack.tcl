@@ -31,11 +31,11 @@ set stages {
   {A2 loops}       {u_softmax[./]sum|u_accum[./]accumulator}
   {lane query}     {u_lane[./](shadow_|query|scale)}
   {lane control}   {u_lane[./]}
-  {kv_bcast}       {^u_kv_bcast[./]}
-  {normalizer}     {^u_normalizer[./]}
-  {sequencer}      {^u_sequencer[./]}
-  {ingress}        {^u_ingress[./]}
-  {egress}         {^u_egress[./]}
+  {kv_bcast}       {(^|[./])u_kv_bcast[./]}
+  {normalizer}     {(^|[./])u_normalizer[./]}
+  {sequencer}      {(^|[./])u_sequencer[./]}
+  {ingress}        {(^|[./])u_ingress[./]}
+  {egress}         {(^|[./])u_egress[./]}
 }
 set headings [concat {{ingress ports} {egress ports} {SRAM pins}} [dict keys $stages] other]
 

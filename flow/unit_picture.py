@@ -15,6 +15,9 @@ UNITS = [
     ("lane 1 score", r"gen_lane\[1\]\.u_lane\.u_score\.", "#2ca02c"),
     ("lane 1 softmax", r"gen_lane\[1\]\.u_lane\.u_softmax\.", "#000080"),
     ("lane 1 accumulators", r"gen_lane\[1\]\.u_lane\.", "#98df8a"),
+    ("lane 2 score", r"gen_lane\[2\]\.u_lane\.u_score\.", "#8c8c00"),
+    ("lane 2 softmax", r"gen_lane\[2\]\.u_lane\.u_softmax\.", "#006d6d"),
+    ("lane 2 accumulators", r"gen_lane\[2\]\.u_lane\.", "#f7b6d2"),
     ("normalizer", r"u_normalizer\.", "#e377c2"),
     ("egress", r"u_egress\.", "#8c564b"),
 ]
@@ -66,14 +69,19 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--macro", required=True, help="SRAM master")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--wrapper", default="", help="instance of the base inside a wrapping top")
     args = parser.parse_args()
+    units = [unit for unit in UNITS
+             if not unit[0].startswith("lane ") or int(unit[0].split()[1]) < args.lanes]
+    prefix = args.wrapper + "." if args.wrapper else ""
 
     sizes = read_sizes(args.lef)
     die, cells, blockages = read_def(args.def_file)
-    patterns = [(label, re.compile(pattern), colour) for label, pattern, colour in UNITS]
+    patterns = [(label, re.compile(re.escape(prefix) + pattern), colour) for label, pattern, colour in units]
     width, height = die[2] * SCALE, die[3] * SCALE
     legend = 330
-    counts = {label: 0 for label, _, _ in UNITS}
+    counts = {label: 0 for label, _, _ in units}
     counts[OTHER[0]] = 0
 
     def y_of(value):
@@ -134,12 +142,12 @@ def main():
                        f'fill="#ff0000" text-anchor="middle" font-family="DejaVu Sans">keep-out</text>')
 
     # LEGEND
-    for row, (label, colour) in enumerate([(u, c) for u, _, c in UNITS] + [OTHER]):
+    for row, (label, colour) in enumerate([(u, c) for u, _, c in units] + [OTHER]):
         top = 30 + row * 40
         out.append(f'<rect x="{width + 20:.0f}" y="{top}" width="28" height="28" fill="{colour}"/>')
         out.append(f'<text x="{width + 56:.0f}" y="{top + 22}" font-size="22" '
                    f'font-family="DejaVu Sans">{label}</text>')
-    top = 30 + (len(UNITS) + 1) * 40 + 10
+    top = 30 + (len(units) + 1) * 40 + 10
     out += outline((width + 20) / SCALE, (height - top - 28) / SCALE, (width + 48) / SCALE,
                    (height - top) / SCALE, "#000000", 4)
     out.append(f'<text x="{width + 56:.0f}" y="{top + 22}" font-size="22" font-family="DejaVu Sans">channel (soft blockage)</text>')
@@ -147,7 +155,7 @@ def main():
     Path(args.out).write_text("\n".join(out) + "\n")
     for label, count in counts.items():
         print(f"{label:24s} {count:6d} cells")
-    if not all(counts[label] for label, _, _ in UNITS):
+    if not all(counts[label] for label, _, _ in units):
         sys.exit("a unit has no placed cell")
 
 

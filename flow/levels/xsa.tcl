@@ -1,5 +1,9 @@
 # FLOORPLAN
 set frozen_outline {238.464 149.040}  ;# die width and height in um, fixed at RTL freeze
+set pin_plan_lift 0.0
+
+# POWER
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # CLOCK TREE
 # Chains of buffers between the clock pin and the root that are tried to set the registers'

@@ -1,6 +1,13 @@
 # FLOORPLAN
 # Sized from the first synthesis by the base's rule until the outline is frozen.
 set frozen_outline {}
+# The keep-out's access window lies on an M6 strap at the base's offset. The M6 straps, and
+# with them the stream pins, move up by ten steps of 0.192 um, each four M4 and three M6 tracks,
+# which leaves the window 1.71 um from the nearest strap (run r20).
+set pin_plan_lift 1.92
+
+# POWER
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.433}
 
 # CLOCK TREE
 # The derivative balances to no earlier release, so the tree stays as built.
