@@ -210,6 +210,7 @@ CHECKS_ACTIVITY_OUT := $(CHECKS_POWER_DIR)/register_activity_$(CHECKS_SPLIT_RUN)
 power-split: $(CHECKS_SPLIT_VCD) $(call content,$(CHECKS_DB) $(CHECKS_SPEF) $(CHECKS_POWER_DIR)/$(CHECKS_SPLIT_RUN).window \
   checks/power_split.tcl checks/load_design.tcl constraints/xsa_func.sdc)
 	$(CHECKS_POWER_ENV) XSA_VCD=$(CHECKS_SPLIT_VCD) XSA_POWER_WINDOW=$(CHECKS_POWER_DIR)/$(CHECKS_SPLIT_RUN).window \
+	  XSA_LANES=$(LEVEL_LANES) XSA_WRAPPER=$(SYNTH_WRAPPER_$(LEVEL)) \
 	  XSA_POWER_RUN=$(CHECKS_SPLIT_RUN) XSA_POWER_SPLIT=$(CHECKS_SPLIT_OUT).txt \
 	  $(CHECKS_LAYPNR) -log $(CHECKS_SPLIT_OUT).log checks/power_split.tcl > /dev/null \
 	  || { grep -v 'STA-1212\|ODB-' $(CHECKS_SPLIT_OUT).log | tail -n 40; exit 1; }
