@@ -36,8 +36,9 @@ all: signoff
 # A rule whose inputs are given as $(call content,FILES) is redone when the
 # content of one of them changes, not its date, so that a fresh checkout over a
 # kept build folder redoes nothing. A stamp holds the file's checksum and is
-# rewritten only when that changes.
-STAMPS := build/stamps
+# rewritten only when that changes. Each level keeps its own, so that two levels built side
+# by side never write one stamp at once.
+STAMPS := build/stamps/$(LEVEL)
 content = $(patsubst %,$(STAMPS)/%.sum,$(1))
 
 $(STAMPS)/%.sum: % FORCE
@@ -56,7 +57,7 @@ FLOW_PERIOD_xsa := 1000
 FLOW_PERIOD_xsa_l3 := 1111
 FLOW_PERIOD := $(FLOW_PERIOD_$(LEVEL))
 export FUNC_PERIOD := $(FLOW_PERIOD)
-PERIOD_STAMP := $(STAMPS)/$(LEVEL)/flow_period
+PERIOD_STAMP := $(STAMPS)/flow_period
 
 $(PERIOD_STAMP): FORCE
 	@mkdir -p $(@D)
@@ -162,4 +163,4 @@ signoff-level: gds views signoff/$(LEVEL)_power.toml $(LEVEL_BUILDS_$(LEVEL))
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/ci $(STAMPS)
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/ci build/stamps

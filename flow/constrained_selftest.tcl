@@ -10,7 +10,7 @@ require_constrained
 puts "self-test: the placed design passes"
 
 # A functional flop whose clock is tied low must still fail.
-set victim [$block findInst {u_ingress.pending_q$_DFFE_PP_}]
+set victim [$block findInst ${instance_prefix}u_ingress.pending_q\$_DFFE_PP_]
 set tie_name [lindex [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
   ${spare_prefix}_*_tie0]] 0]
 set tie_net [[[$block findInst $tie_name] findITerm L] getNet]

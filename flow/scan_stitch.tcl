@@ -49,7 +49,7 @@ proc serpentine {x y} {
 # One functional flop takes a spare tie cell on its clock pin, and the stitch must refuse it.
 set selftest [info exists ::env(XSA_STITCH_SELFTEST)]
 if {$selftest} {
-  set victim [$block findInst {u_ingress.pending_q$_DFFE_PP_}]
+  set victim [$block findInst ${instance_prefix}u_ingress.pending_q\$_DFFE_PP_]
   set tie_name [lindex [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
     ${spare_prefix}_*_tie0]] 0]
   set tie_net [[[$block findInst $tie_name] findITerm L] getNet]

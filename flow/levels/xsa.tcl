@@ -1,3 +1,6 @@
+# NAMES
+set instance_prefix {}  ;# of the units' instances
+
 # FLOORPLAN
 set frozen_outline {238.464 149.040}  ;# die width and height in um, fixed at RTL freeze
 set pin_plan_lift 0.0

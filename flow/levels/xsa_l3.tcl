@@ -1,6 +1,10 @@
+# NAMES
+# The top wraps the base, so every unit's instance lies below this one.
+set instance_prefix u_xsa.
+
 # FLOORPLAN
-# Sized from the first synthesis by the base's rule until the outline is frozen.
-set frozen_outline {}
+# Sized from the first synthesis by the base's rule (run r20), then frozen.
+set frozen_outline {259.200 162.000}  ;# die width and height in um
 # The keep-out's access window lies on an M6 strap at the base's offset. The M6 straps, and
 # with them the stream pins, move up by ten steps of 0.192 um, each four M4 and three M6 tracks,
 # which leaves the window 1.71 um from the nearest strap (run r20).
