@@ -4,7 +4,7 @@ PNR_NETLIST ?= $(BUILD)/synth/$(LEVEL).v
 PNR_SDC ?= constraints/xsa_flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) constraints/xsa_ports.sdc constraints/xsa_drivers.sdc $(PERIOD_STAMP)
 PNR_THREADS ?= 4
-PNR_COMMON := flow/settings.tcl flow/load.tcl
+PNR_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/load.tcl
 LAYPNR = XSA_NETLIST=$(PNR_NETLIST) XSA_SDC=$(PNR_SDC) XSA_PNR_DIR=$(PNR_DIR) \
   laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_PICTURE := $(PNR_DIR)/$(LEVEL)_placed.png
