@@ -17,7 +17,7 @@ UNITS = [
     ("lane 1 accumulators", r"gen_lane\[1\]\.u_lane\.", "#98df8a"),
     ("lane 2 score", r"gen_lane\[2\]\.u_lane\.u_score\.", "#8c8c00"),
     ("lane 2 softmax", r"gen_lane\[2\]\.u_lane\.u_softmax\.", "#006d6d"),
-    ("lane 2 accumulators", r"gen_lane\[2\]\.u_lane\.", "#f7b6d2"),
+    ("lane 2 accumulators", r"gen_lane\[2\]\.u_lane\.", "#aec7e8"),
     ("normalizer", r"u_normalizer\.", "#e377c2"),
     ("egress", r"u_egress\.", "#8c564b"),
 ]
@@ -111,8 +111,10 @@ def main():
     if len(macros) != 7:
         raise ValueError(f"{len(macros)} SRAMs found, not 7")
 
-    out = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width + legend:.0f}" height="{height:.0f}">',
-           f'<rect x="0" y="0" width="{width + legend:.0f}" height="{height:.0f}" fill="white"/>',
+    # The legend may run below a low die.
+    canvas = max(height, 30 + (len(units) + 2) * 40 + 10)
+    out = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width + legend:.0f}" height="{canvas:.0f}">',
+           f'<rect x="0" y="0" width="{width + legend:.0f}" height="{canvas:.0f}" fill="white"/>',
            f'<rect x="0" y="0" width="{width:.1f}" height="{height:.1f}" fill="#f4f4f4" stroke="black"/>']
     out += shapes
 
