@@ -1,4 +1,4 @@
-include = ["signoff/xsa_l3.limits.toml"]
+include = ["signoff/xsa_l3.limits.toml", "signoff/xsa_l3_power.toml"]
 design = "designs/xsa_l3.json"
 
 [files]
