@@ -808,3 +808,109 @@ the tree, which rewires a clock net and is refused by the stage. The spares
 therefore serve fixes in combinational logic. A fix that needs a register
 would take the clock check of this stage and the tree's skew and hold figures
 anew.
+
+Release 4.0: the three-lane derivative
+--------------------------------------
+
+The derivative ``xsa_l3`` is the same RTL at ``LANES`` = 3, hardened as a
+second macro beside ``xsa``. A window of 16 queries takes six passes of 192
+keys in place of eight, so it sustains one window every 1,152 cycles against
+the base's 1,536. The top ``xsa_l3`` has the ports of ``xsa`` exactly and holds
+one instance of ``xsa`` (``u_xsa``), so every unit's instance lies one level
+lower, and the flow and checks take that prefix from the level's settings
+(``flow/levels/xsa_l3.tcl``). It has the specification's grade alone: clock,
+modes, uncertainties, OCV and port budgets are those of ``xsa`` at 1.111 ns,
+and the flow closes at that period.
+
+Function at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In pass p lane i holds query 3p + i. The loader pads the window to 18
+queries, the last two with zero data, and the sixth pass holds query 15 in
+lane 0 alone: the sequencer's count runs 16, 13, 10, 7, 4, 1, the pass's row
+count is three in the first five passes and one in the last, and the
+normalizer drains as many rows as that count and ends the window after the
+first. Lanes 1 and 2 still compute in the last pass, and their rows are
+copied into the result buffer, but no beat is made from them and they hold
+nothing past the pass.
+
+The normalizer's row index is two bits wide at three lanes, so code 3 lies
+past the last row of the result buffer. It is never reached, but an indexed
+read past the end leaves an unknown for the equivalence proof. Above two lanes
+the row is chosen by an explicit select that falls back on row 0; at two
+lanes the indexed read stays as it was, so the base's netlist is unchanged
+(D64). No other index sized by ``LANES`` can point past its end.
+
+Size
+~~~~
+
+The first synthesis of the derivative (run r20) gave 77,554 standard cells
+(10,881.1 um2), against about 76,000 in the plan, and 83,289 placed cells
+without taps against 82,000. A lane is 19,700 to 19,900 cells, a little under
+the base's 20,300 because the derivative closes at 1.111 ns and the base at
+1.000 ns. The shared logic grows by one result-buffer row in the normalizer
+(712 registers) and one key broadcast register (132), and the top level
+holds 2,627 buffers and inverters of the flattened netlist.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule: the synthesized cell area and the seven
+SRAMs over 0.53, at 1.6:1, the height rounded up to a whole number of rows
+(0.27 um) and M4 tracks (0.048 um), that is to 2.16 um steps, and the die equal
+to the core.
+
+==============================  =========================================
+step                            value
+==============================  =========================================
+cells and SRAMs                 10,881.1 + 10,892.7 = 21,773.8 um2
+core at 53%                     41,082.6 um2
+height                          sqrt(41,082.6 / 1.6) = 160.239 um, rounded
+                                up to 162.000 um
+width                           1.6 x 162.000 = 259.200 um on the site grid
+die area                        41,990.4 um2
+starting utilization            51.9%
+==============================  =========================================
+
+The outline is frozen at 259.200 x 162.000 um. The rounding of the height
+costs 1.1 points of starting utilization, as the rule gives it.
+
+Floorplan
+~~~~~~~~~
+
+The SRAM rows keep the base's arrangement, orientations and escape channels,
+flush with the north and south edges from the west, so the north row now
+starts at 115.2 um. The keep-out lies at 80.72 to 100.72 um by 87.20 to
+107.20 um, 8.0 um below the north row and 40.4 um above the south row, and
+clear of every channel.
+
+At the base's M6 strap offset (0.513 um) a VSS strap would cross the access
+window, which is centred at 97.20 um. No M6 offset clears both the window and
+every stream pin of the base's plan, so the derivative's M6 straps and its
+stream pins move up together by 1.92 um, ten steps of four M4 and three M6
+tracks. Each pin then stays on its tracks and as far from the straps as in
+the base (0.087 um at least), and the nearest M6 strap lies 1.71 um from the
+window. The M5 and M7 straps keep the base's offsets and clear the window by
+0.74 um and more. The east pins follow the new edge at 259.2 um, and the south
+pins stay east of the south SRAM row with ``clk`` in the middle of the group.
+
+The spare grid, kinds, reach and share are the base's: 68 clusters of 15
+cells, 0.94% of the standard-cell area, every register within 19.1 um of a
+complete cluster, and each spare flip-flop clocked by the tree. The eight scan
+chains hold 1,509 or 1,510 flip-flops each.
+
+The three lanes place by stage as in the base: the score arrays in the
+middle band west of the keep-out and beside it, where the key broadcast
+reaches them, and the accumulators east, interleaved with the normalizer's
+result buffer (``doc/images/xsa_l3_units.png``, ``make LEVEL=xsa_l3
+doc/images/xsa_l3_units.png``).
+
+.. image:: images/xsa_l3_units.png
+   :width: 700
+
+Clock tree
+~~~~~~~~~~
+
+The tree, the SRAM branch, the buffers and the margins are the base's. The
+derivative balances to no earlier release, so no chain stands between the
+clock pin and the root and the registers' mean is the tree's own.

@@ -481,6 +481,31 @@ changes for the chip:
   at 1 GHz whether or not a fix uses them. They stay out of the scan chains.
 - The scan chains hold 1,149 or 1,150 flip-flops each (9,194 in all).
 
+Three-lane derivative (release 4.0, not released)
+-------------------------------------------------
+
+``xsa_l3`` has the ports of ``xsa``, names, widths and directions, on the
+same edges and layers, so the chip can take either macro behind one wrapper.
+It is a different macro all the same: its outline, pin places and clock
+figures are its own, and it is no drop-in for ``xsa``. The figures below are
+those of its first full pass (run r20) and will move with its closure.
+
+=============================  ====================================================
+item                           value
+=============================  ====================================================
+outline                        259.200 x 162.000 um (1.6:1), the die equal to the
+                               core
+keep-out                       80.72 to 100.72 um by 87.20 to 107.20 um, access
+                               window 90.144 to 91.296 um by 96.624 to 97.776 um
+stream pins                    the places of ``xsa`` 1.92 um higher, the east pins
+                               on the edge at 259.2 um
+M6 straps                      the pitch of ``xsa``, offset 2.433 um in place of
+                               0.513 um; M5 and M7 as in ``xsa``
+mean register clock, ideal     242.1 ps late at SS, 164.6 ps late at FF
+edge
+sustained power at TT          35.26 mW of standard cells at 900 MHz (estimate)
+=============================  ====================================================
+
 Hand-off views
 --------------
 
