@@ -22,15 +22,32 @@ OUTPUTS = [("s_axis_tready", 1), ("m_axis_tdata", 64), ("m_axis_tuser", 1), ("m_
            ("m_axis_tvalid", 1), ("scan_out", 8)]
 LANES = 2
 
+# DESIGNS
+# The three-lane derivative wraps the base, so its nets carry the wrapper's
+# instance name in front. Every name below is given without it.
+DESIGNS = {
+    "xsa": {"top": "xsa", "prefix": "", "lanes": LANES},
+    "xsa_l3": {"top": "xsa_l3", "prefix": "u_xsa.", "lanes": 3},
+}
+
 # MUTANTS
 # Each is made on the elaborated design as the mutant draw makes it: the
-# output of an OR inverted, or the select of the multiplexer that loads a
-# register. The control mutant inverts the load of the query data, which the
-# pins must show, so a proof that passes on it is broken.
+# output of an OR inverted, the select of the multiplexer that loads a
+# register, an OR operand stuck at 0 in the tree that drives a net, a bit of a
+# register's reset value inverted, or a register's next value stuck. A control
+# mutant changes the pins, so a proof that passes on it is broken.
 MUTANTS = {
-    "100": ("or_output", "gen_lane[1].u_lane.u_softmax.m1_valid", "gen_lane[1].u_lane.u_softmax.e1_valid"),
-    "110": ("load_select", "u_sequencer.query_scale_q", "u_sequencer.produce"),
-    "control": ("load_select", "u_sequencer.query_data_q", "u_sequencer.produce"),
+    "100": ("xsa", "or_output", "gen_lane[1].u_lane.u_softmax.m1_valid", "gen_lane[1].u_lane.u_softmax.e1_valid"),
+    "110": ("xsa", "load_select", "u_sequencer.query_scale_q", "u_sequencer.produce"),
+    "control": ("xsa", "load_select", "u_sequencer.query_data_q", "u_sequencer.produce"),
+    "l3-24": ("xsa_l3", "or_operand", "u_egress.reset_q", "u_egress.u_clock_gate.enable"),
+    "l3-94": ("xsa_l3", "next_stuck", "u_kv_bcast.key_last_q[2]", "u_kv_bcast.reset_q", 1),
+    # The draw reads swap_q as one bit, because its three copies share one
+    # driver, so its bit 0 is all three bits here.
+    "l3-105": ("xsa_l3", "reset_value", "u_kv_bcast.swap_q", "u_kv_bcast.reset_q", (0, 1, 2)),
+    "l3-24-control": ("xsa_l3", "or_operand", "u_ingress.reset_q", "u_ingress.u_clock_gate.enable"),
+    "l3-94-control": ("xsa_l3", "next_stuck", "u_kv_bcast.key_first_q[2]", "u_kv_bcast.reset_q", 1),
+    "l3-105-control": ("xsa_l3", "reset_value", "u_kv_bcast.read_slot", "u_kv_bcast.reset_q", (0,)),
 }
 
 
@@ -46,13 +63,14 @@ def sanitize(name):
 
 
 # ELABORATION
-def elaborate(rtl_dir, work, label):
-    files = " ".join(os.path.join(rtl_dir, name + ".sv") for name in RTL_ORDER)
-    script = (f"read_verilog boxes.v; read_slang --top xsa --ignore-assertions {files}; "
-              f"hierarchy -top xsa; proc -norom; flatten; memory -nordff; opt_clean; write_json {label}.json")
+def elaborate(rtl_dir, work, label, top):
+    names = RTL_ORDER + ([top] if top not in RTL_ORDER else [])
+    files = " ".join(os.path.join(rtl_dir, name + ".sv") for name in names)
+    script = (f"read_verilog boxes.v; read_slang --top {top} --ignore-assertions {files}; "
+              f"hierarchy -top {top}; proc -norom; flatten; memory -nordff; opt_clean; write_json {label}.json")
     run(["yosys", "-q", "-p", script], os.path.join(work, f"{label}_elaborate.log"), work)
     with open(os.path.join(work, f"{label}.json")) as handle:
-        return json.load(handle)["modules"]["xsa"]
+        return json.load(handle)["modules"][top]
 
 
 # FORMAL VIEW
@@ -61,9 +79,11 @@ def elaborate(rtl_dir, work, label):
 # SRAMs and the score products leave the module, so that both designs read
 # one free SRAM word and one abstract product.
 class View:
-    def __init__(self, module, name):
+    def __init__(self, module, name, design):
         self.module = module
         self.name = name
+        self.prefix = DESIGNS[design]["prefix"]
+        self.lanes = DESIGNS[design]["lanes"]
         self.cells = module["cells"]
         self.ports = module["ports"]
         self.netnames = module["netnames"]
@@ -78,9 +98,42 @@ class View:
         return bits
 
     def net(self, name):
-        if name not in self.netnames:
-            sys.exit(f"mutant_proof: no net {name} in {self.name}")
-        return self.netnames[name]["bits"]
+        full = self.prefix + name
+        if full in self.netnames:
+            return self.netnames[full]["bits"]
+        select = re.fullmatch(r"(.*)\[(\d+)\]", full)
+        if select and select.group(1) in self.netnames:
+            bits = self.netnames[select.group(1)]["bits"]
+            if int(select.group(2)) < len(bits):
+                return [bits[int(select.group(2))]]
+        sys.exit(f"mutant_proof: no net {full} in {self.name}")
+
+    def driver(self, bits):
+        found = [cell for cell in self.cells.values()
+                 if any(cell["port_directions"].get(pin) == "output" and pins == bits
+                        for pin, pins in cell["connections"].items())]
+        return found[0] if len(found) == 1 else None
+
+    def or_tree(self, bits):
+        drivers = {tuple(cell["connections"]["Y"]): cell for cell in self.cells.values() if cell["type"] == "$or"}
+        tree, pending = [], [bits]
+        while pending:
+            cell = drivers.pop(tuple(pending.pop()), None)
+            if cell is not None:
+                tree.append(cell)
+                pending += [cell["connections"]["A"], cell["connections"]["B"]]
+        return tree
+
+    def reset_mux(self, register, reset):
+        found = [cell for cell in self.cells.values()
+                 if cell["type"] == "$dff" and all(bit in cell["connections"]["Q"] for bit in self.net(register))]
+        if len(found) != 1:
+            sys.exit(f"mutant_proof: no single register {register}")
+        data = found[0]["connections"]["D"]
+        mux = self.driver(data)
+        if mux is None or mux["type"] != "$mux" or mux["connections"]["S"] != self.net(reset):
+            sys.exit(f"mutant_proof: {register} has no reset branch under {reset}")
+        return found[0], mux
 
     def gates_to_enables(self):
         clock = self.ports["clk"]["bits"]
@@ -114,8 +167,27 @@ class View:
             if cell["type"] in ("$dff", "$dffe") and pins["CLK"] != clock:
                 sys.exit(f"mutant_proof: register {name} is not on clk")
 
-    def mutate(self, kind, first, second):
-        if kind == "or_output":
+    def mutate(self, kind, first, second, *rest):
+        if kind == "or_operand":
+            operand = self.net(first)
+            found = [cell for cell in self.or_tree(self.net(second))
+                     if operand in (cell["connections"]["A"], cell["connections"]["B"])]
+            if len(found) != 1:
+                sys.exit(f"mutant_proof: {first} is not a single operand in the logic of {second}")
+            pin = "A" if found[0]["connections"]["A"] == operand else "B"
+            found[0]["connections"][pin] = ["0"] * len(operand)
+        elif kind == "reset_value":
+            _, mux = self.reset_mux(first, second)
+            value = mux["connections"]["B"]
+            if any(bit not in ("0", "1") for bit in value):
+                sys.exit(f"mutant_proof: the reset value of {first} is not a constant")
+            for position in rest[0]:
+                value[position] = "1" if value[position] == "0" else "0"
+        elif kind == "next_stuck":
+            register, _ = self.reset_mux(first, second)
+            position = register["connections"]["Q"].index(self.net(first)[0])
+            register["connections"]["D"][position] = str(rest[0])
+        elif kind == "or_output":
             operands = sorted([self.net(first), self.net(second)])
             found = [cell for cell in self.cells.values() if cell["type"] == "$or"
                      and sorted([cell["connections"]["A"], cell["connections"]["B"]]) == operands]
@@ -144,7 +216,7 @@ class View:
             self.srams["sram_" + sanitize(name.replace(".u_macro", ""))] = self.cells.pop(name)["connections"]
 
     def cut_products(self):
-        for lane in range(LANES):
+        for lane in range(self.lanes):
             target = self.net(f"gen_lane[{lane}].u_lane.u_score.scaled_product")
             found = [name for name, cell in self.cells.items()
                      if cell["type"] == "$mul" and cell["connections"]["Y"] == target]
@@ -316,26 +388,27 @@ class Pair:
 # same in both designs for the same operands. Every real product is one of
 # these, so a proof on the model holds for the real design.
 def wrapper(pair, probes, output):
+    lanes = len(pair.design.products)
     inputs = [(port, width) for port, width in INPUTS]
     inputs += [(f"{label}_rd_out", 256) for label in pair.design.srams]
-    inputs += [(f"free_{role}_{lane}", 53) for role in ("design", "mutant") for lane in range(LANES)]
+    inputs += [(f"free_{role}_{lane}", 53) for role in ("design", "mutant") for lane in range(lanes)]
     lines = ["module formal_top ("]
     lines.append("  " + ",\n  ".join([f"input [{width - 1}:0] {port}" for port, width in inputs] + ["output bad"]))
     lines += [");", "", "  wire mismatch;"]
     for role in ("design", "mutant"):
-        for lane in range(LANES):
+        for lane in range(lanes):
             for pin in ("a", "b", "y"):
                 lines.append(f"  wire [52:0] {role}_product_{lane}_{pin};")
     for port, width in probes.values():
         lines.append(f"  wire [{width - 1}:0] {port};")
     connections = [port for port, _ in inputs if not port.startswith("free_")] + ["mismatch"]
-    connections += [f"{role}_product_{lane}_{pin}" for role in ("design", "mutant") for lane in range(LANES)
+    connections += [f"{role}_product_{lane}_{pin}" for role in ("design", "mutant") for lane in range(lanes)
                     for pin in ("a", "b", "y")]
     connections += [port for port, _ in probes.values()]
     lines += ["", "  xsa_pair pair ("]
     lines.append("    " + ",\n    ".join(f".{port}({port})" for port in connections))
     lines += ["  );", ""]
-    for lane in range(LANES):
+    for lane in range(lanes):
         lines.append(f"  assign design_product_{lane}_y = (design_product_{lane}_a == 53'd0) ? 53'd0 "
                      f": free_design_{lane};")
         lines.append(f"  assign mutant_product_{lane}_y = (mutant_product_{lane}_a == design_product_{lane}_a && "
@@ -439,6 +512,132 @@ PROPERTIES = {
 }
 
 
+# DERIVATIVE PROPERTIES
+L3_LANES = DESIGNS["xsa_l3"]["lanes"]
+L3_RESETS = [f"{{u_sequencer.reset_q}} == {{{unit}.reset_q}}" for unit in
+             ["u_ingress", "u_kv_bcast", "u_normalizer", "u_egress"]
+             + [f"gen_lane[{lane}].u_lane" for lane in range(L3_LANES)]]
+
+
+def skid_entries():
+    # The mutant misses the reset edge only with the skid buffer empty and
+    # idle, which can leave both of its pointers one entry on from the
+    # design's. Its entries are then the design's, taken from the read pointer.
+    def net(role, name):
+        return f"{{{role}u_egress.{name}}}"
+
+    def entry(role, second):
+        pointer = ("!" if second else "") + net(role, "read_q")
+        return f"({pointer} ? {net(role, 'entry_q[1]')} : {net(role, 'entry_q[0]')})"
+
+    count = net("", "count_q")
+    return [f"({net(role, 'write_q')} ^ {net(role, 'read_q')}) == {count}[0]" for role in ("", "mutant:")] + [
+        f"{count} == 2'd0 || {entry('mutant:', False)} == {entry('', False)}",
+        f"{count} < 2'd2 || {entry('mutant:', True)} == {entry('', True)}",
+        f"!({net('', 'reset_q')} && {net('', 'reset_sync_n')} && {count} == 2'd0) || {net('', 'beat_ready')}",
+    ]
+
+
+def pass_stages(lane):
+    score = f"gen_lane[{lane}].u_lane.u_score."
+    softmax = f"gen_lane[{lane}].u_lane.u_softmax."
+    stages = [("u_sequencer.read_valid_q", "u_sequencer.read_first_q", "u_sequencer.read_last_q"),
+              ("u_kv_bcast.fetch_valid", "u_kv_bcast.fetch_first", "u_kv_bcast.fetch_last"),
+              ("u_kv_bcast.select_valid", f"u_kv_bcast.swap_q[{lane}]", "u_kv_bcast.select_last"),
+              (f"u_kv_bcast.key_valid_q[{lane}]", f"u_kv_bcast.key_first_q[{lane}]",
+               f"u_kv_bcast.key_last_q[{lane}]")]
+    stages += [tuple(f"{score}{stage}_{flag}" for flag in ("valid", "first", "last"))
+               for stage in ("d1", "d2", "d3", "s1")]
+    stages += [tuple(f"{softmax}{stage}_{flag}" for flag in ("valid", "first", "last"))
+               for stage in ("m1", "e1", "a1")]
+    return [tuple(f"{{{name}}}" for name in stage) for stage in stages]
+
+
+def row_release():
+    # The normalizer copies a finished row once lane 0 ends it and the result
+    # buffer is free, and it reads lane 2 as it stands then. A pass starts only
+    # with the buffer free, so a row waits for its copy with no key behind it,
+    # and every row reaches the copy with its held flag set in both designs.
+    stages = pass_stages(0)
+    reading, count = "{u_sequencer.reading}", "{u_sequencer.read_count}"
+    empty, pending = "{u_normalizer.empty_q}", "{u_normalizer.pending_q}"
+    done = "{gen_lane[0].u_lane.u_softmax.row_done}"
+    checks = [f"{reading} || {count} == 8'd0", f"!{reading} || {stages[0][0]}",
+              "{u_kv_bcast.key_valid_q}[0] == {u_kv_bcast.line_valid}[0]"]
+
+    # Keys of a pass in flight
+    for number, (valid, first, last) in enumerate(stages, start=1):
+        behind = " || ".join([reading] + [stage[0] for stage in stages[:number - 1]])
+        checks += [f"!({valid} && {first}) || ({reading} && {count} == 8'd{number})",
+                   f"!({valid} && {last}) || {count} < 8'd{number}",
+                   f"!({valid} && {last} && ({behind})) || ({empty} && !{pending})"]
+    for (valid, first, _), (ahead, _, last) in zip(stages, stages[1:]):
+        checks += [f"!({valid} && !{first}) || {ahead}", f"!({ahead} && {last} && {valid}) || {first}"]
+
+    # Row end and copy
+    flight = " || ".join([reading] + [stage[0] for stage in stages])
+    checks += [f"!{done} || {count} < 8'd{len(stages) + 1}",
+               f"!({done} && {stages[-1][0]}) || {stages[-1][1]}",
+               f"!({done} && ({flight})) || ({empty} && !{pending})",
+               f"!{pending} || !({flight})",
+               f"!({done} || {pending}) || {{gen_lane[2].u_lane.row_held}}"]
+
+    # Lane 2 in step with lane 0
+    for (valid, _, last), (other_valid, _, other_last) in zip(stages[3:], pass_stages(2)[3:]):
+        checks += [f"{valid} == {other_valid}", f"!{valid} || {last} == {other_last}"]
+    checks += [f"{done} == {{gen_lane[2].u_lane.u_softmax.row_done}}",
+               "{gen_lane[0].u_lane.row_held} == {gen_lane[2].u_lane.row_held}"]
+
+    # Every key of lane 2 is a last key in the mutant
+    for valid, _, last in pass_stages(2)[3:]:
+        checks.append(f"!{valid} || {{mutant:{last[1:-1]}}}")
+    checks.append("!{gen_lane[2].u_lane.row_held} || {mutant:gen_lane[2].u_lane.row_held}")
+    return checks
+
+
+def swap_reset():
+    # The mutant's swap flag stays set from the reset until the first edge of
+    # the broadcast gate, and the lanes copy their shadows into their queries
+    # all that time. Every pass swaps before its first key is used, so the
+    # queries differ only while no key is on its way to them.
+    kv = "u_kv_bcast."
+    idle = [f"!{{{kv}fetch_valid}}", f"!{{{kv}select_valid}}", f"{{{kv}key_valid_q}} == 3'd0",
+            f"{{{kv}line_valid}} == 6'd0"]
+    idle += [f"!{{gen_lane[{lane}].u_lane.u_score.d1_valid}}" for lane in range(L3_LANES)]
+    checks = [f"{{mutant:{kv}swap_q}} == {{{kv}swap_q}} || ({{mutant:{kv}swap_q}} == 3'b111 && "
+              f"{{{kv}swap_q}} == 3'b000 && " + " && ".join(idle) + ")",
+              f"{{mutant:{kv}key_first_q}} == {{{kv}key_first_q}} || "
+              f"({{{kv}key_valid_q}} == 3'd0 && !{{{kv}select_valid}})"]
+    for lane in range(L3_LANES):
+        path = f"gen_lane[{lane}].u_lane."
+        checks.append(f"({{mutant:{path}query}} == {{{path}query}} && {{mutant:{path}scale}} == {{{path}scale}}) || "
+                      f"(!{{{kv}key_valid_q}}[{lane}] && !{{{path}u_score.d1_valid}} && "
+                      f"!{{{path}u_score.d2_valid}})")
+    return checks
+
+
+LANE_TWO_LAST = ["u_kv_bcast.key_last_q[2]"] + [f"gen_lane[2].u_lane.{name}" for name in
+                 ("u_score.d1_last", "u_score.d2_last", "u_score.d3_last", "u_score.s1_last", "u_softmax.m1_last",
+                  "u_softmax.e1_last", "u_softmax.a1_last", "u_softmax.row_done", "row_held")]
+SKID = {"own": [f"u_egress.{name}" for name in ("write_q", "read_q", "entry_q[0]", "entry_q[1]")],
+        "checks": L3_RESETS + skid_entries()}
+SWAP = {"own": ["u_kv_bcast.swap_q", "u_kv_bcast.key_first_q"]
+        + [f"gen_lane[{lane}].u_lane.{name}" for lane in range(L3_LANES) for name in ("query", "scale")],
+        "checks": L3_RESETS + swap_reset() + [check for lane in range(L3_LANES) for check in key_stream(lane)]}
+
+# The controls of 24 and 105 keep their proof's properties, which still hold
+# on them, so that the invariants are proved on a mutant that the pins show.
+# Those of 94 name lane 2's flags as the mutant's own and would not.
+PROPERTIES.update({
+    "l3-24": SKID,
+    "l3-94": {"own": LANE_TWO_LAST, "checks": L3_RESETS + row_release()},
+    "l3-105": SWAP,
+    "l3-24-control": SKID,
+    "l3-94-control": {"own": [], "checks": []},
+    "l3-105-control": SWAP,
+})
+
+
 def expand(text, pair, probes):
     def replace(match):
         role, name = ("mutant", match.group(2)) if match.group(1) else ("design", match.group(2))
@@ -536,10 +735,11 @@ def main():
         handle.write(BOXES)
 
     # Formal views
-    module = elaborate(os.path.abspath(args.rtl), work, "design")
-    design = View(json.loads(json.dumps(module)), "design")
-    mutant = View(module, "mutant")
-    mutant.mutate(*MUTANTS[args.mutant])
+    name, *change = MUTANTS[args.mutant]
+    module = elaborate(os.path.abspath(args.rtl), work, "design", DESIGNS[name]["top"])
+    design = View(json.loads(json.dumps(module)), "design", name)
+    mutant = View(module, "mutant", name)
+    mutant.mutate(*change)
     for view in (design, mutant):
         view.gates_to_enables()
         view.cut_srams()
