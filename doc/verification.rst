@@ -324,3 +324,56 @@ clears ``pending_q`` again, so no window after the reset can take the flag.
 The equivalence check of the edited netlist against the patched RTL was the
 test of the priority in release 2.2, and the sign-off's equivalence check of
 each netlist against the RTL is its test from release 3.0.
+
+Three-lane derivative
+---------------------
+
+The derivative ``xsa_l3`` is judged by the same bench and cases.
+``tb/derive_benches.py`` writes its benches into ``tb/xsa_l3/`` from the
+locked ones, marked as generated, with two changes, each of which must match
+exactly once in its source: the module under test becomes ``xsa_l3``, and the
+quarter-rate run spaces its windows by four of the derivative's windows
+(4 x 1,152 cycles) in place of four of the base's (4 x 1,536). The power
+bench is copied with its instance of the function bench checked. ``make
+derived-benches-check`` (in ``make ci``) writes them again and fails on any
+difference from the committed files. The bench's own bound of 1,600 cycles a
+window stays, and the derivative's limits add the goal of 1,216.
+
+=================================  ============================================
+figure (run r20)                   value
+=================================  ============================================
+runs passing on RTL                12 of 12, and on both netlists
+window of 16 queries               1,152 cycles (``FIGURE window_cycles``)
+lines and branches covered         100% (712 lines, 413 branches)
+mutants caught, whole draw         29 of 30, one survivor
+mutants caught, control logic      18 of 20, two survivors
+=================================  ============================================
+
+No stimulus at the pins tells any of the three survivors from the design, so
+they are proved equal at the pins by ``proofs/mutant_proof.py`` on
+``xsa_l3`` (``make -f proofs/Makefile mutant-l3-proofs``), each with a control
+mutant that must end in a counterexample (``mutant-l3-proofs-selftest``):
+
+========  ===================================================  ===========================
+mutant    change                                               outcome
+========  ===================================================  ===========================
+24        ``reset_q`` stuck at 0 in the egress clock gate's    equal at the pins, proved
+          enable                                               with no bound
+94        the next value of lane 2's ``key_last_q`` in the     equal at the pins, proved
+          broadcast stuck at 1, so every key is marked last    with no bound
+105       the reset value of ``swap_q`` inverted, which the    equal at the pins, proved
+          draw reads as one bit for all three lanes            with no bound
+========  ===================================================  ===========================
+
+Mutant 24 still opens the egress gate while the synchronized reset is low,
+so a reset of two cycles or more gets its edge. It loses only the edge right
+after reset ends, when the skid buffer is empty and ``m_axis_tvalid`` low,
+and that edge would write back what is already there; after a reset of one
+cycle it can leave both pointers one entry on, which with an empty buffer
+only renames the entries. Mutant 94 reaches only lane 2's ``row_done``,
+which nothing reads since the normalizer copies on lane 0's, and lane 2's
+held row, which is already set whenever the normalizer copies. Mutant 105
+swaps each lane's shadow query in once after reset, and every pass swaps its
+query in again with its first key before the query is used. The invariants
+of each proof are needed: without them the one-step check finds a possible
+mismatch for all three.

@@ -182,6 +182,24 @@ stage does not give the figure.
      - 0
      - 0
      - 20,155
+   * - r20 xsa_l3, the three-lane derivative: placement
+     - 8d362da
+     - detailed placement
+     - +58.4
+     - 0
+     - -5.1 (ideal clocks)
+     - -
+     - -
+     - 23,059
+   * - r20 xsa_l3, the three-lane derivative: first full pass
+     - 8d362da
+     - GDS, whole sign-off (FAIL: record alone)
+     - +50.2 (900 MHz)
+     - 0
+     - +9.1 (FF)
+     - 108 edges over derated capacity, none over real tracks
+     - 0
+     - 23,329
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -192,5 +210,6 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r13_clock_tree.rst``, ``r14_diagnosis.rst``, ``r15_release_2_0.rst``,
 ``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
 ``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
-(with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``). The sign-off's own figures of r19 for both
+(with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``),
+``r20_derivative_first_pass.rst``. The sign-off's own figures of r19 for both
 grades, and of r17 for both ECO configurations, are in ``signoff.csv``.

@@ -63,3 +63,19 @@ xsa_eco1,setup_slack_ns,0.161914
 xsa_eco1,synth_cells,55616
 xsa_eco1,timed_endpoints,46398
 xsa_eco1,wire_length_um,532268
+xsa_l3,bench_measure_end_ns,15965
+xsa_l3,bench_measure_start_ns,4446
+xsa_l3,bench_window_cycles,1152
+xsa_l3,cell_area_um2,12436.5
+xsa_l3,core_area_um2,41990.4
+xsa_l3,die_area_um2,41990.4
+xsa_l3,excepted_endpoints,388
+xsa_l3,exceptions,10
+xsa_l3,hold_slack_ns,0.009061
+xsa_l3,max_delays_ns,19.111
+xsa_l3,period_ns,1.111
+xsa_l3,power_mw,55.5021
+xsa_l3,setup_slack_ns,0.05018
+xsa_l3,synth_cells,77554
+xsa_l3,timed_endpoints,52344
+xsa_l3,wire_length_um,712052
