@@ -8,8 +8,8 @@ from pathlib import Path
 CHECK = Path(__file__).with_name("views_pins.py")
 
 
-def run_check(lef, lib):
-    result = subprocess.run([sys.executable, str(CHECK), "--lef", str(lef), "--lib", str(lib)],
+def run_check(lef, lib, cell):
+    result = subprocess.run([sys.executable, str(CHECK), "--cell", cell, "--lef", str(lef), "--lib", str(lib)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--lef", required=True, type=Path)
     parser.add_argument("--lib", required=True, type=Path)
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--cell", default="xsa")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -62,7 +63,7 @@ def main():
         if lib is not None:
             lib_copy.write_text(lib)
         unchanged = lef == lef_text and lib == lib_text
-        code, output = run_check(lef_copy, lib_copy)
+        code, output = run_check(lef_copy, lib_copy, args.cell)
         lef_copy.unlink(missing_ok=True)
         lib_copy.unlink(missing_ok=True)
         if code != 0 and expected in output and not unchanged:
