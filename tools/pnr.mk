@@ -228,7 +228,7 @@ check-pins: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/
 	$(PYTHON) checks/views_pins.py --cell $(LEVEL) --lef $(VIEWS_DIR)/$(LEVEL).lef --lib $(VIEWS_DIR)/$(LEVEL)_ss.lib --lib $(VIEWS_DIR)/$(LEVEL)_ff.lib
 
 check-pins-selftest: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib
-	$(PYTHON) checks/test_views_pins.py --lef $(VIEWS_DIR)/$(LEVEL).lef --lib $(VIEWS_DIR)/$(LEVEL)_ss.lib \
+	$(PYTHON) checks/test_views_pins.py --cell $(LEVEL) --lef $(VIEWS_DIR)/$(LEVEL).lef --lib $(VIEWS_DIR)/$(LEVEL)_ss.lib \
 	  --work $(VIEWS_CHECK_DIR)/selftest
 
 # Port figures of the block on its final layout, and of each Liberty view in a top that puts
