@@ -113,6 +113,10 @@ check: check-floorplan check-floorplan-selftest check-spares check-spares-selfte
 doc/images/$(LEVEL)_layout.png: $(call content,$(BUILD)/pnr/$(LEVEL)_final.png)
 	convert $(BUILD)/pnr/$(LEVEL)_final.png -resize 800x -colors 64 $@
 
+# The placed layout, from make picture, reduced the same way for the run records.
+doc/images/$(LEVEL)_placed.png: $(call content,$(BUILD)/pnr/$(LEVEL)_placed.png)
+	convert $(BUILD)/pnr/$(LEVEL)_placed.png -resize 800x -colors 64 $@
+
 # UNIT PICTURE
 # Generated from the placed DEF by flow/unit_picture.py, for the architecture note.
 UNIT_PICTURE_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \

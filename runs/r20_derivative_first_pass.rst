@@ -126,7 +126,12 @@ worst endpoints are the accumulator loops and the products of the lanes::
     u_xsa.gen_lane[1].u_lane.u_accum.product[477]$_DFFE_PP_/D      1057.50  987.65  69.85 (MET)
     u_xsa.gen_lane[1].u_lane.u_score.s1_score[15]$_DFFE_PP_/D      1052.52  982.01  70.52 (MET)
 
-The worst path runs from lane 2's registered rise of the maximum through a
+.. image:: ../doc/images/xsa_l3_placed.png
+   :width: 600
+
+The placed layout (``make LEVEL=xsa_l3 picture doc/images/xsa_l3_placed.png``):
+SRAM rows north and south, the keep-out below the north row, the M7 straps
+drawn. The worst path runs from lane 2's registered rise of the maximum through a
 buffer of fan-out 47 into an accumulator's shift and add, the loop that binds
 in the base too. The units picture
 (``doc/images/xsa_l3_units.png``) shows the three score arrays in the middle
