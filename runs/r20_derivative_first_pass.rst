@@ -197,7 +197,13 @@ with ``--record``, wrote the level's 16 figures and gave::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS xsa_l3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures equal the first run's.
+Its figures equal the first run's. ``make LEVEL=xsa_l3 signoff-level`` at
+d51cdc9, the derivative's part of ``make signoff``, then ran the own checks
+and the power report beside a third whole run, which now compares the
+recorded figures::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS xsa_l3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup at SS is +50.2 ps (value broadcast to a lane 2 product), hold +9.1 ps
 at FF, IR 0.77% on VDD and 0.56% on VSS with each SRAM at 1.5 mW, and the
