@@ -253,8 +253,10 @@ What failed or went unchecked
 
 - ``record`` failed in the first run for want of a row, and passed once
   the second run had written it.
-- ``signoff run --release`` was not run; it belongs to the release in the
-  second part.
+- ``signoff run signoff/xsa_l3.toml --release`` ran once on this build
+  (commit cb8e877) and gave SIGNOFF PASS, 29 passed, nothing unrun. The
+  release itself, from a clean clone with ``make signoff``, belongs to the
+  second part and was not made.
 - The sign-off's DRC judged 89 of the die's 442 windows in one draw; no
   further seeds were run.
 - The sign-off's RTL equivalence rests on random cycles for 1,393 of 38,127
