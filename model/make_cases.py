@@ -882,6 +882,52 @@ def case_reserved_long():
     return s.packets, s.expected
 
 
+def case_long_query():
+    # At one query a window the first beat of a query packet is also its
+    # last. A long query packet flags its own window and no other.
+    s = Faulty(134, 1)
+    s.add(config_packet(1, 0x05C))
+    s.query(0, beats=2)
+    s.query(1)
+    s.levels(0)
+    s.levels(1)
+    s.expect(1)
+    s.expect(0)
+
+    # longer, and followed by a query tag jump over window 3, which the jump
+    # flags, while window 4 stays clean
+    s.query(2, beats=5)
+    s.query(4)
+    s.levels(2)
+    s.levels(3)
+    s.levels(4)
+    s.expect(1)
+    s.expect(1)
+    s.expect(0)
+
+    # two long packets back to back, then a clean window
+    s.query(5, beats=2)
+    s.query(6, beats=3)
+    s.query(7)
+    for w in (5, 6, 7):
+        s.levels(w)
+    s.expect(1)
+    s.expect(1)
+    s.expect(0)
+
+    # at four queries a window
+    s.add(config_packet(4, 0x05C))
+    s.window(8, 4)
+    s.window(9, 4)
+    s.query(8, beats=6)
+    s.query(9)
+    s.levels(8)
+    s.levels(9)
+    s.expect(1, 4)
+    s.expect(0, 4)
+    return s.packets, s.expected
+
+
 def case_reset():
     src = Source(110)
     data_a = [realistic_window(src, 8) for _ in range(5)]
@@ -912,10 +958,11 @@ CASES = [
     ("reserved_kv", case_reserved_kv),
     ("reserved_query", case_reserved_query),
     ("reserved_long", case_reserved_long),
+    ("long_query", case_long_query),
 ]
 
 FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full", "reserved_config",
-          "reserved_kv", "reserved_query", "reserved_long")
+          "reserved_kv", "reserved_query", "reserved_long", "long_query")
 
 REALISTIC = ("sustained", "single", "quarter")
 

@@ -893,7 +893,7 @@ class CaseFileTest(unittest.TestCase):
     NAMES = ["sustained", "single", "quarter", "mixed", "partial", "malformed",
              "lost", "extreme", "interleave", "reset_a", "reset_b", "lead_8", "lead_9",
              "queue_full", "reserved_config", "reserved_kv", "reserved_query",
-             "reserved_long"]
+             "reserved_long", "long_query"]
 
     def test_reproducible_and_committed(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:

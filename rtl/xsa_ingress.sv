@@ -267,7 +267,9 @@ module xsa_ingress (
   logic       query_error;
 
   assign received_count = query_beyond ? config_count_q : index[4:0] + 5'd1;
-  assign query_error = long_q | query_beyond | ~query_final;
+  // long_q describes the packet before until the first beat has been taken,
+  // and at query_count 1 that beat is also the packet's last.
+  assign query_error = (packet_q & long_q) | query_beyond | ~query_final;
 
   always_ff @(posedge gated_clk)
     if (reset_q) begin
