@@ -27,14 +27,14 @@ CHECKS_SIM := poppy sim --threads $(CHECKS_THREADS)
 CHECKS_NETLIST_SIM := poppy sim -nospecify -v $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv
 CHECKS_LAYPNR := laypnr -no_splash -exit -threads $(CHECKS_THREADS)
 
-.PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios \
+.PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios case-runs case-runs-selftest case-gates \
   scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest \
   hold-buffers hold-buffers-selftest
 
-own-checks: scan-shift reset-x slvt clock-skew power-ratios
+own-checks: scan-shift reset-x slvt clock-skew power-ratios case-gates
 
 own-checks-selftest: scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest \
-  power-ratios-selftest
+  power-ratios-selftest case-runs-selftest
 
 # CELL MODELS
 # The kit has models of its RVT cells only. The block uses the LVT and SLVT
@@ -107,6 +107,46 @@ reset-x-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)
 	@grep -q '^m_axis_tvalid unknown' $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset.log
 	@echo "reset-x-selftest: the flop without reset is reported"
 	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_no_valid_reset
+
+# CASES BEYOND THE BENCH'S RUNS
+# The sign-off takes twelve runs of the bench at most, and the bench has twelve. The cases below
+# are played here by the same bench (+test=case, the malformed run's pacing), on the RTL in CI and
+# on the level's netlist at sign-off, one run after the other.
+CHECKS_CASES := long_query
+CHECKS_CASE_FILES := $(foreach name,$(CHECKS_CASES),tests/cases/$(name).in tests/cases/$(name).out)
+CHECKS_CASE_DIR := $(CHECKS_DIR)/cases
+
+case-runs: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb.sv $(CHECKS_CASE_FILES))
+	@mkdir -p $(CHECKS_CASE_DIR)
+	@failed=0; for name in $(CHECKS_CASES); do \
+	  log=$(CHECKS_CASE_DIR)/$${name}_rtl.log; \
+	  $(CHECKS_SIM) --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_RTL) $(BENCH_DIR)/xsa_tb.sv +test=case +case=$$name \
+	    > $$log 2>&1 && grep -q '^BENCH PASS' $$log || failed=1; \
+	  echo "case-runs $(LEVEL) RTL $$name: $$(grep -E '^case |^BENCH' $$log | tail -n 2 | tr '\n' ' ')"; done; \
+	test $$failed -eq 0
+
+# The case must fail on a copy of the RTL whose ingress reads long_q at a packet's first beat.
+case-runs-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb.sv tests/cases/long_query.in \
+  tests/cases/long_query.out checks/undo_long_flag_mask.py)
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	$(PYTHON) checks/undo_long_flag_mask.py --rtl $(CHECKS_RTL) --out $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked
+	! $(CHECKS_SIM) --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked/*.sv $(BENCH_DIR)/xsa_tb.sv \
+	  +test=case +case=long_query > $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log 2>&1
+	@grep '^BENCH FAIL' $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log
+	@grep -q '^BENCH FAIL case: output mismatch at window 1 row 0 beat 0' $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log
+	@echo "case-runs-selftest: long_query fails on the RTL that reads long_q at a first beat"
+	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked
+
+# The netlist starts with every flop at 1, as in the power runs.
+case-gates: $(call content,$(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv $(BENCH_DIR)/xsa_tb.sv \
+  $(CHECKS_CASE_FILES))
+	@mkdir -p $(CHECKS_RUN_DIR)
+	@failed=0; for name in $(CHECKS_CASES); do \
+	  log=$(CHECKS_RUN_DIR)/case_$${name}_netlist.log; \
+	  $(CHECKS_NETLIST_SIM) --threads $(CHECKS_THREADS) -initreg 1 --top xsa_tb $(CHECKS_NETLIST) $(BENCH_DIR)/xsa_tb.sv \
+	    +test=case +case=$$name > $$log 2>&1 && grep -q '^BENCH PASS' $$log || failed=1; \
+	  echo "case-gates $(LEVEL) $(CHECKS_STAGE) netlist $$name: $$(grep -E '^case |^BENCH' $$log | tail -n 2 | tr '\n' ' ')"; \
+	done; test $$failed -eq 0
 
 # SLVT SHARE
 slvt: $(call content,$(CHECKS_NETLIST) checks/slvt_share.py)
