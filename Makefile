@@ -28,7 +28,7 @@ LEVEL_LANES_xsa_l3 := 3
 LEVEL_LANES := $(LEVEL_LANES_$(LEVEL))
 
 .PHONY: all cases model-test derived-benches derived-benches-check bench function early check ci ci-level signoff \
-  signoff-level clean
+  signoff-level clean case-runs-all
 
 all: signoff
 
@@ -132,8 +132,13 @@ signoff/$(LEVEL)_power.toml: $(call content,$(BUILD)/pnr/$(LEVEL)_final.odb chec
 	$(PYTHON) checks/ir_sources.py --def $(BUILD)/pnr/$(LEVEL)_final.def --out $@
 
 # CI
-# Both levels go side by side, each with a log of its own.
-ci: tools-check model-test derived-benches-check
+# The case runs of the two levels go one after the other, then both levels side by side, each
+# with a log of its own.
+case-runs-all:
+	$(MAKE) LEVEL=xsa case-runs case-runs-selftest
+	$(MAKE) LEVEL=xsa_l3 case-runs case-runs-selftest
+
+ci: tools-check model-test derived-benches-check case-runs-all
 	@mkdir -p build/ci
 	$(MAKE) LEVEL=xsa_l3 ci-level > build/ci/xsa_l3.log 2>&1 & derived=$$!; \
 	$(MAKE) LEVEL=xsa ci-level > build/ci/xsa.log 2>&1; base=$$?; \
