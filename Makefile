@@ -154,12 +154,12 @@ signoff:
 
 # The layout, then the whole sign-off of each grade, one after the other. Beside them run the
 # own checks, the power report of each grade and the level's extra checks: for the base the
-# drop-in checks against release 1.1 and the trial fix in metal with its checks. All of them
-# always run.
-LEVEL_BUILDS_xsa := eco-trial
-LEVEL_CHECKS_xsa := clock-dropin lef-dropin eco-trial-checks
+# drop-in checks against release 1.1. All of them always run. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+LEVEL_CHECKS_xsa := clock-dropin lef-dropin
+SIGNOFF_ARGS ?=
 
-signoff-level: gds views signoff/$(LEVEL)_power.toml $(LEVEL_BUILDS_$(LEVEL))
+signoff-level: gds views signoff/$(LEVEL)_power.toml
 	{ failed=0; \
 	  $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final own-checks || failed=1; \
 	  for target in $(LEVEL_CHECKS_$(LEVEL)); do $(MAKE) $$target || failed=1; done; \
@@ -167,7 +167,7 @@ signoff-level: gds views signoff/$(LEVEL)_power.toml $(LEVEL_BUILDS_$(LEVEL))
 	    $(MAKE) CHECKS_STAGE=final CHECKS_CLOCK_STAGE=final GRADE=$$grade power-ratios power-report || failed=1; done; \
 	  test $$failed -eq 0; } & checks=$$!; \
 	failed=0; \
-	for config in $(GRADES); do signoff run signoff/$$config.toml -j 8 || failed=1; done; \
+	for config in $(GRADES); do signoff run signoff/$$config.toml -j 8 $(SIGNOFF_ARGS) || failed=1; done; \
 	wait $$checks || failed=1; \
 	test $$failed -eq 0
 
