@@ -15,6 +15,7 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set register_mean_options {
   {}
   {BUFx24_ASAP7_75t_SL}
+  {BUFx12f_ASAP7_75t_SL}
 }
 set register_mean_target_ss 268.0
 set register_mean_target_ff 178.5
