@@ -12,6 +12,27 @@ SIDE_OF_PORT = [("s_axis_*", "west"), ("m_axis_*", "east"),
                 ("clk", "south"), ("rst_n", "south"), ("scan_*", "south")]
 LEGAL_ORIENTS = {"N", "FN"}
 
+# SPECIFICATION
+# The targets are typed here, not read from the flow's settings, which are held to them
+# (architecture note, sections Floorplan and Utilization).
+SPEC_ASPECT_RATIO = 1.6
+SPEC_KEEPOUT_SIZE = 20.0
+SPEC_KEEPOUT_X_SHARE = 0.35
+SPEC_KEEPOUT_Y_SHARE = 0.60
+SPEC_START_UTILIZATION = 0.53
+SPEC_SETTINGS = {"aspect_ratio": SPEC_ASPECT_RATIO, "keepout_size": SPEC_KEEPOUT_SIZE,
+                 "keepout_x_share": SPEC_KEEPOUT_X_SHARE, "keepout_y_share": SPEC_KEEPOUT_Y_SHARE,
+                 "start_utilization": SPEC_START_UTILIZATION}
+# The outline's height is rounded up to whole steps of eight rows (0.27 um) and M4 tracks
+# (0.048 um), and the width is 1.6 times the height.
+OUTLINE_STEP = 2.16
+# Cells that the flow adds to the synthesized netlist, in points of the die area: scan
+# flip-flops, taps, spares and the placer's buffers up to placement; the clock tree, hold
+# and port buffers after it.
+PLACED_ALLOWANCE = 0.040
+TREE_ALLOWANCE = 0.015
+TREE_STAGES = ("cts", "global_route", "routed", "eco", "final")
+
 
 # SETTINGS
 def read_settings(path):
@@ -427,14 +448,26 @@ def read_chains(path):
     return chains
 
 
+# The synthesis report's line "standard cells N, area A um2".
+def synthesized_area(path):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^standard cells \d+, area ([0-9.]+) um2", line)
+        if match:
+            return float(match.group(1))
+    raise ValueError(f"{path} has no line 'standard cells N, area A um2'")
+
+
 # CHECKS
 def check(args):
     faults, notes = [], []
     settings = read_settings(args.settings)
+    for name, target in SPEC_SETTINGS.items():
+        if abs(number(settings, name) - target) > 1e-9:
+            faults.append(f"setting {name} {settings[name]} is not the specification's {target}")
     platform = Path(settings.get("platform_dir", "/opt/orfs/flow/platforms/asap7"))
     lef = read_lef(sorted((platform / "lef").glob("*.lef")))
     sizes = lef["sizes"]
-    size = number(settings, "keepout_size")
+    size = SPEC_KEEPOUT_SIZE
     access_size = number(settings, "access_size")
     low_layers = settings.get("keepout_layers", ["M1", "M2", "M3", "M4"])
     high_layers = settings.get("access_layers", ["M5", "M6", "M7"])
@@ -446,8 +479,8 @@ def check(args):
 
     # The access window is centred on the keep-out and open on the layers above it.
     def areas_of(die):
-        centre_x = die[0] + number(settings, "keepout_x_share") * (die[2] - die[0])
-        centre_y = die[1] + number(settings, "keepout_y_share") * (die[3] - die[1])
+        centre_x = die[0] + SPEC_KEEPOUT_X_SHARE * (die[2] - die[0])
+        centre_y = die[1] + SPEC_KEEPOUT_Y_SHARE * (die[3] - die[1])
         keepout = (on_grid(centre_x - size / 2), on_grid(centre_y - size / 2),
                    on_grid(centre_x + size / 2), on_grid(centre_y + size / 2))
         middle_x, middle_y = (keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2
@@ -471,8 +504,11 @@ def check(args):
     # Outline and utilization
     ratio = die_width / die_height
     notes.append(f"die {die_width:.3f} x {die_height:.3f} um, ratio {ratio:.3f}")
-    if abs(ratio - number(settings, "aspect_ratio")) > 0.01 * number(settings, "aspect_ratio"):
-        faults.append(f"outline ratio {ratio:.3f}, target {settings['aspect_ratio']}")
+    if abs(ratio - SPEC_ASPECT_RATIO) > 1e-3:
+        faults.append(f"outline ratio {ratio:.4f}, specification {SPEC_ASPECT_RATIO}")
+    steps = die_height / OUTLINE_STEP
+    if abs(steps - round(steps)) > 1e-6:
+        faults.append(f"die height {die_height:.3f} um is no whole number of {OUTLINE_STEP} um steps")
     unplaced = [c[0] for c in components if c[2] is None]
     if unplaced:
         faults.append(f"{len(unplaced)} components are unplaced, such as {unplaced[0]}")
@@ -482,10 +518,22 @@ def check(args):
     utilization = used / (die_width * die_height)
     notes.append(f"utilization {100 * utilization:.1f}% ({used:.0f} of {die_width * die_height:.0f} um2, "
                  f"without {sum(1 for c in placed if c[1] in fillers)} fill cells)")
-    low = number(settings, "start_utilization") - 0.02
-    high = number(settings, "max_utilization") / 100
+    # Rounding the height up by less than one step leaves the starting utilization between
+    # 53% times the square of (height - step) / height and 53%.
+    low = SPEC_START_UTILIZATION * ((die_height - OUTLINE_STEP) / die_height) ** 2
+    master = settings.get("sram_master", "fakeram7_64x256")
+    sram_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in placed if c[1] == master)
+    start = (synthesized_area(args.synth_units) + sram_area) / (die_width * die_height)
+    notes.append(f"starting utilization {100 * start:.2f}% (synthesized cells and SRAMs), "
+                 f"window {100 * low:.2f}% to {100 * SPEC_START_UTILIZATION:.2f}%")
+    if not low <= start <= SPEC_START_UTILIZATION:
+        faults.append(f"starting utilization {100 * start:.2f}% is outside {100 * low:.2f}% to "
+                      f"{100 * SPEC_START_UTILIZATION:.2f}%")
+    high = SPEC_START_UTILIZATION + PLACED_ALLOWANCE + (TREE_ALLOWANCE if args.stage in TREE_STAGES else 0.0)
+    notes.append(f"{args.stage} utilization window {100 * low:.2f}% to {100 * high:.2f}%")
     if not low <= utilization <= high:
-        faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
+        faults.append(f"utilization {100 * utilization:.1f}% at the {args.stage} stage is outside "
+                      f"{100 * low:.2f}% to {100 * high:.2f}%")
 
     # Keep-out and access window
     area = areas_of(die)
@@ -525,7 +573,6 @@ def check(args):
                      if closest else ""))
 
     # Macros
-    master = settings.get("sram_master", "fakeram7_64x256")
     macros = [c for c in placed if c[1] == master]
     expected = len(settings.get("sram_names", [])) or 7
     if len(macros) != expected:
@@ -629,6 +676,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", default="signoff/xsa.limits.toml")
+    parser.add_argument("--synth-units", required=True, help="synthesis unit table with the standard-cell area")
+    parser.add_argument("--stage", default="placed", help="the layout stage of the DEF")
     args = parser.parse_args()
     try:
         faults, notes = check(args)

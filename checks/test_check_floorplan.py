@@ -8,9 +8,16 @@ from pathlib import Path
 CHECK = Path(__file__).with_name("check_floorplan.py")
 
 
-def run_check(def_file, chains, settings):
+# The specification's keep-out, typed here as in the check and not read from the settings.
+KEEPOUT_SIZE = 20.0
+KEEPOUT_X_SHARE = 0.35
+KEEPOUT_Y_SHARE = 0.60
+
+
+def run_check(def_file, chains, settings, units):
     result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--chains", str(chains),
-                             "--settings", str(settings)], capture_output=True, text=True)
+                             "--settings", str(settings), "--synth-units", str(units)],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -21,9 +28,7 @@ def units_of(text):
 def keepout_centre(text, settings_text):
     numbers = [int(n) for n in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ")
                .replace(")", " ").split()]
-    share_x = float(re.search(r"^set keepout_x_share (\S+)", settings_text, re.M).group(1))
-    share_y = float(re.search(r"^set keepout_y_share (\S+)", settings_text, re.M).group(1))
-    return round(max(numbers[0::2]) * share_x), round(max(numbers[1::2]) * share_y)
+    return round(max(numbers[0::2]) * KEEPOUT_X_SHARE), round(max(numbers[1::2]) * KEEPOUT_Y_SHARE)
 
 
 # BAD INPUTS
@@ -59,8 +64,7 @@ def rail_in_keepout(text, settings_text, chains_text):
 # M4 but under its wide-metal spacing. The M3 pads keep their margin.
 def via_stack_at_edge(text, settings_text, chains_text):
     x, y = keepout_centre(text, settings_text)
-    size = float(re.search(r"^set keepout_size (\S+)", settings_text, re.M).group(1))
-    edge = y - round(size * units_of(text) / 2)
+    edge = y - round(KEEPOUT_SIZE * units_of(text) / 2)
     point = f"( {x} {edge - 60} )"
     vias = " NEW ".join(f"M{layer} 0 + SHAPE STRIPE {point} VIA{layer}{layer + 1}" for layer in (2, 3, 4))
     wire = f"- VSS ( * VSS ) + USE GROUND + ROUTED {vias} ;\n"
@@ -107,6 +111,26 @@ def layers_too_high(text, settings_text, chains_text):
     return text, re.sub(r"^set signal_layers \S+", "set signal_layers M2-M8", settings_text, flags=re.M), chains_text
 
 
+# Each of the floorplan's settings moved off the specification.
+def setting_moved(name, value):
+    def move(text, settings_text, chains_text):
+        return text, re.sub(rf"^set {name} \S+", f"set {name} {value}", settings_text, flags=re.M), chains_text
+    move.__name__ = f"{name}_{value}"
+    return move
+
+
+# Cells enough to lift the placed utilization to about 75%, in the die's north-east corner.
+def utilization_75(text, settings_text, chains_text):
+    numbers = [int(n) for n in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ")
+               .replace(")", " ").split()]
+    x, y = max(numbers[0::2]) - 5000, max(numbers[1::2]) - 5000
+    area_um2 = (max(numbers[0::2]) / 1000) * (max(numbers[1::2]) / 1000)
+    count = int(0.2 * area_um2 / (1.35 * 0.27))
+    extra = "".join(f"- utilization_probe_{i} SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;\n" for i in range(count))
+    start = re.search(r"^COMPONENTS \d+ ;\n", text, re.M).end()
+    return text[:start] + extra + text[start:], settings_text, chains_text
+
+
 CASES = [
     (cell_in_keepout, "cells overlap the keep-out"),
     (pin_on_wrong_side, "pin s_axis_tdata[0] is on the east edge"),
@@ -118,6 +142,19 @@ CASES = [
     (chain_ends_on_sync, "ends on the synchronizer flop"),
     (flop_left_out, "scan flops are in no chain"),
     (layers_too_high, "signal_layers M2-M8 go above M7"),
+    (setting_moved("keepout_x_share", "0.40"), "setting keepout_x_share 0.40 is not the specification's 0.35"),
+    (setting_moved("keepout_y_share", "0.55"), "setting keepout_y_share 0.55 is not the specification's 0.6"),
+    (setting_moved("keepout_size", "18.0"), "setting keepout_size 18.0 is not the specification's 20.0"),
+    (setting_moved("aspect_ratio", "1.5"), "setting aspect_ratio 1.5 is not the specification's 1.6"),
+    (setting_moved("start_utilization", "0.60"), "setting start_utilization 0.60 is not the specification's 0.53"),
+    (utilization_75, "at the placed stage is outside"),
+]
+
+# A synthesized netlist 5% larger than the one laid out starts above 53%.
+UNITS_CASES = [
+    (lambda units: re.sub(r"^(standard cells \d+, area )([0-9.]+)",
+                          lambda m: m.group(1) + f"{float(m.group(2)) * 1.05:.1f}", units, flags=re.M),
+     "larger_netlist", "starting utilization"),
 ]
 
 
@@ -126,12 +163,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--synth-units", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    code, output = run_check(args.def_file, args.chains, args.settings)
+    code, output = run_check(args.def_file, args.chains, args.settings, args.synth_units)
     if code != 0:
         print(output)
         print("selftest: FAIL, the check does not pass the placed layout, so bad inputs prove nothing")
@@ -152,14 +190,31 @@ def main():
             work / f"{make_bad.__name__}.settings.tcl"
         for path, content in zip(paths, (bad_def, bad_chains, bad_settings)):
             path.write_text(content)
-        code, output = run_check(*paths)
+        code, output = run_check(*paths, args.synth_units)
         if code != 0 and expected in output:
             print(f"selftest: {make_bad.__name__} is refused ({expected})")
         else:
             print(output)
             print(f"selftest: FAIL {make_bad.__name__} exit {code}, wanted a fault with '{expected}'")
             failures += 1
-    print(f"selftest: {'FAIL' if failures else 'PASS'} ({len(CASES) - failures} of {len(CASES)} bad inputs refused)")
+    units_text = Path(args.synth_units).read_text()
+    for make_bad, name, expected in UNITS_CASES:
+        bad_units = make_bad(units_text)
+        if bad_units == units_text:
+            print(f"selftest: FAIL {name} changed nothing")
+            failures += 1
+            continue
+        path = work / f"{name}.units.txt"
+        path.write_text(bad_units)
+        code, output = run_check(args.def_file, args.chains, args.settings, path)
+        if code != 0 and f"FAIL {expected}" in output:
+            print(f"selftest: {name} is refused ({expected})")
+        else:
+            print(output)
+            print(f"selftest: FAIL {name} exit {code}, wanted a fault with '{expected}'")
+            failures += 1
+    total = len(CASES) + len(UNITS_CASES)
+    print(f"selftest: {'FAIL' if failures else 'PASS'} ({total - failures} of {total} bad inputs refused)")
     return 1 if failures else 0
 
 
