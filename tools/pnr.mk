@@ -157,13 +157,18 @@ picture-final: $(PNR_DIR)/$(LEVEL)_final.png
 
 FLOORPLAN_CHECK_STAGE ?= placed
 
-check-floorplan: $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def
-	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def \
-	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl
+# The starting utilization is that of the synthesized cells and the SRAMs.
+FLOORPLAN_SYNTH_UNITS := $(BUILD)/synth/units.txt
 
-check-floorplan-selftest: $(PNR_DIR)/$(LEVEL)_placed.def
+check-floorplan: $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def $(SYNTH_NETLIST)
+	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/$(LEVEL)_$(FLOORPLAN_CHECK_STAGE).def \
+	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl \
+	  --synth-units $(FLOORPLAN_SYNTH_UNITS) --stage $(FLOORPLAN_CHECK_STAGE)
+
+check-floorplan-selftest: $(PNR_DIR)/$(LEVEL)_placed.def $(SYNTH_NETLIST)
 	$(PYTHON) checks/test_check_floorplan.py --def $(PNR_DIR)/$(LEVEL)_placed.def \
-	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl --work $(PNR_SELFTEST_DIR)
+	  --chains $(PNR_DIR)/$(LEVEL)_scan_chains.txt --settings flow/settings.tcl \
+	  --synth-units $(FLOORPLAN_SYNTH_UNITS) --work $(PNR_SELFTEST_DIR)
 
 # SPARE CELLS
 # The spare flip-flops' clock pins sit on clk from the floorplan on, and on a buffer of the
