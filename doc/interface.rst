@@ -35,7 +35,8 @@ port                    dir  width  edge   description
 ======================  ===  =====  =====  =============================================
 
 A beat is transferred at a rising edge of ``clk`` at which both valid and ready
-are high. Both streams follow AXI4-Stream: once valid is high, the data,
+are high. Both streams follow AXI4-Stream, except that they enter reset three
+edges after ``rst_n`` falls (see Reset): once valid is high, the data,
 user and last signals hold until the beat is taken, and valid does not fall
 before then. Ready may change at any edge. In functional operation ``scan_en``
 is held at 0 and ``scan_in`` is ignored.
@@ -82,7 +83,8 @@ others                                     ignored
 =========  ===============  =============  =========================================
 
 The configuration applies to every query packet that starts after it, until the
-next configuration or a reset. The reset value of ``score_scale`` is
+next configuration or a reset. A window queued without queries takes the
+configuration in force when it is queued. The reset value of ``score_scale`` is
 log2(e)/sqrt(16) rounded to 8 fraction bits, which turns the dot product into a
 base-2 exponent for head dimension 16.
 
@@ -190,7 +192,11 @@ fall of ready never loses a beat.
 - A lane's load from the query ring and a query write can meet on the ring's
   single port. The load goes first and the write waits one cycle in its own
   register. Neither is lost, and the order of queries is kept.
+- A packet that queues a window without queries waits for a free entry of
+  the window queue.
 - While reset is in effect.
+
+Apart from the ring port, each case holds the first beat of a packet.
 
 ``m_axis_tready`` low stalls the egress at the beat on the pins. The
 normalizer stops when its result buffer cannot drain, and the lanes then stop
@@ -234,7 +240,8 @@ query packet, d from 8 to 15                   stale or duplicate: dropped up to
 query packet with open windows up to t-6       each open window up to t-6 is closed in tag order with  the windows closed
                                                its missing levels all zero, before the packet waits
                                                for a queue entry or ring room, then the rows above
-                                               apply
+                                               apply. A jump of 6 or 7 closes in the same way the
+                                               windows up to t-6 that it queues.
 query packet shorter than ``query_count``      the missing queries are zero                            that window
 query packet longer than ``query_count``       beats after ``query_count`` are dropped                 that window
 key-value packet, t - e from 8 to 15           stale or duplicate: dropped up to tlast                 window e
@@ -253,9 +260,9 @@ reserved type, one beat                        dropped                          
 
 A packet that closes earlier windows waits with ready low for each swap, as a
 new window's key-value packet does. None of these cases can hang the block.
-Every window that has any packet is closed at the latest when a packet of a
-later window arrives, and a query packet closes the windows six or more behind
-it, so the window queue and the query ring always drain.
+Every window that has any packet is closed at the latest when a key-value
+packet of a later window, or a query packet six or more windows later,
+arrives, so the window queue and the query ring always drain.
 
 At most eight windows are open at any time. After a query packet of window t
 only windows t-5 to t can be open, and a key-value packet of window t closes
@@ -285,11 +292,15 @@ The rule leaves two gaps:
   the old configuration as well and leave clean until the next configuration
   packet, so the sender should resend the configuration after a flagged
   window.
-- A configuration word that one bit error turns into type 2 or 4 is taken as
-  a stale or current key-value packet, depending on its tag, and its scale
-  change is lost. The key-value rules may flag a window near it, often one
-  whose data is correct, but the windows after that are computed with the old
-  scale and leave clean.
+- A configuration word that one bit error turns into type 1, 2 or 4 is taken
+  as another packet, and its change is lost. As type 2 or 4 it is a stale or
+  current key-value packet, depending on its tag. The key-value rules may flag
+  a window near it, often one whose data is correct, but the windows after
+  that are computed with the old scale and leave clean. As type 1 it is a
+  query packet of one beat, which by its tag is stale (and flags the next
+  query window), a jump, or the query packet of window q. At ``query_count``
+  1 window q then leaves clean with the configuration word as its query, and
+  the real query packet of window q arrives stale and flags the next window.
 
 Reset
 -----
@@ -326,6 +337,10 @@ With two lanes, a window of 16 queries takes 8 passes of 192 cycles. When the
 sender keeps the queues ahead and the egress never stalls, windows complete
 every 1,536 cycles, and at most every 1,600 cycles. The ingress needs 400
 beats a window, so it is far from its limit.
+
+On an idle block with the egress ready, the first beat of a window leaves at
+most 240 cycles after the window's last ingress beat, and its last beat at
+most 192 cycles for each further pass plus 40 cycles after that.
 
 Scan
 ----
