@@ -296,7 +296,7 @@ on a synchronizer's first stage.
 Clock tree
 ----------
 
-The tree builder clocks the 9,922 registers and the 1,445 clock gates from
+The tree builder clocks the 9,194 registers and the 105 clock gates from
 ``clk``. The unit and lane gates sit one buffer below the root, each gated net
 gets a tree of its own down to the inferred gates and the registers, and the
 builder balances the gated branches against each other and against the free
@@ -357,11 +357,15 @@ flip-flops are sinks spread over the whole core, and the power-priced netlist
 has 98 clock gates with a tree behind each. On the layouts of run r19 the tree
 as built landed from 9 ps early to 20 ps late from an ideal edge. The tree
 stage therefore tries chains of buffers between the clock pin and the root
-(none, or one BUFx24 at the pin) and keeps the one whose mean, read at the
-tree stage, lies nearest its targets. The chain stands at the pin, so the
-``clk`` net keeps two buffer inputs of the same sizes as before (the chain's
-BUFx24 in place of the root, and the SRAM tap), and the driver's share stays
-within 3 ps of release 1.1's. The targets (268.0 ps at SS and 178.5 ps at FF
+(none, one BUFx24 or one BUFx12f at the pin, all SLVT) and keeps the one whose
+mean, read at the tree stage, lies nearest its targets. The chain stands at
+the pin, so the ``clk`` net keeps two buffer inputs (the chain's buffer in
+place of the root, and the SRAM tap). On the release 3.1 layout (run r21) the
+tree as built came out 15 ps early at SS and the BUFx24 chain 9 ps late; the
+BUFx12f chain lies between them and is kept. Its input is smaller than the
+BUFx24's, so the driver's share is 21.6 ps at SS and 10.5 ps at FF against
+release 1.1's 25.7 and 12.0 ps, and both frames stay within 5 ps of release
+1.1. The targets (268.0 ps at SS and 178.5 ps at FF
 late, with the driver, at the tree stage) were read from a layout with the
 chain whose final means matched release 1.1. The tree's buffers are BUFx16f,
 which keeps the tree as built early enough for the chain; with BUFx12 it came
@@ -501,6 +505,44 @@ The plan put lane 0 north of lane 1. The placer split the lanes by stage
 instead, so that a lane's score array and its accumulators lie apart, joined
 by the small softmax stage. Both lanes read the same broadcast key and feed the
 one normalizer, and nothing in the netlist pulls a lane's stages to one side.
+
+Utilization
+-----------
+
+The floorplan check (``checks/check_floorplan.py``, ``make check-floorplan``)
+types the specification's figures: a 1.6:1 outline, the 20 x 20 um keep-out
+centred at 35% of the width and 60% of the height, and 53% starting
+utilization. It places the keep-out from them, and the flow's settings
+``aspect_ratio``, ``keepout_size``, ``keepout_x_share``, ``keepout_y_share``
+and ``start_utilization`` must equal them.
+
+The starting utilization is the synthesized standard-cell area (the synthesis
+unit table) and the seven SRAMs over the die. The outline's height is rounded
+up to whole steps of 2.16 um, so the die is at most one step taller than the
+exact outline, and the starting utilization lies between 53% times
+((H - 2.16) / H) squared and 53%, where H is the die height: 51.47% to 53.00%
+for the base (H = 149.040 um) and 51.60% to 53.00% for the derivative
+(H = 162.000 um).
+
+The layout holds cells that the synthesized netlist has not. The check allows
+the utilization of every placed cell but fill, SRAMs included, from the lower
+bound above up to 53% plus the flow's additions below, in points of the die
+area (measured figures of run r21). A scan flip-flop takes 0.073 um2 more
+than the flip-flop that it replaces (SDFHx1 0.3645 um2, DFFHQNx1 0.2916 um2).
+
+===============================================  =======  ==========  =========
+addition                                         base     derivative  allowed
+===============================================  =======  ==========  =========
+scan flip-flops, +0.073 um2 a register           1.89     2.10        2.2
+tap cells by the tap rule                        0.30     0.30        0.3
+spare cells (at most 2% of the standard cells)   0.23     0.26        0.5
+buffers of placement                             0.55     0.76        1.0
+**up to placement: at most 57.0%**               55.8%    55.1%
+clock tree                                       0.38     0.43        0.6
+hold buffers (at most 2,600, 0.079 um2 each)     0.33     0.43        0.8
+port buffers                                     0.03     0.03        0.1
+**from the clock tree on: at most 58.5%**        56.7%    56.1%
+===============================================  =======  ==========  =========
 
 Keep-out edge and access window
 -------------------------------
@@ -803,11 +845,11 @@ margin (D48). The stage:
   and SPEF in a build folder of its own, from which the GDS, the views and
   the clock drop-in check are made by the main layout's scripts.
 
-A spare flip-flop can serve only a fix that joins its clock pin to a leaf of
-the tree, which rewires a clock net and is refused by the stage. The spares
-therefore serve fixes in combinational logic. A fix that needs a register
-would take the clock check of this stage and the tree's skew and hold figures
-anew.
+In release 2.1 a spare flip-flop's clock pin was tied low, so it could serve
+only a fix that joined that pin to a leaf of the tree, which rewires a clock
+net and is refused by the stage, and the spares of release 2.1 served fixes in
+combinational logic alone. From release 3.0 the spare flip-flops are clocked
+by the tree, and a fix uses one by rewiring its D and Q.
 
 Release 4.0: the three-lane derivative
 --------------------------------------
@@ -895,8 +937,8 @@ window. The M5 and M7 straps keep the base's offsets and clear the window by
 pins stay east of the south SRAM row with ``clk`` in the middle of the group.
 
 The spare grid, kinds, reach and share are the base's: 68 clusters of 15
-cells, 0.94% of the standard-cell area, every register within 19.1 um of a
-complete cluster, and each spare flip-flop clocked by the tree. The eight scan
+cells, 0.90% of the standard-cell area, every register within 19.2 um of a
+complete cluster, and each spare flip-flop clocked by the tree (run r21). The eight scan
 chains hold 1,509 or 1,510 flip-flops each.
 
 The three lanes place by stage as in the base: the score arrays in the

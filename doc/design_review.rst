@@ -502,13 +502,15 @@ derivative ``xsa_l3`` with the two-lane RTL that it reuses.
      - ``make clock-dropin`` of release 2.1, run r16
    * - D52
      - A configuration packet carries no tag, so one whose type bits arrive
-       as a reserved code (5 to 7) is dropped and flags no window. A lost
-       change of ``score_scale`` alone leaves every later window computed
-       with the old scale and clean.
+       as a reserved code (5 to 7) is dropped and flags no window. Type 0
+       lies two or three bits from every reserved code, so such a word has
+       taken two bit errors. A lost change of ``score_scale`` alone leaves
+       every later window computed with the old scale and clean.
      - serious
      - Release 2.2: a reserved packet of one beat, the length of a
        configuration packet, flags the next query window, as an ignored
-       configuration word does. Made in metal alone on release 2.1.
+       configuration word does; the windows after it still leave clean until
+       the next configuration packet. Made in metal alone on release 2.1.
      - ECO bench case ``reserved_config``, sign-off of ``xsa_eco1`` and
        ``xsa_1ghz_eco1``, run r17
    * - D53

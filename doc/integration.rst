@@ -114,21 +114,21 @@ figure of each group, in ps from the rising edge at the pin:
 ============================  ===============  ===============
 figure                        SS               FF
 ============================  ===============  ===============
-``s_axis_tdata`` setup        -2.3             -22.2
-``s_axis_tdata`` hold         149.3            103.5
-``s_axis_tvalid`` setup       127.2            51.8
-``m_axis_tready`` setup       50.4             -3.5
-``m_axis_tready`` hold        128.3            105.8
-``m_axis_tdata`` out, late    396.3            234.4
-``m_axis_tdata`` out, early   308.0            190.3
-``s_axis_tready`` out, late   542.2            310.8
-``scan_out`` out, late        468.1            298.0
-``scan_in`` hold              149.6            107.8
+``s_axis_tdata`` setup        15.2             -20.1
+``s_axis_tdata`` hold         142.7            109.2
+``s_axis_tvalid`` setup       120.0            36.0
+``m_axis_tready`` setup       73.4             11.1
+``m_axis_tready`` hold        120.5            103.3
+``m_axis_tdata`` out, late    396.4            244.1
+``m_axis_tdata`` out, early   312.1            200.1
+``s_axis_tready`` out, late   532.8            316.6
+``scan_out`` out, late        484.6            304.4
+``scan_in`` hold              137.1            108.4
 ============================  ===============  ===============
 
-``s_axis_tready`` leaves about 170 ps later at SS than in release 1.1, through
+``s_axis_tready`` leaves about 160 ps later at SS than in release 1.1, through
 small inverters that repair placed after its flip-flop. Its port budget is
-still met at both grades by the sign-off's timing (run r16).
+still met at both grades by the sign-off's timing.
 
 Each view was read in a fresh timing session with the hand-off SDC and a top
 that puts the macro between registers, and every port figure (872 at each
@@ -140,32 +140,33 @@ the macro's registers. The chip balances its clock to the mean from an ideal
 edge at the macro's ``clk`` pin, which the Liberty views and the hand-off SDCs
 carry, and its own timing adds the delay of its driver into that pin. The
 block's own reports (``make clock-skew``) count instead the BUFx4 that the
-block's constraints put on ``clk``, 25.7 ps more at SS and 12.1 ps at FF.
+block's constraints put on ``clk``, 21.6 ps more at SS and 10.5 ps at FF.
 
 =========================  ==================  ==================  ==================
-mean register clock        release 1.1         release 2.0         release 2.1
+mean register clock        release 1.1         release 3.0         release 3.1
 =========================  ==================  ==================  ==================
-SS, ideal edge, late       239.1 ps            241.2 ps            242.3 ps
-SS, ideal edge, early      203.1 ps            205.3 ps            206.4 ps
-FF, ideal edge, late       160.2 ps            158.4 ps            158.9 ps
-FF, ideal edge, early      137.0 ps            136.2 ps            136.6 ps
-SS, with the BUFx4         264.9 ps            266.9 ps            267.4 ps
-FF, with the BUFx4         172.2 ps            170.5 ps            170.7 ps
+SS, ideal edge, late       239.1 ps            240.2 ps            240.7 ps
+SS, ideal edge, early      203.1 ps            204.0 ps            204.8 ps
+FF, ideal edge, late       160.2 ps            163.8 ps            164.9 ps
+FF, ideal edge, early      137.0 ps            139.7 ps            140.8 ps
+SS, with the BUFx4         264.9 ps            263.3 ps            262.3 ps
+FF, with the BUFx4         172.2 ps            174.8 ps            175.4 ps
 =========================  ==================  ==================  ==================
 
-A chip balanced to release 1.1 needs no change: every mean of release 2.1
-lies within 3.3 ps of it (``make clock-dropin``). The ``clk`` pin still drives the same two
-cells (the tree's BUFx24 root and the SRAM branch's tap), so its load is
-unchanged too. On the final layout with its extracted parasitics (``make
-clock-skew``):
+A chip balanced to release 1.1 needs no change: every mean of release 3.1
+lies within 4.7 ps of it (``make clock-dropin``). The ``clk`` pin drives two
+cells, a BUFx12f at the pin, which drives the wire to the tree's root, and the
+SRAM branch's tap; the BUFx12f's input is smaller than release 1.1's BUFx24
+root, so the driver's share is 4.1 ps less at SS. On the final layout with
+its extracted parasitics (``make clock-skew``):
 
 =======================  ===========  ===========
 clock at the registers   SS           FF
 =======================  ===========  ===========
-mean, with the BUFx4     267.4 ps     170.7 ps
-port registers, mean     265.7 ps     169.8 ps
-spread, all registers    22.1 ps      20.2 ps
-spread, port registers   14.0 ps      5.9 ps
+mean, with the BUFx4     262.3 ps     175.4 ps
+port registers, mean     264.3 ps     178.4 ps
+spread, all registers    33.0 ps      27.3 ps
+spread, port registers   20.8 ps      15.8 ps
 =======================  ===========  ===========
 
 Both stream ports are register slices, so no path runs through the macro from one
@@ -209,17 +210,17 @@ reference register.
 =========================  ===========  ===========
 mean register clock        SS           FF
 =========================  ===========  ===========
-late                       242.3 ps     158.9 ps
-early                      206.4 ps     136.6 ps
-ingress input ``-max``     687.3 ps     603.9 ps
-egress output ``-max``     348.6 ps     418.4 ps
+late                       240.7 ps     164.9 ps
+early                      204.8 ps     140.8 ps
+ingress input ``-max``     685.7 ps     609.9 ps
+egress output ``-max``     350.2 ps     414.2 ps
 =========================  ===========  ===========
 
-The means are taken over the 9,922 registers (the SRAMs left out) on the final
+The means are taken over the 9,194 registers (the SRAMs left out) on the final
 layout with its extracted parasitics, one corner a session, from an ideal edge
 at ``clk`` as the Liberty views are written. The clock-skew figures above
 include the BUFx4 that the block's own constraints put on ``clk``, which adds
-25.7 ps at SS and 12.1 ps at FF. A single late figure for all four delays would
+21.6 ps at SS and 10.5 ps at FF. A single late figure for all four delays would
 leave input hold and output setup 35.9 ps optimistic at SS.
 
 ``make check-handoff-sdc`` reads each file in a fresh session on a top that
@@ -234,14 +235,14 @@ which no register outside the macro can have.
 ======  ======  =====  =======  ==============================================
 grade   corner  ports  figures  largest difference (hand-off less block)
 ======  ======  =====  =======  ==============================================
-900     SS      223    856      -2.43 ps, ``m_axis_tvalid`` hold
-900     FF      223    856      -1.60 ps, ``m_axis_tvalid`` hold
-1 GHz   SS      223    856      -2.43 ps, ``m_axis_tvalid`` hold
-1 GHz   FF      223    856      -1.60 ps, ``m_axis_tvalid`` hold
+900     SS      223    856      -4.02 ps, ``m_axis_tready`` setup
+900     FF      223    856      -0.85 ps, ``m_axis_tready`` setup
+1 GHz   SS      223    856      -4.02 ps, ``m_axis_tready`` setup
+1 GHz   FF      223    856      -0.85 ps, ``m_axis_tready`` setup
 ======  ======  =====  =======  ==============================================
 
 Every figure agreed within 5 ps. At FF the chip keeps at least 18.0 ps of
-hold on ``s_axis_tdata``, 16.8 ps on ``m_axis_tready`` and 15.5 ps on
+hold on ``s_axis_tdata``, 23.4 ps on ``m_axis_tready`` and 19.0 ps on
 ``scan_in`` with launch registers at the mean clock and no wire, because the
 layout repairs the data inputs' hold 10 ps beyond the block's own bound. The setup of ``rst_n`` is not compared, for the reason given above
 for the Liberty views. The self-test refuses the FF file on the SS view (856 of
@@ -278,14 +279,15 @@ Every functional flip-flop is a scan flip-flop on one of eight chains from
 the tree but are in no chain. With ``scan_en`` high every clock gate is open, and each
 chain shifts by one stage at each rising edge of ``clk``, at up to 100 MHz.
 ``scan_en`` must be low in functional operation. The shift mode is timed by
-the sign-off at SS with +642.9 ps of setup slack at 100 MHz (run r16).
+the sign-off at SS with +645.8 ps of setup slack in the 1 GHz grade's run
+and +756.8 ps in the 900 MHz grade's.
 
 ========  ======  ========================================
 chains    length  ``scan_out`` after ``length`` shifts
 ========  ======  ========================================
-0, 1, 2,  1,240   the first bit shifted in, true
+0, 1, 2,  1,149   the first bit shifted in, inverted
 4, 5, 6
-3, 7      1,241   the first bit shifted in, inverted
+3, 7      1,150   the first bit shifted in, true
 ========  ======  ========================================
 
 The library's scan flip-flop has only an inverted output, and the chains are
@@ -328,12 +330,12 @@ for its own corners.
 run           grade  standard cells   of which clock  SRAMs         share of sustained
                                                       (estimate)    (standard cells)
 ============  =====  ===============  ==============  ============  ==================
-sustained     900    25.55 mW         4.44 mW         18.08 mW      100%
-quarter rate  900    7.06 mW          1.60 mW         17.91 mW      27.6% (limit 40%)
-idle          900    0.86 mW          0.68 mW         17.85 mW      3.4% (limit 15%)
-sustained     1 GHz  28.37 mW         4.93 mW         19.99 mW      100%
-quarter rate  1 GHz  7.83 mW          1.78 mW         19.80 mW      27.6% (limit 40%)
-idle          1 GHz  0.94 mW          0.75 mW         19.73 mW      3.3% (limit 15%)
+sustained     900    25.94 mW         4.62 mW         18.05 mW      100%
+quarter rate  900    7.20 mW          1.70 mW         17.90 mW      27.8% (limit 40%)
+idle          900    0.93 mW          0.75 mW         17.85 mW      3.6% (limit 15%)
+sustained     1 GHz  28.81 mW         5.13 mW         19.95 mW      100%
+quarter rate  1 GHz  7.99 mW          1.88 mW         19.79 mW      27.7% (limit 40%)
+idle          1 GHz  1.02 mW          0.83 mW         19.73 mW      3.5% (limit 15%)
 ============  =====  ===============  ==============  ============  ==================
 
 Each run's activity covers its measurement window as printed by the bench on
@@ -343,8 +345,7 @@ flip-flops' clock pins draw 0.064 mW at 1 GHz in every run. The SRAM
 figures rest on the kit's SRAM view, whose clock pin draws the same energy at
 every edge, so the SRAMs seem to draw nearly the same power at every load.
 The ratios are therefore taken over the standard cells. The sign-off's own
-power figure for its workload is 49.3 mW at 900 MHz and 54.6 mW at 1 GHz
-(release 3.0). It holds what the SRAM view charges, about 18.1 and 20.0 mW as
+power figure for its workload is 49.6 mW at 900 MHz and 55.0 mW at 1 GHz. It holds what the SRAM view charges, about 18.1 and 20.0 mW as
 in the power report, and on top the estimate for each SRAM that the sign-off
 adds: 1.5 mW at 900 MHz, as the specification budgets, and 1.667 mW at 1 GHz,
 the same scaled with the clock.
@@ -368,7 +369,6 @@ item                             value
 clusters                         50, on a 26.0 x 18.9 um grid
 cells                            650 spares and 100 tie cells
 area                             83.1 um2, 0.91% of the standard-cell area
-                                 (release 3.0)
 reach                            every functional register within 22.6 um
                                  of a complete cluster, along the axes
 power at TT                      0.80 uW of leakage; the idle flip-flops'
@@ -467,19 +467,43 @@ SS, with the BUFx4         264.9 ps            263.3 ps
 FF, with the BUFx4         172.2 ps            174.8 ps
 =========================  ==================  ==================
 
-The ``clk`` pin drives two cells, as before: a BUFx24 at the pin, which now
-drives the wire to the tree's root, and the SRAM branch's tap. The SRAM clock
-pins lie 36.4 to 63.6 ps ahead of the registers' mean at FF. What else
-changes for the chip:
+In release 3.0 the ``clk`` pin drove two cells, as before: a BUFx24 at the
+pin, which drove the wire to the tree's root, and the SRAM branch's tap. The
+SRAM clock pins lay 36.4 to 63.6 ps ahead of the registers' mean at FF. What
+else changed for the chip:
 
-- The one-beat reserved packet of release 2.2 flags the next query window
-  in the RTL; the function at the pins is that of release 2.2.
-- The sustained standard-cell power at TT is 28.37 mW at 1 GHz (release 2.2:
+- The one-beat reserved packet of release 2.2 flagged the next query window
+  in the RTL; the function at the pins was that of release 2.2.
+- The sustained standard-cell power at TT was 28.37 mW at 1 GHz (release 2.2:
   33.28 mW), and the sign-off's power at 1 GHz 54.6 mW (58.6 mW).
 - The spare flip-flops are clocked by the tree, so a fix in metal can use one
   as a register by rewiring its D and Q alone. Their clock pins draw 0.064 mW
   at 1 GHz whether or not a fix uses them. They stay out of the scan chains.
 - The scan chains hold 1,149 or 1,150 flip-flops each (9,194 in all).
+
+Release 3.1: the ingress mend
+-----------------------------
+
+Release 3.1 is a new layout of every mask, and the chip takes a new netlist,
+timing views, hand-off constraints, scan chain list and power figures. At
+``query_count`` 1 a query packet longer than one beat now flags its own window
+alone; release 3.0 also flagged the next query window that the block stored
+(interface note, "Error handling"). The outline, keep-out, pins (names,
+sides, layers, places), SRAMs and their places and the LEF abstract are those
+of release 1.1 (``make lef-dropin``: 227 pins and 44 obstruction shapes
+identical), and the registers' mean lies within 4.7 ps of release 1.1's in
+both frames (table under "Timing at the pins"), so the macro drops into a chip
+balanced to releases 1.1 to 3.0. What else changes for the chip:
+
+- The ``clk`` pin drives a BUFx12f (SLVT) in place of release 3.0's BUFx24,
+  and the SRAM branch's tap; the driver's delay into the pin is 4.1 ps less at
+  SS than with release 1.1's load.
+- The SRAM clock pins lie 37.3 to 64.5 ps ahead of the registers' mean at FF.
+- The figures of the sections above are release 3.1's: timing at the pins,
+  hand-off constraints, scan chains (1,149 or 1,150 flip-flops, 9,194 in
+  all), power and spares.
+- Release 3.0's trial fix in metal names nets of its own layout and does not
+  apply to this one.
 
 Three-lane derivative (release 4.0, not released)
 -------------------------------------------------
@@ -488,7 +512,8 @@ Three-lane derivative (release 4.0, not released)
 same edges and layers, so the chip can take either macro behind one wrapper.
 It is a different macro all the same: its outline, pin places and clock
 figures are its own, and it is no drop-in for ``xsa``. The figures below are
-those of its first full pass (run r20) and will move with its closure.
+those of its layout with the ingress mend (run r21) and will move with its
+closure.
 
 =============================  ====================================================
 item                           value
@@ -501,9 +526,9 @@ stream pins                    the places of ``xsa`` 1.92 um higher, the east pi
                                on the edge at 259.2 um
 M6 straps                      the pitch of ``xsa``, offset 2.433 um in place of
                                0.513 um; M5 and M7 as in ``xsa``
-mean register clock, ideal     242.1 ps late at SS, 164.6 ps late at FF
+mean register clock, ideal     244.4 ps late at SS, 167.8 ps late at FF
 edge
-sustained power at TT          35.26 mW of standard cells at 900 MHz (estimate)
+sustained power at TT          35.85 mW of standard cells at 900 MHz (estimate)
 =============================  ====================================================
 
 Hand-off views
@@ -541,8 +566,8 @@ view                       contents
 Each Liberty view and hand-off SDC is written in a session of its own with one
 corner loaded, from constraints without the driving-cell lines, so that the
 fast view keeps the fast clock-to-output delays. ``make check-liberty-selftest``
-gives each corner's check the other corner's view, and both are refused (863
-of 872 figures outside 5 ps at SS and at FF on the release 3.0 layout).
+gives each corner's check the other corner's view, and both are refused (749
+of 872 figures outside 5 ps at SS and at FF).
 
 Estimates
 ---------
@@ -561,27 +586,25 @@ layout. Every figure that rests on it is an estimate:
 Known weaknesses
 ----------------
 
-- The north SRAM row arrives 32 to 34 ps before the registers' mean at FF,
+- The north SRAM row arrives 37.3 to 38.5 ps before the registers' mean at FF,
   less than the 58 ps that a bare register-to-pin path needs against the
   view's 50 ps of hold; the write paths' own delay covers the rest, and no SRAM
   input has a hold buffer.
-- The worst setup paths lose 18 to 25 ps net to the clock, the early and late
-  reading of the tree that their ends do not share.
 - ``s_axis_tready`` is driven through small inverters and leaves the block
-  about 170 ps later at SS than in release 1.1, inside its budget.
-- Two control mutants survive the bench (a clock-gate enable term in the
-  softmax and the load enable of ``query_scale_q`` in the sequencer). No
-  stimulus at the pins can show them: both were proved equal to the design
-  at the pins (verification note, "Surviving mutants").
+  about 160 ps later at SS than in release 1.1, inside its budget.
+- One control mutant survives the bench (a clock-gate enable term in the
+  softmax). No stimulus at the pins can show it: it was proved equal to the
+  design at the pins (verification note, "Surviving mutants").
 - The sign-off's equivalence of RTL and netlist rests on random simulation
-  for 932 of 31,674 compare points.
-- A spare flip-flop can be used only by a fix that joins its clock pin to a
-  leaf of the tree, which the metal-only stage refuses, so the spares serve
-  combinational fixes.
-- Each DRC run covers 72 of the die's 360 windows, drawn by seed.
+  for 963 of 29,490 compare points.
+- A spare flip-flop is clocked by the tree, and a fix uses it by rewiring D
+  and Q. The metal-only stage rewires no clock net, so a fix cannot move a
+  spare flip-flop to another leaf or clock gate.
+- Each DRC run covers 72 of the die's 360 windows, drawn by seed, and on this
+  layout only the default draw ran.
 - There is no LVS deck for the kit: the GDS was traced to the cells' pins,
   with the SRAMs as black boxes.
 - A query lead beyond six windows closes windows early and flags them (see the
   interface note, Sender rules). The block never hangs on it, but such windows
   lose their key-value data.
-- ``signoff/pending`` is empty at the release.
+- ``signoff/pending`` holds the row ``drc_windows`` (README, Status).

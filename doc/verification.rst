@@ -56,6 +56,9 @@ case             contents
 ``queue_full``   a key-value packet of window 8 with no packet of windows 2 to 8
                  before it, while window 1 waits for its swap, so that the seven
                  windows queued for it fill the eighth entry of the window queue
+``long_query``   at one query a window, long query packets each followed directly
+                 by a query packet that the block stores; each flags its own
+                 window alone (``tests/cases/README.rst``)
 ===============  ==================================================================
 
 Runs
@@ -87,6 +90,20 @@ run               what it shows
                   every window checked with its flag
 ================  ==========================================================================
 
+The sign-off's design check takes twelve runs at most, and ``design.json``
+holds twelve. The case ``long_query`` is played by ``+test=case
++case=long_query`` of the same bench outside them, at the malformed run's
+pacing:
+
+- as an extra bench of each grade's sign-off configuration, which the
+  sign-off's coverage and mutant checks run, though not its bench, gate-level
+  or ``--release`` runs;
+- by ``make case-runs`` on the RTL of each level, in CI, whose self-test
+  (``case-runs-selftest``) sees the case fail on a copy of the ingress that
+  reads ``long_q`` at a packet's first beat;
+- by ``make case-gates`` on each level's final netlist, among the own checks
+  of ``make signoff``.
+
 The SRAM model gives ``rd_out`` a meaning only in the cycle after a read. At
 every other edge it turns to x in four-state runs and to the inverse of the
 word last read in two-state runs, so any run that uses an SRAM output later
@@ -98,13 +115,16 @@ and ``FIGURE measure_end_ns`` around their steady part, for the power ratios.
 Surviving mutants
 -----------------
 
-The sign-off's mutant check on ``signoff/xsa.toml`` leaves two control mutants
-alive. No stimulus at the pins can tell either of them from the design, so the
-bench gains no case or run for them, and both are proved equal to the design
-instead. They stay listed as survivors, with the proof.
+The sign-off's mutant check on ``signoff/xsa.toml`` catches 30 of 30 mutants
+of the whole draw and 19 of 20 in control logic (run r21). The one survivor
+(number 103 of that draw) is the first mutant below. No stimulus at the pins
+can tell it from the design, so the bench gains no case or run for it, and it
+is proved equal to the design instead; it stays listed as a survivor, with
+the proof. The second mutant below survived up to release 2.2, and the
+sign-off now proves it equivalent itself; its proof is kept.
 
 ========  ===================================================  ===========================
-mutant    change                                               outcome
+label     change                                               outcome
 ========  ===================================================  ===========================
 100       ``m1_valid | e1_valid`` inverted in the term         equal at the pins, proved
           ``active`` of lane 1's softmax, which enables the    with no bound
@@ -112,6 +132,9 @@ mutant    change                                               outcome
 110       ``produce`` inverted as the load condition of the    equal at the pins, proved
           sequencer's ``query_scale_q`` alone                  with no bound
 ========  ===================================================  ===========================
+
+The labels are those of ``proofs/``, from the draw in which the mutants
+first survived.
 
 Mutant 100 changes only when lane 1's clock runs. A pass is 192 keys in a row,
 so while ``m1_valid`` or ``e1_valid`` is set, ``a1_valid`` or an earlier stage
@@ -128,7 +151,8 @@ All its queries are zero, and a zero query gives a score of zero at any scale.
 Every other window's queries get their own scale.
 
 The proof is ``proofs/mutant_proof.py``. ``make -f proofs/Makefile
-mutant-proofs`` runs it on both mutants and fails unless both are proved.
+mutant-proofs`` runs it on both mutants and fails unless both are proved; on
+the release 3.1 RTL both are proved.
 ``make -f proofs/Makefile mutant-proofs-selftest`` runs it on a control mutant
 that inverts the load of ``query_data_q``, where the proof must find a
 difference, and it does so 10 cycles from the start. Results go to
@@ -340,11 +364,11 @@ difference from the committed files. The bench's own bound of 1,600 cycles a
 window stays, and the derivative's limits add the goal of 1,216.
 
 =================================  ============================================
-figure (run r20)                   value
+figure (run r21)                   value
 =================================  ============================================
 runs passing on RTL                12 of 12, and on both netlists
 window of 16 queries               1,152 cycles (``FIGURE window_cycles``)
-lines and branches covered         100% (712 lines, 413 branches)
+lines and branches covered         100%
 mutants caught, whole draw         29 of 30, one survivor
 mutants caught, control logic      18 of 20, two survivors
 =================================  ============================================
