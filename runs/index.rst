@@ -200,6 +200,24 @@ stage does not give the figure.
      - 108 edges over derated capacity, none over real tracks
      - 0
      - 23,329
+   * - r21 release 3.1, the ingress mend: base
+     - 2811ffb (layout)
+     - GDS, SIGNOFF PASS of both grades (--record)
+     - +43.2 (1 GHz), +154.2 (900 MHz)
+     - 0
+     - +7.9 (FF)
+     - 174 edges over derated capacity, none over real tracks
+     - 0
+     - 20,155
+   * - r21 xsa_l3 with the ingress mend
+     - 2811ffb (layout)
+     - GDS, SIGNOFF PASS (--record)
+     - +62.9 (900 MHz)
+     - 0
+     - +8.4 (FF)
+     - 74 edges over derated capacity, none over real tracks
+     - 0
+     - 23,559
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -211,5 +229,6 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
 ``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
 (with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``),
-``r20_derivative_first_pass.rst``. The sign-off's own figures of r19 for both
-grades, and of r17 for both ECO configurations, are in ``signoff.csv``.
+``r20_derivative_first_pass.rst``, ``r21_release_3_1.rst``. The sign-off's
+own figures of r21 for both grades and the derivative, and of r17 for both ECO
+configurations, are in ``signoff.csv``.
