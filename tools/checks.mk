@@ -330,7 +330,7 @@ mask-compare-selftest: $(call content,checks/mask_compare.py checks/test_mask_co
 DRC_CONFIG ?= signoff/$(lastword $(GRADES)).toml
 DRC_JOBS ?= 2
 SEEDS ?= default
-DRC_WINDOWS ?= runs/r19_drc_windows.txt
+DRC_WINDOWS ?= runs/r21_drc_windows.txt
 DRC_DEF ?= $(PNR_DIR)/$(LEVEL)_final.def
 DRC_RUNS_MAX ?= 40
 DRC_TABLE_DIR := $(CHECKS_DIR)/drc_windows
