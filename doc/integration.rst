@@ -600,8 +600,9 @@ Known weaknesses
 - A spare flip-flop is clocked by the tree, and a fix uses it by rewiring D
   and Q. The metal-only stage rewires no clock net, so a fix cannot move a
   spare flip-flop to another leaf or clock gate.
-- Each DRC run covers 72 of the die's 360 windows, drawn by seed, and on this
-  layout only the default draw ran.
+- Each DRC run covers 72 of the die's 360 windows, drawn by seed. On this
+  layout 33 runs judged 261 of the 330 windows with cells or signal wires
+  (``runs/r21_drc_window_table.txt``).
 - There is no LVS deck for the kit: the GDS was traced to the cells' pins,
   with the SRAMs as black boxes.
 - A query lead beyond six windows closes windows early and flags them (see the

@@ -229,6 +229,7 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r16_release_2_1.rst``, ``r17_release_2_2.rst`` (with
 ``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
 (with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``),
-``r20_derivative_first_pass.rst``, ``r21_release_3_1.rst``. The sign-off's
+``r20_derivative_first_pass.rst``, ``r21_release_3_1.rst`` (with
+``r21_drc_windows.txt`` and ``r21_drc_window_table.txt``). The sign-off's
 own figures of r21 for both grades and the derivative, and of r17 for both ECO
 configurations, are in ``signoff.csv``.

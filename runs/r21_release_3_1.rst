@@ -136,7 +136,7 @@ sign-off power                  49.6 mW               55.0 mW
 mutants                         100%, control 95%     the same
 coverage                        lines and branches 100%
 DRC                             0 violations on the default draw (72 of 360
-                                windows)
+                                windows); 32 seeds below
 ==============================  ====================  ====================
 
 The one survivor is number 103 of this draw, ``m1_valid | e1_valid`` inverted
@@ -251,13 +251,36 @@ level             starting        window      placed (limit    final (limit
 ``xsa_l3``        51.86%          51.60-53%   55.1%            56.1%
 ================  ==============  ==========  ===============  ===============
 
+DRC windows
+-----------
+
+The sign-off's DRC judges 72 of the die's 360 windows a run. On the build of
+the clean clone, ``make drc-seeds`` ran the default draw and seeds of
+``signoff/xsa_1ghz.toml`` (each ``signoff run --only drc --seed N -j 2`` with
+its own ``--out``), in up to seven streams side by side over three and a half
+hours, 20 to 40 minutes a run. 33 runs completed, the default and seeds 2 to
+15, 17 to 22, 25 to 28 and 33 to 40, and every one passed; the runs cut off
+at the end were dropped. ``make drc-window-table`` classes each window from
+the final DEF and lists the runs that judged it
+(``runs/r21_drc_window_table.txt``, from the centres in
+``runs/r21_drc_windows.txt``)::
+
+    drc_window_table: 360 windows, 33 runs (default, seed_2 to seed_40, seeds 16, 23, 24, 29 to 32 not run)
+    windows with cells or signal wires: 330, judged 261, not judged 69
+    windows on an SRAM alone (no cell, no signal wire): 30, judged 10
+    drc_window_table: FAIL 69 windows with cells or signal wires not judged
+
+(The first line is shortened; the tool lists the 33 names.) The 69 windows
+not judged are sparse: at most 40 cells besides fill and taps and at most 198
+nets each, 44 of them partly over an SRAM and 24 in the south or north edge
+row. The target, every window with standard cells or signal wires judged, is
+not met; ``signoff/pending`` holds the row.
+
 Not run
 -------
 
-- DRC beyond the default draw on this layout. Forty runs at two jobs each
-  would take about 14 hours here (a window takes 30 to 40 s), so the seeds
-  were stopped after the first windows; release 3.0's forty runs judged that
-  layout, not this one.
+- DRC seeds 16, 23, 24 and 29 to 32, which would bring the runs to the 40
+  allowed.
 - The trial fix in metal of release 3.0 (``eco/trial.conn``, ``make
   eco-trial``) names nets and a start DEF of release 3.0's layout and was not
   moved to this one; it runs at commit 260c915.
