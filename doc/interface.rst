@@ -340,7 +340,7 @@ beats a window, so it is far from its limit.
 
 On an idle block with the egress ready, the first beat of a window leaves at
 most 240 cycles after the window's last ingress beat, and its last beat at
-most 192 cycles for each further pass plus 40 cycles after that.
+most 192 cycles for each further pass plus 48 cycles after the first.
 
 Scan
 ----
