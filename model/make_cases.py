@@ -719,6 +719,22 @@ def case_queue_full():
     return s.packets, s.expected
 
 
+def case_queue_jump():
+    # Window 1 has its query packet alone when a query packet of window 9
+    # jumps over windows 2 to 8, so the seven windows queued for the jump fill
+    # all eight entries. The packet of window 9 then waits at the head for
+    # the closes of windows 1 to 3, and window 8 waits in the last entry.
+    s = Faulty(135, 16)
+    s.clean(0)
+    s.query(1)
+    s.query(9)
+    s.expected += [(1, 16)] * 8
+    s.levels(9)
+    s.expect(0)
+    s.clean(10)
+    return s.packets, s.expected
+
+
 def window_rows(data, scale):
     window = xm.Window(0, len(data.queries), scale, False)
     window.queries = query_words(data)
@@ -954,6 +970,7 @@ CASES = [
     ("lead_8", lambda: case_lead(8)),
     ("lead_9", lambda: case_lead(9)),
     ("queue_full", case_queue_full),
+    ("queue_jump", case_queue_jump),
     ("reserved_config", case_reserved_config),
     ("reserved_kv", case_reserved_kv),
     ("reserved_query", case_reserved_query),
@@ -961,7 +978,7 @@ CASES = [
     ("long_query", case_long_query),
 ]
 
-FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full", "reserved_config",
+FAULTY = ("malformed", "lost", "lead_8", "lead_9", "queue_full", "queue_jump", "reserved_config",
           "reserved_kv", "reserved_query", "reserved_long", "long_query")
 
 REALISTIC = ("sustained", "single", "quarter")

@@ -32,9 +32,10 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flip-flops on clk"
 
-# The bench's twelve runs are the most that the design check takes. The case long_query runs
-# here for coverage and mutants, and by make case-runs and case-gates (tools/checks.mk).
+# The bench's twelve runs are the most that the design check takes. The cases long_query and
+# queue_jump run here for coverage and mutants, and by make case-runs and case-gates
+# (tools/checks.mk).
 [[extra_bench]]
 top = "xsa_tb"
 files = ["tb/fakeram7_64x256.sv", "tb/xsa_tb.sv"]
-plusargs = ["+test=case +case=long_query"]
+plusargs = ["+test=case +case=long_query", "+test=case +case=queue_jump"]
