@@ -28,13 +28,13 @@ CHECKS_NETLIST_SIM := poppy sim -nospecify -v $(CHECKS_CELL_MODELS) tb/fakeram7_
 CHECKS_LAYPNR := laypnr -no_splash -exit -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks own-checks-selftest scan-shift reset-x slvt clock-skew power-ratios case-runs case-runs-selftest case-gates \
-  scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest \
+  queue-tail-selftest scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest power-ratios-selftest \
   hold-buffers hold-buffers-selftest
 
 own-checks: scan-shift reset-x slvt clock-skew power-ratios case-gates
 
 own-checks-selftest: scan-shift-selftest reset-x-selftest slvt-selftest clock-skew-selftest \
-  power-ratios-selftest case-runs-selftest
+  power-ratios-selftest case-runs-selftest queue-tail-selftest
 
 # CELL MODELS
 # The kit has models of its RVT cells only. The block uses the LVT and SLVT
@@ -112,7 +112,7 @@ reset-x-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)
 # The sign-off takes twelve runs of the bench at most, and the bench has twelve. The cases below
 # are played here by the same bench (+test=case, the malformed run's pacing), on the RTL in CI and
 # on the level's netlist at sign-off, one run after the other.
-CHECKS_CASES := long_query
+CHECKS_CASES := long_query queue_jump
 CHECKS_CASE_FILES := $(foreach name,$(CHECKS_CASES),tests/cases/$(name).in tests/cases/$(name).out)
 CHECKS_CASE_DIR := $(CHECKS_DIR)/cases
 
@@ -127,15 +127,28 @@ case-runs: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb
 
 # The case must fail on a copy of the RTL whose ingress reads long_q at a packet's first beat.
 case-runs-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb.sv tests/cases/long_query.in \
-  tests/cases/long_query.out checks/undo_long_flag_mask.py)
+  tests/cases/long_query.out checks/rtl_fault.py)
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
-	$(PYTHON) checks/undo_long_flag_mask.py --rtl $(CHECKS_RTL) --out $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked
+	$(PYTHON) checks/rtl_fault.py --fault long_unmasked --rtl $(CHECKS_RTL) --out $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked
 	! $(CHECKS_SIM) --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked/*.sv $(BENCH_DIR)/xsa_tb.sv \
 	  +test=case +case=long_query > $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log 2>&1
 	@grep '^BENCH FAIL' $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log
 	@grep -q '^BENCH FAIL case: output mismatch at window 1 row 0 beat 0' $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked.log
 	@echo "case-runs-selftest: long_query fails on the RTL that reads long_q at a first beat"
 	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_long_unmasked
+
+# The case queue_jump must fail on a copy of the RTL whose last window queue entry follows
+# queue_in in every cycle but its push. The entry is used only when the queue is full.
+queue-tail-selftest: $(call content,$(CHECKS_RTL) $(CHECKS_RTL_MODELS) $(BENCH_DIR)/xsa_tb.sv tests/cases/queue_jump.in \
+  tests/cases/queue_jump.out checks/rtl_fault.py)
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	$(PYTHON) checks/rtl_fault.py --fault queue_tail_inverted --rtl $(CHECKS_RTL) --out $(CHECKS_SELFTEST_DIR)/rtl_queue_tail
+	! $(CHECKS_SIM) --top xsa_tb $(CHECKS_RTL_MODELS) $(CHECKS_SELFTEST_DIR)/rtl_queue_tail/*.sv $(BENCH_DIR)/xsa_tb.sv \
+	  +test=case +case=queue_jump > $(CHECKS_SELFTEST_DIR)/rtl_queue_tail.log 2>&1
+	@grep '^BENCH FAIL' $(CHECKS_SELFTEST_DIR)/rtl_queue_tail.log
+	@grep -q '^BENCH FAIL case: output mismatch at window 9 row 0 beat 0 (case queue_jump,' $(CHECKS_SELFTEST_DIR)/rtl_queue_tail.log
+	@echo "queue-tail-selftest: queue_jump fails on the RTL whose last queue entry follows queue_in"
+	rm -rf $(CHECKS_SELFTEST_DIR)/rtl_queue_tail
 
 # The netlist starts with every flop at 1, as in the power runs.
 case-gates: $(call content,$(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) tb/fakeram7_64x256.sv $(BENCH_DIR)/xsa_tb.sv \
