@@ -135,8 +135,8 @@ signoff/$(LEVEL)_power.toml: $(call content,$(BUILD)/pnr/$(LEVEL)_final.odb chec
 # The case runs of the two levels go one after the other, then both levels side by side, each
 # with a log of its own.
 case-runs-all:
-	$(MAKE) LEVEL=xsa case-runs case-runs-selftest
-	$(MAKE) LEVEL=xsa_l3 case-runs case-runs-selftest
+	$(MAKE) LEVEL=xsa case-runs case-runs-selftest queue-tail-selftest
+	$(MAKE) LEVEL=xsa_l3 case-runs case-runs-selftest queue-tail-selftest
 
 ci: tools-check model-test derived-benches-check case-runs-all
 	@mkdir -p build/ci

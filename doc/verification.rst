@@ -59,6 +59,10 @@ case             contents
 ``long_query``   at one query a window, long query packets each followed directly
                  by a query packet that the block stores; each flags its own
                  window alone (``tests/cases/README.rst``)
+``queue_jump``   a query packet of window 9 while window 1 holds its query alone,
+                 so that the seven windows queued for the jump fill the eighth
+                 entry of the window queue, and the packet waits at the head
+                 while window 8 sits in that entry (``tests/cases/README.rst``)
 ===============  ==================================================================
 
 Runs
@@ -91,18 +95,39 @@ run               what it shows
 ================  ==========================================================================
 
 The sign-off's design check takes twelve runs at most, and ``design.json``
-holds twelve. The case ``long_query`` is played by ``+test=case
-+case=long_query`` of the same bench outside them, at the malformed run's
-pacing:
+holds twelve. The cases ``long_query`` and ``queue_jump`` are played by
+``+test=case +case=NAME`` of the same bench outside them, at the malformed
+run's pacing:
 
-- as an extra bench of each grade's sign-off configuration, which the
+- as extra benches of each grade's sign-off configuration, which the
   sign-off's coverage and mutant checks run, though not its bench, gate-level
   or ``--release`` runs;
-- by ``make case-runs`` on the RTL of each level, in CI, whose self-test
-  (``case-runs-selftest``) sees the case fail on a copy of the ingress that
-  reads ``long_q`` at a packet's first beat;
+- by ``make case-runs`` on the RTL of each level, in CI;
 - by ``make case-gates`` on each level's final netlist, among the own checks
   of ``make signoff``.
+
+Each case has a self-test in CI, on a copy of the RTL with one line of the
+ingress changed by ``checks/rtl_fault.py``, where the case must fail at the
+window given below.
+
+=======================  ==============  ===========================================  ==========
+target                   case            change                                       fails at
+=======================  ==============  ===========================================  ==========
+``case-runs-selftest``   ``long_query``  ``long_q`` read at a packet's first beat     window 1
+``queue-tail-selftest``  ``queue_jump``  the last window queue entry loads            window 9
+                                         ``queue_in`` in every cycle except the
+                                         push into it
+=======================  ==============  ===========================================  ==========
+
+The last queue entry is used only when all eight are valid. ``queue_full`` in
+the lead run fills it with a window queued without queries, whose entry word is
+the one that ``queue_in`` carries while a key-value packet waits at the head.
+On the second change above, the bench's twelve runs and ``long_query`` all pass
+on the base's RTL. In ``queue_jump`` the query packet of window 9 waits at the
+head while window 8 is in the last entry, and an entry taken from ``queue_in``
+then gives window 8 one received query and eight ring words. Window 8 has no
+tokens and its rows are zero either way, but the sequencer reads eight ring
+words for it, so window 9 reads the wrong queries.
 
 The SRAM model gives ``rd_out`` a meaning only in the cycle after a read. At
 every other edge it turns to x in four-state runs and to the inverse of the
