@@ -892,8 +892,8 @@ class CaseFileTest(unittest.TestCase):
     LINE_OUT = re.compile(r"^[01] [01] [0-9a-f]{16}$")
     NAMES = ["sustained", "single", "quarter", "mixed", "partial", "malformed",
              "lost", "extreme", "interleave", "reset_a", "reset_b", "lead_8", "lead_9",
-             "queue_full", "reserved_config", "reserved_kv", "reserved_query",
-             "reserved_long", "long_query"]
+             "queue_full", "queue_jump", "reserved_config", "reserved_kv",
+             "reserved_query", "reserved_long", "long_query"]
 
     def test_reproducible_and_committed(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
