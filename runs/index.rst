@@ -218,6 +218,15 @@ stage does not give the figure.
      - 74 edges over derated capacity, none over real tracks
      - 0
      - 23,559
+   * - r22 case queue_jump, clean clone of both levels
+     - 0001411 (layout of 2811ffb)
+     - GDS, SIGNOFF PASS of xsa, xsa_1ghz and xsa_l3
+     - +43.2 (1 GHz), +154.2 (900 MHz), +62.9 (xsa_l3)
+     - 0
+     - +7.9 (FF), +8.4 (xsa_l3)
+     - as r21
+     - 0
+     - as r21
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_function.rst`` (bench, coverage and mutants, no layout figures),
@@ -230,6 +239,7 @@ mutants), ``r08_hold_buffers.rst``, ``r09_views.rst``,
 ``r17_drc_windows.txt``), ``r18_power_diagnosis.rst``, ``r19_release_3_0.rst``
 (with ``r19_drc_windows.txt`` and ``r19_drc_window_table.txt``),
 ``r20_derivative_first_pass.rst``, ``r21_release_3_1.rst`` (with
-``r21_drc_windows.txt`` and ``r21_drc_window_table.txt``). The sign-off's
+``r21_drc_windows.txt`` and ``r21_drc_window_table.txt``),
+``r22_queue_tail.rst``. The sign-off's
 own figures of r21 for both grades and the derivative, and of r17 for both ECO
 configurations, are in ``signoff.csv``.
